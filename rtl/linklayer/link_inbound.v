@@ -72,6 +72,10 @@ module link_inbound (
     wire       keep_slot   = (rd_beat != 4'd0 || deliver) && !rd_done;
     wire       rd_slot_next = rd_done ? ~rd_slot : rd_slot;
 
+    // a frame that ends outside RUN or on a restart is dropped, and expected
+    // and the write slot must stay, or it is acknowledged but never staged
+    wire commit = rx_fire && !at_head && rxf_last && rx_accept && rxf_half && !abort && !restart;
+
     always @(posedge clk)
         if (rx_fire && !at_head && rx_accept)
             stage_mem[{wr_slot, rx_beat - 4'd1}] <= {rxf_data[31:0], rx_high};
@@ -120,7 +124,7 @@ module link_inbound (
                         rx_accept <= 1'b0;
                         if (!rxf_half) begin
                             err_malformed <= 1'b1;
-                        end else begin
+                        end else if (commit) begin
                             expected <= expected + 12'd1;
                             wr_slot  <= ~wr_slot;
                         end
@@ -147,8 +151,6 @@ module link_inbound (
             end
         end
     end
-
-    wire commit = rx_fire && !at_head && rxf_last && rx_accept && rxf_half && !abort && !restart;
 
     always @(posedge clk)
         if (commit) begin

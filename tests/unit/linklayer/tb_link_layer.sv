@@ -15,6 +15,7 @@ module tb_link_layer;
     integer msg_stall;       // classifier stall per 1,000 cycles
     integer payload_frames;  // PAYLOAD frames per inbound message end
     integer retrain_at, retrain2_at, reset_at;
+    integer last_beat_drop_at;   // link lost as an accepted frame's last beat is read
     integer watermark_test;
     integer ack_range_at;    // cycle of one acknowledgement outside the window
     integer limit_cycles;
@@ -200,8 +201,23 @@ module tb_link_layer;
     // rxf port, driven between clock edges because queues do not wake an
     // always @(*) block
     reg [31:0] head_seq, head_ack;
+    // last-beat drop: the last beat of an accepted frame is held back while
+    // the link goes down, and offered in the first cycle outside RUN
+    reg last_beat_hold = 0;
+    reg last_beat_done = 0;
+
     always @(negedge clk) begin
-        rxf_valid = rf_k.size() > 0;
+        if (last_beat_drop_at != 0 && !last_beat_done && cycle >= last_beat_drop_at) begin
+            if (!last_beat_hold && rf_k.size() > 0 && rf_beat == in_len[rf_k[0]] && dut.inbound.rx_accept) begin
+                last_beat_hold = 1;
+                line_down_until = cycle + 400;
+            end else if (last_beat_hold && dut.phase == 0) begin
+                last_beat_hold = 0;
+                last_beat_done = 1;
+            end
+        end
+
+        rxf_valid = rf_k.size() > 0 && !last_beat_hold;
         rxf_data  = 64'd0;
         rxf_last  = 0;
         rxf_half  = 0;
@@ -629,7 +645,7 @@ module tb_link_layer;
     initial begin
         if (!$value$plusargs("case=%s", case_name)) case_name = "basic";
         n_in = 600; loss_in = 0; loss_out = 0; asic_timeout = 4000; msg_stall = 0; payload_frames = 0;
-        retrain_at = 0; retrain2_at = 0; reset_at = 0; watermark_test = 0; ack_range_at = 0; limit_cycles = 200000;
+        retrain_at = 0; retrain2_at = 0; reset_at = 0; last_beat_drop_at = 0; watermark_test = 0; ack_range_at = 0; limit_cycles = 200000;
         high_watermark = 768; low_watermark = 512; replay_timeout = 2048;
         if (case_name == "basic") ;
         else if (case_name == "loss") begin loss_in = 30; loss_out = 30; end
@@ -637,6 +653,7 @@ module tb_link_layer;
         else if (case_name == "credit_exhaustion") begin msg_stall = 950; n_in = 400; end
         else if (case_name == "r5_burst") begin payload_frames = 4; n_in = 400; retrain_at = 3000; loss_out = 5; end
         else if (case_name == "retrain_mid_frame") begin retrain_at = 4000; retrain2_at = 9001; loss_in = 10; end
+        else if (case_name == "retrain_last_beat") begin last_beat_drop_at = 3000; end
         else if (case_name == "reset_sync_lost") begin reset_at = 6000; end
         else if (case_name == "reset_with_outstanding") begin reset_at = 5000; msg_stall = 900; loss_in = 10; end
         else if (case_name == "watermark") begin watermark_test = 1; high_watermark = 12; low_watermark = 6; n_in = 400; end
@@ -687,6 +704,8 @@ module tb_link_layer;
                 fail("rendezvous state never set");
             if (watermark_test && rendezvous_state != 0)
                 fail("rendezvous state not cleared after the completions");
+            if (last_beat_drop_at != 0 && !last_beat_done)
+                fail("the link was never lost at a last beat");
             if (ack_range_at != 0 && n_ack_range != 1)
                 fail($sformatf("%0d ACK range entries for one acknowledgement outside the window", n_ack_range));
             if (errors == 0) $write("PASS "); else $write("FAIL ");
