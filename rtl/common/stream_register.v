@@ -3,6 +3,7 @@ module stream_register #(
 ) (
     input  wire             clk,
     input  wire             rst,
+    input  wire             flush,
 
     input  wire             in_valid,
     output wire             in_ready,
@@ -24,6 +25,9 @@ module stream_register #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (flush) begin
             out_valid  <= 1'b0;
             skid_valid <= 1'b0;
         end else if (out_open) begin

@@ -102,14 +102,26 @@ module sdram_ctrl #(
     reg         exec_slot;
     reg         busy;
 
-    assign cmd_ready = !kill && (fill_data || !slot_full[fill_slot]);
+    // the request queue's block ram output is taken into a register before
+    // any decoding, because its clock-to-out alone is half the sdram period
+    wire        req_valid;
+    wire [32:0] req_data;
+    wire        req_ready = !kill && (fill_data || !slot_full[fill_slot]);
+    wire        req_room;
 
-    wire take = cmd_valid && cmd_ready;
+    stream_register #(.WIDTH(33)) request_in (
+        .clk(clk), .rst(rst), .flush(kill),
+        .in_valid(cmd_valid && !kill), .in_ready(req_room), .in_data(cmd_data),
+        .out_valid(req_valid), .out_ready(req_ready), .out_data(req_data));
+
+    assign cmd_ready = req_room && !kill;
+
+    wire take = req_valid && req_ready;
     wire stage_write = take && fill_data;
 
     always @(posedge clk)
         if (stage_write)
-            stage[{fill_slot, fill_index}] <= cmd_data[31:0];
+            stage[{fill_slot, fill_index}] <= req_data[31:0];
 
     // executor
     reg  [3:0]  state;
@@ -271,17 +283,17 @@ module sdram_ctrl #(
             // staging fill
             if (take) begin
                 // a stray data word between requests is dropped
-                if (!fill_data && cmd_data[32]) begin
-                    slot_write[fill_slot] <= cmd_data[31];
+                if (!fill_data && req_data[32]) begin
+                    slot_write[fill_slot] <= req_data[31];
                     if (fill_slot) begin
-                        slot_last[9:5]   <= cmd_data[30:26];
-                        slot_addr[43:22] <= cmd_data[21:0];
+                        slot_last[9:5]   <= req_data[30:26];
+                        slot_addr[43:22] <= req_data[21:0];
                     end else begin
-                        slot_last[4:0]   <= cmd_data[30:26];
-                        slot_addr[21:0]  <= cmd_data[21:0];
+                        slot_last[4:0]   <= req_data[30:26];
+                        slot_addr[21:0]  <= req_data[21:0];
                     end
                     fill_index <= 5'd0;
-                    if (cmd_data[31]) begin
+                    if (req_data[31]) begin
                         fill_data <= 1'b1;
                     end else begin
                         slot_full[fill_slot] <= 1'b1;

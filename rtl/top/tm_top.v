@@ -209,7 +209,7 @@ module tm_top (
     wire [63:0] cls_msg_data;
 
     stream_register #(.WIDTH(66)) message_in (
-        .clk(core_clk), .rst(classify_rst),
+        .clk(core_clk), .rst(classify_rst), .flush(1'b0),
         .in_valid(msg_valid), .in_ready(msg_ready), .in_data({msg_frame_last, msg_end, msg_data}),
         .out_valid(cls_msg_valid), .out_ready(cls_msg_ready),
         .out_data({cls_msg_frame_last, cls_msg_end, cls_msg_data}));
@@ -296,7 +296,7 @@ module tm_top (
             wire [31:0]  in_post_handle, in_post_length;
 
             stream_register #(.WIDTH(160)) arrival_in (
-                .clk(core_clk), .rst(slice_rst),
+                .clk(core_clk), .rst(slice_rst), .flush(1'b0),
                 .in_valid(arr_valid[s]), .in_ready(arr_ready[s]),
                 .in_data({arr_seq[16*s +: 16], arr_match[64*s +: 64], arr_handle[32*s +: 32],
                           arr_length[32*s +: 32], arr_rendezvous[s], arr_bytes[9*s +: 9], arr_block[6*s +: 6]}),
@@ -305,7 +305,7 @@ module tm_top (
                            in_arr_bytes, in_arr_block}));
 
             stream_register #(.WIDTH(144)) post_in (
-                .clk(core_clk), .rst(slice_rst),
+                .clk(core_clk), .rst(slice_rst), .flush(1'b0),
                 .in_valid(post_valid[s]), .in_ready(post_ready[s]),
                 .in_data({post_seq[16*s +: 16], post_match[64*s +: 64], post_handle[32*s +: 32],
                           post_length[32*s +: 32]}),

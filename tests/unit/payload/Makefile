@@ -5,6 +5,7 @@ SEED  ?= 1
 RTL := $(ROOT)/rtl/common/sync_bit.v \
        $(ROOT)/rtl/common/reset_sync.v \
        $(ROOT)/rtl/common/reset_stage.v \
+       $(ROOT)/rtl/common/stream_register.v \
        $(ROOT)/rtl/common/async_fifo.v \
        $(ROOT)/rtl/payload/sdram_ctrl.v \
        $(ROOT)/rtl/payload/payload_channel.v \
@@ -44,7 +45,7 @@ full: $(BUILD)/verilator/Vtb_payload
 # controller and part alone, in both simulators
 CTRL := $(ROOT)/sim/ecp5/EHXPLLL.v $(ROOT)/sim/ecp5/ECLKSYNCB.v $(ROOT)/sim/ecp5/CLKDIVF.v \
         $(ROOT)/sim/ecp5/ODDRX1F.v $(ROOT)/rtl/common/reset_sync.v $(ROOT)/rtl/top/tm_clocks.v \
-        $(ROOT)/rtl/payload/sdram_ctrl.v $(ROOT)/sim/models/sdram_model.v \
+        $(ROOT)/rtl/common/stream_register.v $(ROOT)/rtl/payload/sdram_ctrl.v $(ROOT)/sim/models/sdram_model.v \
         $(ROOT)/tests/unit/payload/tb_sdram_ctrl.sv
 
 ctrl: $(CTRL)
@@ -81,13 +82,13 @@ lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET -Wno-BLKSEQ \
 	    --top-module payload_store $(RTL)
 	verilator --lint-only -Wall --top-module sdram_ctrl \
-	    $(ROOT)/rtl/payload/sdram_ctrl.v $(ROOT)/sim/ecp5/ODDRX1F.v
+	    $(ROOT)/rtl/common/stream_register.v $(ROOT)/rtl/payload/sdram_ctrl.v $(ROOT)/sim/ecp5/ODDRX1F.v
 
 # out-of-context timing: sdram_ctrl at 167 MHz, payload_store at 120 MHz
 # (core) and 167 MHz (sdram side of its FIFOs)
 ooc:
 	mkdir -p $(BUILD)/ooc
-	cd $(BUILD)/ooc && yosys -q -l ctrl_yosys.log -p "read_verilog -nosynthesis $(ROOT)/rtl/payload/sdram_ctrl.v; \
+	cd $(BUILD)/ooc && yosys -q -l ctrl_yosys.log -p "read_verilog -nosynthesis $(ROOT)/rtl/common/stream_register.v $(ROOT)/rtl/payload/sdram_ctrl.v; \
 	    setattr -unset syn_useioff; synth_ecp5 -nowidelut -top sdram_ctrl; delete t:ODDRX1F; tribuf -formal; \
 	    opt_clean; write_json sdram_ctrl.json"
 	cd $(BUILD)/ooc && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
@@ -103,7 +104,8 @@ clean:
 
 # both channels on the pins of the chip's LPF, placed and routed; every pin
 # register must sit in its I/O cell, and a copy without syn_useioff must fail
-IO_RTL := $(ROOT)/rtl/common/reset_sync.v $(ROOT)/rtl/top/tm_clocks.v $(ROOT)/rtl/payload/sdram_ctrl.v \
+IO_RTL := $(ROOT)/rtl/common/reset_sync.v $(ROOT)/rtl/common/stream_register.v $(ROOT)/rtl/top/tm_clocks.v \
+          $(ROOT)/rtl/payload/sdram_ctrl.v \
           $(ROOT)/tests/unit/payload/io_top.v
 
 iocheck:

@@ -21,7 +21,7 @@ run() {
     fi
     verilator --binary --timing -j 0 -O2 --top-module tb_payload -Wno-fatal -Wno-lint -Wno-style \
         -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --Mdir "$dir/obj" \
-        "$dir/rtl/sync_bit.v" "$dir/rtl/reset_sync.v" "$dir/rtl/reset_stage.v" "$dir/rtl/async_fifo.v" \
+        "$dir/rtl/sync_bit.v" "$dir/rtl/reset_sync.v" "$dir/rtl/reset_stage.v" "$dir/rtl/stream_register.v" "$dir/rtl/async_fifo.v" \
         "$dir/rtl/sdram_ctrl.v" "$dir/rtl/payload_channel.v" "$dir/rtl/payload_store.v" \
         "$dir/sim/ODDRX1F.v" "$dir/sim/sdram_model.v" "$root/tests/unit/payload/tb_payload.sv" \
         > "$dir/build.log" 2>&1 || { echo "$name: BUILD FAILED"; return 1; }

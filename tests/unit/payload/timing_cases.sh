@@ -24,7 +24,7 @@ binary() {
             "$root/rtl/payload/sdram_ctrl.v" > "$dir/sdram_ctrl.v"
         verilator --binary --timing -j 0 -O2 --top-module tb_payload -Wno-fatal -Wno-lint -Wno-style \
             -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --Mdir "$dir/obj" \
-            "$root/rtl/common/sync_bit.v" "$root/rtl/common/reset_sync.v" "$root/rtl/common/reset_stage.v" \
+            "$root/rtl/common/sync_bit.v" "$root/rtl/common/reset_sync.v" "$root/rtl/common/reset_stage.v" "$root/rtl/common/stream_register.v" \
             "$root/rtl/common/async_fifo.v" \
             "$dir/sdram_ctrl.v" "$root/rtl/payload/payload_channel.v" "$root/rtl/payload/payload_store.v" \
             "$root/sim/ecp5/ODDRX1F.v" "$root/sim/models/sdram_model.v" "$root/tests/unit/payload/tb_payload.sv" \
