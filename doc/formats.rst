@@ -164,7 +164,10 @@ as a little-endian word.
      - reserved, zero
    * - 19:16
      - rendezvous state, one bit per slice (outbound only)
-   * - 31:20
+   * - 20
+     - held: an in-order frame waits in the sender's inbound FIFO for its
+       core (outbound only)
+   * - 31:21
      - reserved, zero
 
 .. list-table:: SYNC body word
@@ -180,7 +183,10 @@ as a little-endian word.
    * - 13
      - seen: the sender has received a SYNC of this exchange; a side repeats
        its SYNC until it receives one with this bit set, then runs
-   * - 31:14
+   * - 14
+     - running: the sender is in RUN; a running side answers only a SYNC
+       with this bit clear
+   * - 31:15
      - reserved, zero
 
 Messages

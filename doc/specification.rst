@@ -109,13 +109,21 @@ acknowledgement, and on a register request.
 SYNC exchange
 ~~~~~~~~~~~~~
 
-Once up, each side sends a SYNC frame every 256 core cycles until it has
-received a SYNC from the partner. The SYNC carries the next sequence number
-expected from the partner and the state-lost flag. On receiving a SYNC, a
-side discards every unacknowledged frame below the partner's next expected
-number and resends the rest in order, then sends new frames. Normal frames
-are not sent before the partner's SYNC has been received, so nothing is
-lost and duplicates are discarded by sequence number.
+Once up, each side sends a SYNC frame every 64 core cycles until it enters
+RUN. The SYNC carries the next sequence number expected from the partner and
+the state-lost, seen and running flags (:doc:`formats`, SYNC body word). A
+side sets the seen flag once it has received a SYNC of the exchange, and
+enters RUN on a SYNC that has the seen flag. It then discards every
+unacknowledged frame below the partner's next expected number and resends
+the rest in order, then sends new frames. Normal frames are not sent before
+that, so nothing is lost and duplicates are discarded by sequence number.
+
+A side in RUN sets the running flag in every SYNC it sends. It answers every
+SYNC without the running flag once, because that SYNC comes from a partner
+still waiting in its exchange, and it ignores every SYNC with the flag. Both
+ends follow this rule. An answer is never answered, so two running sides
+cannot pass SYNC frames back and forth, and a partner whose answer was lost
+repeats its SYNC and is answered again.
 
 The matcher sets the state-lost flag in every SYNC it sends after a core
 reset, until it has received the ASIC's SYNC. It then expects sequence
@@ -166,6 +174,16 @@ buffer until the ASIC's cumulative acknowledgement covers it. On a NAK it
 resends from the acknowledgement plus one (``ev_replay``). If the oldest
 unacknowledged frame has waited ``replay_timeout`` core cycles (2,048 by
 default) without the acknowledgement advancing, it resends from that frame.
+
+The matcher acknowledges an inbound frame when the frame leaves the FIFO for
+the staging buffer, so a classifier that stalls for longer than the ASIC's
+replay timeout would make the ASIC resend a window of frames that the FIFO
+already holds. To avoid this, every LINK frame carries the held flag, which
+is set while an in-order frame waits at the head of the FIFO for a staging
+slot. The ASIC restarts its replay timer on every LINK frame with the flag.
+The flag is only set while the next acknowledgement depends on the matcher's
+core alone, and LINK frames go out at least every 256 core cycles, so a lost
+frame is still resent once the FIFO has drained.
 The window of unacknowledged frames is below 2,048, because the smallest
 sequenced frame takes 16 bytes of the buffer.
 
@@ -195,7 +213,7 @@ since the last LINK frame, when the link enters the running state, and at
 least once every 256 core cycles while the link is up. Every outbound frame
 carries the current acknowledgement, so the acknowledgement needs no LINK
 frame of its own. Inbound LINK frames from the ASIC carry its
-acknowledgement, and their credit and rendezvous fields are zero and
+acknowledgement, and their credit, rendezvous and held fields are zero and
 ignored.
 
 Arrival tokens and rendezvous state

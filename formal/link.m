@@ -31,6 +31,8 @@ type
     expect: seq_t;
     lost: boolean;
     seen: boolean;
+    running: boolean;
+    held: boolean;
   end;
 
   channel_t: record
@@ -59,6 +61,9 @@ type
 
     -- highest sequence number the ASIC may send
     limit: seq_t;
+
+    -- the partner's last LINK frame said that a frame waits in its FIFO
+    partner_held: boolean;
   end;
 
 var
@@ -227,7 +232,11 @@ begin
     end;
   elsif side[s].phase = RUN then
     assert f.seen "SYNC that has not seen ours while we run";
-    side[s].sync_answer := true;
+    -- a running side answers only a partner still in its exchange, so
+    -- two running sides never pass a SYNC back and forth
+    if !f.running then
+      side[s].sync_answer := true;
+    end;
   end;
 end;
 
@@ -287,6 +296,7 @@ begin
     side[s].sync_answer := false;
     side[s].nak_pending := false;
     side[s].nak_sent := false;
+    side[s].partner_held := false;
     channel[s].count := 0;
     undefine channel[s].slot;
   end;
@@ -454,6 +464,7 @@ ruleset s: side_t do
     f.expect := side[s].expected;
     f.lost := side[s].lost;
     f.seen := side[s].have_partner;
+    f.running := side[s].phase = RUN;
     push(s, f);
     side[s].sync_answer := false;
     normalize();
@@ -490,6 +501,7 @@ ruleset s: side_t do
     f.ack := seq_sub(side[s].expected, 1);
     if s = MATCHER then
       f.credit := seq_add(f.ack, WINDOW);
+      f.held := fifo_count > 0 & staged;
     end;
     push(s, f);
     normalize();
@@ -510,8 +522,12 @@ ruleset s: side_t do
     normalize();
   end;
 
+  -- the ASIC's timer does not expire while the matcher reports a frame
+  -- waiting in its FIFO, since that frame's acknowledgement waits only for
+  -- the matcher's core
   rule "replay timer"
     side[s].phase = RUN & side[s].count > 0
+    & (s = MATCHER | !side[s].partner_held)
   ==>
   begin
     round_done := false;
@@ -556,6 +572,7 @@ ruleset s: side_t do
           if side[r].phase = RUN then
             assert seq_sub(f.credit, side[r].limit) < HALF "credit limit moved back";
             side[r].limit := f.credit;
+            side[r].partner_held := f.held;
           end;
         elsif !ACKS_PAST_FIFO then
           if fifo_count < FIFO_FRAMES then

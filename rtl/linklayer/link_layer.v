@@ -110,11 +110,12 @@ module link_layer (
     assign tx_rx_locked = rx_locked;
     assign rx_retrain   = retrain_hold;
 
-    // SYNC body: next expected, state lost, seen
-    wire        sync_lost   = sync_word[12];
-    wire        sync_seen   = sync_word[13];
-    wire [11:0] sync_expect = sync_word[11:0];
-    wire [17:0] unused_sync_reserved = sync_word[31:14];
+    // SYNC body: next expected, state lost, seen, running
+    wire        sync_lost    = sync_word[12];
+    wire        sync_seen    = sync_word[13];
+    wire        sync_running = sync_word[14];
+    wire [11:0] sync_expect  = sync_word[11:0];
+    wire [16:0] unused_sync_reserved = sync_word[31:15];
 
     wire link_lost   = !rx_link_up || tx_retrain;
     wire sync_in     = sync_valid && phase == P_SYNC;
@@ -218,6 +219,16 @@ module link_layer (
         .expected(expected), .rx_idle(rx_idle), .gap_found(gap_found),
         .ev_duplicate(ev_duplicate), .ev_seq_gap(ev_seq_gap), .err_malformed(err_rx_frame));
 
+    // an in-order frame waits in the FIFO for a staging slot, so its
+    // acknowledgement waits only for the classifier; LINK frames report it
+    // and the ASIC holds its replay timer meanwhile
+    reg inbound_held;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            inbound_held <= 1'b0;
+        else
+            inbound_held <= run && rxf_valid && !rxf_ready;
+
     // control frames
     reg         link_request, nak_request, sync_request;
     reg         nak_sent;
@@ -235,8 +246,8 @@ module link_layer (
     localparam [11:0] NONE_SENT   = 12'd0 - LIMIT_AHEAD;
 
     wire [11:0] credit_limit = expected + LIMIT_AHEAD;
-    wire [31:0] link_body    = {12'd0, rendezvous_state, 4'd0, credit_limit};
-    wire [31:0] sync_body    = {18'd0, have_partner && !restarting, state_lost, expected};
+    wire [31:0] link_body    = {11'd0, inbound_held, rendezvous_state, 4'd0, credit_limit};
+    wire [31:0] sync_body    = {17'd0, run, have_partner && !restarting, state_lost, expected};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -285,7 +296,8 @@ module link_layer (
             if (nak_taken)
                 nak_request <= 1'b0;
 
-            // SYNC: repeated while in SYNC, answered once per SYNC in RUN
+            // SYNC: repeated while in SYNC; in RUN only a partner still in
+            // its exchange is answered, or two running ends keep a SYNC going
             if (phase == P_SYNC) begin
                 sync_timer <= sync_timer + 6'd1;
                 if (sync_timer == SYNC_PERIOD && !restarting)
@@ -293,10 +305,10 @@ module link_layer (
             end else begin
                 sync_timer <= 6'd0;
             end
-            if (run && sync_valid)
-                sync_request <= 1'b1;
             if (sync_taken)
                 sync_request <= 1'b0;
+            if (run && sync_valid && !sync_running)
+                sync_request <= 1'b1;
 
             if (phase == P_TRAIN) begin
                 link_request <= 1'b0;

@@ -32,9 +32,9 @@ module link_outbound (
     input  wire        nak_request,
     input  wire        sync_request,
     input  wire [31:0] sync_body,
-    output reg         link_taken,
-    output reg         nak_taken,
-    output reg         sync_taken,
+    output wire        link_taken,
+    output wire        nak_taken,
+    output wire        sync_taken,
 
     output reg  [11:0] base_seq,
     output reg  [11:0] next_seq,
@@ -172,6 +172,13 @@ module link_outbound (
     wire        mem_read    = a_advance && rd_in_frame;
     wire        rd_end      = rd_beat == rd_length - 4'd1;
 
+    // control frames are taken in the cycle they are loaded, so the request
+    // is cleared at the same edge and never sends a second frame
+    wire        control_slot = a_advance && !rd_in_frame;
+    assign nak_taken  = control_slot && nak_request;
+    assign sync_taken = control_slot && !nak_request && sync_request;
+    assign link_taken = control_slot && !nak_request && !sync_request && link_request;
+
     always @(posedge clk)
         if (mem_read)
             mem_q <= replay_mem[send_addr[10:0]];
@@ -218,17 +225,11 @@ module link_outbound (
             txf_data        <= 64'd0;
             txf_last        <= 1'b0;
             txf_half        <= 1'b0;
-            link_taken      <= 1'b0;
-            nak_taken       <= 1'b0;
-            sync_taken      <= 1'b0;
             timer           <= 16'd0;
             ev_replay       <= 1'b0;
             err_ack         <= 1'b0;
             err_frame       <= 1'b0;
         end else begin
-            link_taken <= 1'b0;
-            nak_taken  <= 1'b0;
-            sync_taken <= 1'b0;
             ev_replay  <= 1'b0;
             err_ack    <= 1'b0;
             err_frame  <= 1'b0;
@@ -327,19 +328,16 @@ module link_outbound (
                     a_control      <= 1'b1;
                     a_last         <= 1'b1;
                     a_control_data <= {32'd0, `FT_NAK, 12'd0, rx_ack, 4'd0};
-                    nak_taken      <= 1'b1;
                 end else if (sync_request) begin
                     a_valid        <= 1'b1;
                     a_control      <= 1'b1;
                     a_last         <= 1'b1;
                     a_control_data <= {sync_body, `FT_SYNC, 12'd0, rx_ack, 4'd0};
-                    sync_taken     <= 1'b1;
                 end else if (link_request) begin
                     a_valid        <= 1'b1;
                     a_control      <= 1'b1;
                     a_last         <= 1'b1;
                     a_control_data <= {link_body, `FT_LINK, 12'd0, rx_ack, 4'd0};
-                    link_taken     <= 1'b1;
                 end else if (replay_pending || send_stale) begin
                     send_seq       <= base_seq;
                     send_addr      <= base_addr;

@@ -127,7 +127,6 @@ module asic_link #(
     reg      restarted_epoch = 1'b0;
     reg      send_sync = 1'b0;
     integer  sync_timer = 0;
-    integer  sync_sent_ui = 0;
     reg      send_nak = 1'b0;
     reg      need_link = 1'b0;
     integer  link_timer = 0;
@@ -144,6 +143,7 @@ module asic_link #(
     realtime ack_time = 0;
     integer  replays = 0;
     integer  timeouts = 0;
+    integer  link_events = 0;
     integer  naks_received = 0;
     integer  naks_sent = 0;
 
@@ -558,10 +558,9 @@ module asic_link #(
                 send_nak = 1'b0;
                 naks_sent = naks_sent + 1;
             end else if (send_sync) begin
-                txw[1] = {18'd0, have_partner, MATCHER && restarts == 0, rx_next[11:0]};
+                txw[1] = {17'd0, sync_seen, have_partner, MATCHER && restarts == 0, rx_next[11:0]};
                 load_frame(T_SYNC, 0, 0, 1);
                 send_sync = 1'b0;
-                sync_sent_ui = ui_count;
             end else if (need_link || link_timer >= 256) begin
                 txw[1] = MATCHER ? {20'd0, rx_next[11:0] + 12'd77} : 32'd0;
                 load_frame(T_LINK, 0, 0, 1);
@@ -900,6 +899,9 @@ module asic_link #(
                     T_LINK: begin
                         credit_limit = frame_words[1][11:0];
                         have_credit = 1'b1;
+                        // a frame held in the matcher's FIFO restarts the replay timer
+                        if (frame_words[1][20] && sync_seen)
+                            ack_time = $realtime;
                         if (frame_words[1][19:16] != rv_mask && !DUMPING) begin
                             rv_mask = frame_words[1][19:16];
                             $fdisplay(obs, "V 0x%0h", rv_mask);
@@ -938,16 +940,12 @@ module asic_link #(
     endtask
 
     // SYNC exchange: a side repeats its SYNC until a SYNC with the seen flag
-    // arrives, answers every SYNC once it runs, and acts on a state-lost
-    // flag once per exchange
+    // arrives, once it runs answers every SYNC without the running flag, and
+    // acts on a state-lost flag once per exchange
     task automatic rx_sync(input [31:0] body);
         integer delta;
         begin
-            // a running side answers a SYNC only when it has sent none for
-            // 1,000 words: a partner still in its exchange repeats its SYNC
-            // and gets the answer, while an answer to an answer is dropped,
-            // so two running sides never keep a SYNC going between them.
-            if (!have_partner || (sync_seen && ui_count - sync_sent_ui > 4000))
+            if (!have_partner || (sync_seen && !body[14]))
                 send_sync = 1'b1;
             have_partner = 1'b1;
             if (body[12] && !restarted_epoch && !DUMPING) begin
@@ -1292,6 +1290,8 @@ module asic_link #(
             end else if (kind == "E") begin
                 rc = $fscanf(stim, " %h %h %h %h", code, a, b, c);
                 $fdisplay(obs, "# event %0d %0h %0h %0h at %0t ps", code, a, b, c, $time);
+                if (code <= 3 || (code == 4 && a != 2 && a != 4))
+                    link_events = link_events + 1;
                 case (code)
                     1: push_marker(1, a);
                     2: push_marker(2, a);
@@ -1355,6 +1355,12 @@ module asic_link #(
 
     task automatic finish_run(input integer watchdog);
         begin
+            // a case without CRC errors, drops, cuts or rx, tx and core
+            // resets must run on one clean link
+            if (link_events == 0 && !DUMPING &&
+                (ups > 1 || replays != 0 || timeouts != 0 || naks_sent != 0 || naks_received != 0 ||
+                 crc_errors != 0 || duplicates != 0))
+                note_error("replay, time-out, NAK or link loss on a clean link", replays, timeouts);
             $fdisplay(obs, "# link ups %0d, restarts %0d, frames sent %0d, replayed %0d, timeouts %0d",
                       ups, restarts, tx_next, replays, timeouts);
             $fdisplay(obs, "# NAKs sent %0d received %0d, CRC errors injected %0d, outbound CRC errors %0d, duplicates %0d",

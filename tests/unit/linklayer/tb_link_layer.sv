@@ -16,6 +16,8 @@ module tb_link_layer;
     integer payload_frames;  // PAYLOAD frames per inbound message end
     integer retrain_at, retrain2_at, reset_at;
     integer last_beat_drop_at;   // link lost as an accepted frame's last beat is read
+    integer stall_from, stall_until;   // classifier stopped, ASIC must not time out
+    integer clean_case;      // no loss, retrain or reset: no replay of any kind
     integer watermark_test;
     integer ack_range_at;    // cycle of one acknowledgement outside the window
     integer limit_cycles;
@@ -134,6 +136,8 @@ module tb_link_layer;
     integer a_limit = 4095;
     integer a_have_credit = 0;
     integer a_timer = 0;
+    integer a_timeouts = 0;
+    integer a_dup = 0;
     integer a_busy_until = 0;
     integer a_link_timer = 0;
     integer a_sync_timer = 0;
@@ -237,7 +241,7 @@ module tb_link_layer;
     end
 
     always @(posedge clk) begin
-        if (rxf_valid && rxf_ready) begin
+        if (rxf_valid && rxf_ready && rf_k.size() > 0) begin
             if (rxf_last) begin
                 rf_beats = rf_beats - (in_len[rf_k[0]] + 1);
                 void'(rf_k.pop_front()); void'(rf_seq.pop_front()); void'(rf_ack.pop_front());
@@ -251,7 +255,8 @@ module tb_link_layer;
     // classifier model
     always @(posedge clk) begin
         arr_delivered_valid <= 0;
-        msg_ready <= ($urandom % 1000) >= msg_stall && !(payload_frames > 0 && ob_made - ob_fed_n > 40);
+        msg_ready <= ($urandom % 1000) >= msg_stall && !(payload_frames > 0 && ob_made - ob_fed_n > 40)
+                     && !(cycle >= stall_from && cycle < stall_until);
         if (msg_valid && msg_ready) begin
             if (msg_data !== {in_word(cls_k, 2 * cls_beat + 1), in_word(cls_k, 2 * cls_beat)})
                 fail($sformatf("inbound frame %0d beat %0d data %016x", cls_k, cls_beat, msg_data));
@@ -423,7 +428,7 @@ module tb_link_layer;
     endtask
 
     // ASIC
-    task asic_send(input integer t, input integer s, input integer w, input integer k);
+    task automatic asic_send(input integer t, input integer s, input integer w, input integer k);
         begin
             iw_type.push_back(t); iw_seq.push_back(s); iw_ack.push_back((a_exp_seq - 1) & 4095);
             iw_word.push_back(w); iw_k.push_back(k); iw_time.push_back(cycle + wire_delay);
@@ -535,6 +540,7 @@ module tb_link_layer;
                 if (a_timer > asic_timeout) begin
                     a_send_k = a_base_k;
                     a_timer = 0;
+                    a_timeouts = a_timeouts + 1;
                 end
             end
 
@@ -551,7 +557,7 @@ module tb_link_layer;
                     a_nak_pending = 0;
                     a_busy_until = cycle + 2;
                 end else if (asic_phase == 2 && a_sync_answer) begin
-                    asic_send(`FT_SYNC, 0, {18'd0, 1'b1, 1'b0, a_exp_seq[11:0]}, 0);
+                    asic_send(`FT_SYNC, 0, {17'd0, 1'b1, 1'b1, 1'b0, a_exp_seq[11:0]}, 0);
                     a_sync_answer = 0;
                     a_busy_until = cycle + 2;
                 end else if (asic_phase == 2 && a_link_timer >= 200) begin
@@ -593,7 +599,8 @@ module tb_link_layer;
                 end else if (asic_phase == 2) begin
                     if (!w[13])
                         fail("SYNC without seen while the ASIC runs");
-                    a_sync_answer = 1;
+                    if (!w[14])
+                        a_sync_answer = 1;
                 end
             end else if (asic_phase == 2) begin
                 asic_free(ack);
@@ -606,13 +613,17 @@ module tb_link_layer;
                         ;
                     a_limit = w[11:0];
                     rv_seen = rv_seen | (w[19:16] != 0);
+                    if (w[20])
+                        a_timer = 0;
                 end else if (t == `FT_CMPL || t == `FT_PAYLOAD) begin
                     if (s == a_exp_seq) begin
                         a_exp_seq = (a_exp_seq + 1) & 4095;
                         a_exp_n = a_exp_n + 1;
                         delivered_out = delivered_out + 1;
                         a_nak_sent = 0;
-                    end else if (((s - a_exp_seq) & 4095) < 2048) begin
+                    end else if (((s - a_exp_seq) & 4095) >= 2048) begin
+                        a_dup = a_dup + 1;
+                    end else begin
                         if (!a_nak_sent) begin
                             a_nak_pending = 1;
                             a_nak_sent = 1;
@@ -636,6 +647,38 @@ module tb_link_layer;
                 fail($sformatf("credit limit %0d beyond expected %0d + window", a_limit, dut.expected));
         end
 
+    // SYNC answers: while it runs the DUT answers each SYNC without the
+    // running flag once and never one with it; the exchange SYNC it had
+    // queued when it entered RUN may still go
+    integer sync_owed = 0;
+    integer sync_stray = 0;
+    integer run_cycles = 0;
+    always @(posedge clk)
+        if (!rst) begin
+            run_cycles = link_up ? run_cycles + 1 : 0;
+            if (sync_valid && link_up && !sync_word[14])
+                sync_owed = sync_owed + 1;
+            if (dut.sync_taken && dut.run) begin
+                if (dut.sync_body[14] !== 1'b1 || dut.sync_body[13] !== 1'b1)
+                    fail($sformatf("SYNC sent in RUN with body %08x", dut.sync_body));
+                if (sync_owed > 0)
+                    sync_owed = sync_owed - 1;
+                else if (run_cycles > 4)
+                    fail("SYNC sent in RUN without a SYNC to answer");
+            end
+            if (!link_up)
+                sync_owed = 0;
+        end
+
+    // a running partner's SYNCs and an exchange SYNC, sent while both run
+    integer sync_script_at;
+    always @(posedge clk)
+        if (sync_script_at != 0 && asic_phase == 2 && link_up && cycle >= sync_script_at
+            && sync_stray < 6 && cycle % 300 == 0) begin
+            asic_send(`FT_SYNC, 0, {17'd0, sync_stray != 4, 1'b1, 1'b0, a_exp_seq[11:0]}, 0);
+            sync_stray = sync_stray + 1;
+        end
+
     // scripted events
     always @(posedge clk) begin
         if (retrain_at != 0 && cycle == retrain_at) line_down_until <= cycle + 400;
@@ -645,19 +688,22 @@ module tb_link_layer;
     initial begin
         if (!$value$plusargs("case=%s", case_name)) case_name = "basic";
         n_in = 600; loss_in = 0; loss_out = 0; asic_timeout = 4000; msg_stall = 0; payload_frames = 0;
-        retrain_at = 0; retrain2_at = 0; reset_at = 0; last_beat_drop_at = 0; watermark_test = 0; ack_range_at = 0; limit_cycles = 200000;
+        retrain_at = 0; retrain2_at = 0; reset_at = 0; last_beat_drop_at = 0;
+        sync_script_at = 0; stall_from = 0; stall_until = 0; clean_case = 0; watermark_test = 0; ack_range_at = 0; limit_cycles = 200000;
         high_watermark = 768; low_watermark = 512; replay_timeout = 2048;
-        if (case_name == "basic") ;
+        if (case_name == "basic") clean_case = 1;
         else if (case_name == "loss") begin loss_in = 30; loss_out = 30; end
         else if (case_name == "duplicates") begin asic_timeout = 60; replay_timeout = 100; end
-        else if (case_name == "credit_exhaustion") begin msg_stall = 950; n_in = 400; end
+        else if (case_name == "credit_exhaustion") begin msg_stall = 950; n_in = 400; clean_case = 1; end
         else if (case_name == "r5_burst") begin payload_frames = 4; n_in = 400; retrain_at = 3000; loss_out = 5; end
         else if (case_name == "retrain_mid_frame") begin retrain_at = 4000; retrain2_at = 9001; loss_in = 10; end
         else if (case_name == "retrain_last_beat") begin last_beat_drop_at = 3000; end
+        else if (case_name == "sync_answer") begin sync_script_at = 3000; clean_case = 1; end
+        else if (case_name == "core_stall") begin stall_from = 2000; stall_until = 8000; clean_case = 1; end
         else if (case_name == "reset_sync_lost") begin reset_at = 6000; end
         else if (case_name == "reset_with_outstanding") begin reset_at = 5000; msg_stall = 900; loss_in = 10; end
-        else if (case_name == "watermark") begin watermark_test = 1; high_watermark = 12; low_watermark = 6; n_in = 400; end
-        else if (case_name == "ack_range") begin ack_range_at = 3000; end
+        else if (case_name == "watermark") begin watermark_test = 1; high_watermark = 12; low_watermark = 6; n_in = 400; clean_case = 1; end
+        else if (case_name == "ack_range") begin ack_range_at = 3000; clean_case = 1; end
         else begin $display("FAIL unknown case %s", case_name); $finish; end
 
         // inbound frames: messages of 0 to 3 PART frames and an END frame
@@ -704,6 +750,14 @@ module tb_link_layer;
                 fail("rendezvous state never set");
             if (watermark_test && rendezvous_state != 0)
                 fail("rendezvous state not cleared after the completions");
+            if (clean_case && (a_timeouts != 0 || a_dup != 0 || n_nak_sent != 0 || n_nak_recv != 0
+                               || n_dup != 0 || n_gap != 0 || n_retrain != 0))
+                fail($sformatf("clean link: ASIC time-outs %0d duplicates %0d, DUT NAKs %0d/%0d duplicates %0d gaps %0d retrains %0d",
+                               a_timeouts, a_dup, n_nak_sent, n_nak_recv, n_dup, n_gap, n_retrain));
+            if (stall_until != 0 && a_timeouts != 0)
+                fail($sformatf("ASIC replay timer expired %0d times while the classifier stalled", a_timeouts));
+            if (sync_script_at != 0 && (sync_stray != 6 || sync_owed != 0))
+                fail($sformatf("%0d scripted SYNCs sent, %0d answers owed", sync_stray, sync_owed));
             if (last_beat_drop_at != 0 && !last_beat_done)
                 fail("the link was never lost at a last beat");
             if (ack_range_at != 0 && n_ack_range != 1)

@@ -8,9 +8,10 @@ cc -O2 -mcx16 -o build/linklayer/link build/linklayer/link.c -lpthread
 build/linklayer/link
 ```
 
-Final run: no error found, 5,907,855 states, 56,981,964 rules fired in
-154 s (exploration about 45 s, the rest proving the liveness property),
-350 MB.
+Final run (`make model-link`, after the held flag): no error found,
+7,791,280 states, 72,057,077 rules fired in 275 s, on a machine loaded to
+about 45 by other jobs. Run 5 below needed 154 s on a quiet machine, so the
+margin to the five-minute limit is smaller than it looks here.
 
 ## How the size was reached
 
@@ -21,6 +22,12 @@ Final run: no error found, 5,907,855 states, 56,981,964 rules fired in
 | 3 | canonical form (rotation of sequence numbers and data) | 34 M states at 5 minutes, not finished |
 | 4 | 1 frame per wire, one liveness property | 5.45 M states, 129 s, no error |
 | 5 | committed frames kept in the FIFO over a retrain, state loss taken only with the FIFO empty | 5.91 M states, 154 s, no error |
+| 6 | running flag in SYNC frames, a running side answers only a SYNC without it | 4.19 M states, 166 s, no error |
+| 7 | held flag in the matcher's LINK frames, the ASIC's replay timer held while it is set | 7.79 M states, 275 s, no error |
+
+Run 6 has fewer states than run 5 because two running sides no longer
+answer each other's SYNC frames. Run 7 adds a flag to every LINK frame in
+flight and one to the ASIC's state.
 
 Run 1 found the credit fault: after the matcher's reset the ASIC resent its
 renumbered frames before it had any credit. Every ASIC transmission is now
@@ -37,6 +44,12 @@ Each check was seen to fail on a copy in the build folder:
 | same, that assertion removed | assertion "partner expects a frame never sent" |
 | state loss taken with frames still in the FIFO | assertion "frame delivered out of order, twice or not at all" |
 | LINK frames repeat the ASIC's own limit | liveness violated |
+| a running side answers no SYNC (run 6 rules) | no error, 1.41 M states, 52 s |
+
+The last copy passes because a retrain is always possible and the liveness
+property asks only that delivery stays reachable. The answer to a SYNC
+without the running flag is checked in the link-layer bench instead
+(`sync_answer`), which also fails on the old rule of answering every SYNC.
 
 Not checked: two frames in flight on a wire (run 3 did not finish), and the
 fault copy for acknowledgements behind the FIFO with losses and resets on
