@@ -239,12 +239,22 @@ Outbound frame selection
 Outbound frames go in this priority order: NAK and SYNC, then LINK, which
 the link layer adds, then CMPL frames (round robin over the four slices and
 the classifier), then PAYLOAD frames (each slice in the order of its
-completions), which the completion builder orders. A frame, once started into the outbound FIFO, is
-written on consecutive core cycles. The link layer commits the next frame to
-the outbound FIFO only when the beats still queued there ahead of it cover
-no more than the time the new frame needs to cross, so a completion waits
-on the wire behind at most one frame already committed. ``link_tx`` never
-runs dry inside a frame.
+completions), which the completion builder orders. The link layer numbers
+frames in the order in which they enter the replay buffer, and takes every
+frame as soon as the buffer has room, so a CMPL waits behind every PAYLOAD
+frame that entered the buffer before it and has not been read out.
+
+A CMPL frame that finds the replay buffer fully sent, the transmit pipeline
+empty and no NAK, SYNC or LINK frame waiting is written to the replay buffer
+and to the outbound FIFO in the same cycles (cut-through). Its first beat
+is offered to the outbound FIFO in the cycle after the completion builder
+offers it. Every other frame is read from the replay buffer, whose block RAM
+output feeds only a register, and its first beat reaches the outbound FIFO
+three cycles after its read starts. ``link_tx`` starts a frame on the wire
+only when all its beats are in its ring, so it never runs dry inside a
+frame, even when the beats of a cut-through frame arrive with gaps. The
+link layer does not see how full the outbound FIFO is and writes into it
+whenever it has room.
 
 Classifier
 ----------

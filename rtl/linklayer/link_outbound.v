@@ -85,15 +85,45 @@ module link_outbound (
         else
             room <= room_next;
 
+    // Transmit pipeline: stage a reads the replay buffer, stage m takes the
+    // block RAM output into a plain register, stage b drives the
+    // transmitter. A CMPL that finds everything idle skips a and m and is
+    // written to the replay buffer and stage b at once (cut-through).
+    reg         a_valid, a_first, a_last, a_control;
+    reg  [63:0] a_control_data;
+    reg  [11:0] a_seq;
+    reg  [63:0] mem_q;
+    reg         m_valid, m_first, m_last, m_control;
+    reg  [63:0] m_data, m_control_data;
+    reg  [11:0] m_seq;
+    reg         through;
+
+    wire b_advance = !txf_valid || txf_ready;
+    wire m_advance = !m_valid || b_advance;
+    wire a_advance = !a_valid || m_advance;
+
+    wire [11:0] send_offset = send_seq - base_seq;
+    wire        send_stale  = send_offset > frames_held;
+
     // writer
     localparam [1:0] W_IDLE = 2'd0, W_BODY = 2'd1, W_TAIL = 2'd2, W_SKIP = 2'd3;
 
     reg [1:0]  wstate;
     reg [31:0] wr_hold;
     reg [3:0]  wr_beats;
+    reg        skip_rest;
 
-    wire type_ok   = (ob_type == `FT_CMPL) || (ob_type == `FT_PAYLOAD);
-    assign ob_ready = (wstate == W_IDLE && room && !restart_pending) || wstate == W_BODY || wstate == W_SKIP;
+    wire type_ok  = (ob_type == `FT_CMPL) || (ob_type == `FT_PAYLOAD);
+    wire is_cmpl  = ob_type == `FT_CMPL;
+
+    wire start_open = room && !restart_pending;
+
+    wire line_idle     = run && send_seq == next_seq && !rd_in_frame && !a_valid && !m_valid
+                         && !replay_pending && !nak_request && !sync_request && !link_request;
+    wire through_start = wstate == W_IDLE && is_cmpl && line_idle && b_advance;
+
+    assign ob_ready = (wstate == W_IDLE && start_open) || (wstate == W_BODY && (!through || b_advance))
+                      || wstate == W_SKIP;
     wire ob_fire   = ob_valid && ob_ready;
 
     reg         mem_we;
@@ -121,7 +151,12 @@ module link_outbound (
         if (mem_we)
             replay_mem[wr_addr[10:0]] <= mem_wdata;
 
-    wire commit = (wstate == W_TAIL);
+    wire commit = wstate == W_TAIL && (!through || b_advance);
+
+    // beats of a cut-through frame, to stage b as they are written
+    wire        through_first = ob_fire && through_start;
+    wire        through_beat  = through_first || (through && mem_we && (wstate != W_TAIL || commit));
+    wire [63:0] through_data  = through_first ? {ob_data[31:0], ob_type, next_seq, rx_ack, ob_aux} : mem_wdata;
 
     always @(posedge clk)
         if (commit) begin
@@ -156,25 +191,15 @@ module link_outbound (
             check_base_addr <= (ack_next == next_seq) ? commit_addr : ack_start;
         end
 
-    // reader and transmit pipeline: stage a is the memory read register,
-    // stage b drives the transmitter
-    reg         a_valid, a_first, a_last, a_control;
-    reg  [63:0] a_control_data;
-    reg  [11:0] a_seq;
-    reg  [63:0] mem_q;
-
-    wire b_advance = !txf_valid || txf_ready;
-    wire a_advance = !a_valid || b_advance;
-
-    wire [11:0] send_offset = send_seq - base_seq;
-    wire        send_stale  = send_offset > frames_held;
+    // reader, held while a cut-through frame owns stage b
+    wire        reader_free = !through && !through_first;
     wire        can_send    = run && send_seq != next_seq && !restart_pending;
     wire        mem_read    = a_advance && rd_in_frame;
     wire        rd_end      = rd_beat == rd_length - 4'd1;
 
     // control frames are taken in the cycle they are loaded, so the request
     // is cleared at the same edge and never sends a second frame
-    wire        control_slot = a_advance && !rd_in_frame;
+    wire        control_slot = a_advance && !rd_in_frame && reader_free;
     assign nak_taken  = control_slot && nak_request;
     assign sync_taken = control_slot && !nak_request && sync_request;
     assign link_taken = control_slot && !nak_request && !sync_request && link_request;
@@ -183,7 +208,7 @@ module link_outbound (
         if (mem_read)
             mem_q <= replay_mem[send_addr[10:0]];
 
-    wire [63:0] first_beat = {mem_q[63:28], a_seq, rx_ack, mem_q[3:0]};
+    wire [63:0] first_beat = {m_data[63:28], m_seq, rx_ack, m_data[3:0]};
 
     // replay timer
     reg [15:0] timer;
@@ -197,6 +222,8 @@ module link_outbound (
             wstate          <= W_IDLE;
             wr_hold         <= 32'd0;
             wr_beats        <= 4'd0;
+            skip_rest       <= 1'b0;
+            through         <= 1'b0;
             wr_addr         <= 12'd0;
             wr_frame_start  <= 12'd0;
             commit_addr     <= 12'd0;
@@ -221,6 +248,13 @@ module link_outbound (
             a_control       <= 1'b0;
             a_control_data  <= 64'd0;
             a_seq           <= 12'd0;
+            m_valid         <= 1'b0;
+            m_first         <= 1'b0;
+            m_last          <= 1'b0;
+            m_control       <= 1'b0;
+            m_data          <= 64'd0;
+            m_control_data  <= 64'd0;
+            m_seq           <= 12'd0;
             txf_valid       <= 1'b0;
             txf_data        <= 64'd0;
             txf_last        <= 1'b0;
@@ -241,6 +275,8 @@ module link_outbound (
                         wr_hold        <= ob_data[63:32];
                         wr_beats       <= 4'd1;
                         wr_frame_start <= wr_addr;
+                        skip_rest      <= 1'b0;
+                        through        <= through_start;
                         if (!type_ok) begin
                             err_frame <= 1'b1;
                             if (!ob_last)
@@ -252,7 +288,12 @@ module link_outbound (
                     end
                 W_BODY:
                     if (ob_fire) begin
-                        if (wr_beats == MAX_BODY_BEATS) begin
+                        if (wr_beats == MAX_BODY_BEATS && through) begin
+                            // already on its way, so it is cut at the limit
+                            err_frame <= 1'b1;
+                            skip_rest <= !ob_last;
+                            wstate    <= W_TAIL;
+                        end else if (wr_beats == MAX_BODY_BEATS) begin
                             err_frame <= 1'b1;
                             wr_addr   <= wr_frame_start;
                             wstate    <= ob_last ? W_IDLE : W_SKIP;
@@ -264,12 +305,19 @@ module link_outbound (
                                 wstate <= W_TAIL;
                         end
                     end
-                W_TAIL: begin
-                    wr_addr     <= wr_addr + 12'd1;
-                    commit_addr <= wr_addr + 12'd1;
-                    next_seq    <= next_seq + 12'd1;
-                    wstate      <= W_IDLE;
-                end
+                W_TAIL:
+                    if (commit) begin
+                        wr_addr     <= wr_addr + 12'd1;
+                        commit_addr <= wr_addr + 12'd1;
+                        next_seq    <= next_seq + 12'd1;
+                        through     <= 1'b0;
+                        wstate      <= skip_rest ? W_SKIP : W_IDLE;
+                        // a cut-through frame has been sent, the reader skips it
+                        if (through) begin
+                            send_seq  <= next_seq + 12'd1;
+                            send_addr <= wr_addr + 12'd1;
+                        end
+                    end
                 default:
                     if (ob_fire && ob_last)
                         wstate <= W_IDLE;
@@ -302,17 +350,34 @@ module link_outbound (
             end
 
             // transmit pipeline
-            if (b_advance) begin
-                txf_valid <= a_valid;
-                txf_last  <= a_last;
-                txf_half  <= a_last && !a_control;
-                txf_data  <= a_control ? a_control_data : a_first ? first_beat : mem_q;
+            if (through_beat) begin
+                txf_valid <= 1'b1;
+                txf_last  <= wstate == W_TAIL;
+                txf_half  <= wstate == W_TAIL;
+                txf_data  <= through_data;
+            end else if (b_advance) begin
+                txf_valid <= m_valid;
+                txf_last  <= m_last;
+                txf_half  <= m_last && !m_control;
+                txf_data  <= m_control ? m_control_data : m_first ? first_beat : m_data;
+            end
+
+            if (m_advance) begin
+                m_valid        <= a_valid;
+                m_first        <= a_first;
+                m_last         <= a_last;
+                m_control      <= a_control;
+                m_seq          <= a_seq;
+                m_data         <= mem_q;
+                m_control_data <= a_control_data;
             end
 
             if (a_advance) begin
                 a_valid   <= 1'b0;
                 a_control <= 1'b0;
-                if (rd_in_frame) begin
+                if (!reader_free) begin
+                    // stage b belongs to the cut-through frame
+                end else if (rd_in_frame) begin
                     a_valid   <= 1'b1;
                     a_first   <= rd_beat == 4'd0;
                     a_last    <= rd_end;

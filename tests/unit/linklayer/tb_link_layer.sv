@@ -335,6 +335,69 @@ module tb_link_layer;
         cmp_gap = (cmp_gap + 1) % 7;
     end
 
+    // outbound latency: cycles from a frame's first beat offered on ob to its
+    // first beat on txf; a CMPL offered to an idle link layer must take at
+    // most 2
+    localparam IDLE_CYCLES = 2;
+    integer offer_cycle [0:MAXF-1];
+    integer offer_idle  [0:MAXF-1];
+    integer entry_seen  [0:MAXF-1];
+    integer cmpl_latency[$];
+    integer idle_latency[$];
+    always @(negedge clk)
+        if (!rst && ob_valid && ob_beat == 0 && offer_cycle[ob_fed_n] < 0) begin
+            offer_cycle[ob_fed_n] = cycle;
+            offer_idle[ob_fed_n]  = dut.outbound.wstate == 0 && dut.outbound.line_idle && !txf_valid;
+        end
+    always @(posedge clk)
+        if (!rst && txf_valid && txf_ready && txf_data[31:28] == `FT_CMPL) begin : entry
+            integer n, wait_cycles;
+            n = txf_data[63:48];
+            if (n < ob_made && !entry_seen[n] && offer_cycle[n] >= 0) begin
+                entry_seen[n] = 1;
+                wait_cycles = cycle - offer_cycle[n];
+                cmpl_latency.push_back(wait_cycles);
+                if (offer_idle[n]) begin
+                    idle_latency.push_back(wait_cycles);
+                    if (wait_cycles > IDLE_CYCLES && txf_ready_seen_since(offer_cycle[n]))
+                        fail($sformatf("idle CMPL frame %0d took %0d cycles to the outbound FIFO", n, wait_cycles));
+                end
+            end
+        end
+
+    // a stalled outbound FIFO excuses the idle bound
+    integer txf_stall_cycle = -1;
+    always @(posedge clk)
+        if (txf_valid && !txf_ready)
+            txf_stall_cycle = cycle;
+    function automatic integer txf_ready_seen_since(input integer from);
+        txf_ready_seen_since = txf_stall_cycle < from;
+    endfunction
+
+    // minimum, median and maximum by counting, since Icarus has no sort()
+    function automatic string latency_summary(input integer dummy);
+        integer count [0:1023];
+        integer low, high, median, seen, k;
+        for (k = 0; k < 1024; k++) count[k] = 0;
+        low = 1023; high = 0;
+        foreach (cmpl_latency[i]) begin
+            k = cmpl_latency[i] > 1023 ? 1023 : cmpl_latency[i];
+            count[k] = count[k] + 1;
+            if (k < low) low = k;
+            if (k > high) high = k;
+        end
+        seen = 0; median = -1;
+        for (k = 0; k < 1024; k++) begin
+            seen = seen + count[k];
+            if (median < 0 && seen > cmpl_latency.size() / 2) median = k;
+        end
+        if (cmpl_latency.size() == 0)
+            latency_summary = "no CMPL";
+        else
+            latency_summary = $sformatf("CMPL to txf min %0d median %0d max %0d over %0d, %0d offered idle",
+                                        low, median, high, cmpl_latency.size(), idle_latency.size());
+    endfunction
+
     // token and rendezvous check against the DUT's own inputs
     integer tok_seen [0:3];
     always @(posedge clk)
@@ -721,6 +784,7 @@ module tb_link_layer;
             end
         end
         for (int s = 0; s < 4; s++) begin tok_model[s] = 0; rv_model[s] = 0; end
+        for (int n = 0; n < MAXF; n++) begin offer_cycle[n] = -1; offer_idle[n] = 0; entry_seen[n] = 0; end
 
         rst = 1;
         repeat (5) @(posedge clk);
@@ -766,6 +830,9 @@ module tb_link_layer;
             $display("%s: cycles %0d in %0d out %0d naks %0d/%0d replays %0d retrains %0d dup %0d gap %0d lost %0d/%0d full %0d errors %0d",
                      case_name, cycle, cls_k, a_exp_n, n_nak_sent, n_nak_recv,
                      n_replay, n_retrain, n_dup, n_gap, n_lost_in, n_lost_out, n_discard_full, errors);
+            $display("%s: %s", case_name, latency_summary(0));
+            if (idle_latency.size() == 0 && case_name == "basic")
+                $display("FAIL %s: no CMPL frame was offered to an idle link layer", case_name);
             $finish;
         end
         if (cycle > limit_cycles) begin
