@@ -240,9 +240,12 @@ Outbound frames go in this priority order: NAK and SYNC, then LINK, which
 the link layer adds, then CMPL frames (round robin over the four slices and
 the classifier), then PAYLOAD frames (each slice in the order of its
 completions), which the completion builder orders. The link layer numbers
-frames in the order in which they enter the replay buffer, and takes every
-frame as soon as the buffer has room, so a CMPL waits behind every PAYLOAD
-frame that entered the buffer before it and has not been read out.
+frames in the order in which they enter the replay buffer, so a CMPL can
+only pass a PAYLOAD frame that has not entered it yet. A PAYLOAD frame is
+therefore taken only when every frame already in the replay buffer is being
+read out or has been sent, while a CMPL frame is taken at any time the
+buffer has room. A CMPL then waits in the link layer behind at most the
+PAYLOAD frame being written and the one being read.
 
 A CMPL frame that finds the replay buffer fully sent, the transmit pipeline
 empty and no NAK, SYNC or LINK frame waiting is written to the replay buffer

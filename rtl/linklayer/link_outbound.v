@@ -116,7 +116,10 @@ module link_outbound (
     wire type_ok  = (ob_type == `FT_CMPL) || (ob_type == `FT_PAYLOAD);
     wire is_cmpl  = ob_type == `FT_CMPL;
 
-    wire start_open = room && !restart_pending;
+    // a PAYLOAD frame starts only once every committed frame is being read
+    // or sent, so a CMPL never queues behind more than the one on its way
+    wire payload_open = send_seq == next_seq || (rd_in_frame && rd_seq + 12'd1 == next_seq);
+    wire start_open   = room && !restart_pending && (is_cmpl || payload_open || !type_ok);
 
     wire line_idle     = run && send_seq == next_seq && !rd_in_frame && !a_valid && !m_valid
                          && !replay_pending && !nak_request && !sync_request && !link_request;
