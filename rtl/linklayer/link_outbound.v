@@ -78,12 +78,14 @@ module link_outbound (
     wire        room_next      = (used_beats <= BUFFER_BEATS - MAX_FRAME_BEATS - 12'd1)
                                  && (frames_held < MAX_FRAMES - 12'd1);
     reg         room;
+    reg         payload_open;
 
     always @(posedge clk or posedge rst)
         if (rst)
             room <= 1'b0;
         else
             room <= room_next;
+
 
     // Transmit pipeline: stage a reads the replay buffer, stage m takes the
     // block RAM output into a plain register, stage b drives the
@@ -116,10 +118,11 @@ module link_outbound (
     wire type_ok  = (ob_type == `FT_CMPL) || (ob_type == `FT_PAYLOAD);
     wire is_cmpl  = ob_type == `FT_CMPL;
 
-    // a PAYLOAD frame starts only once every committed frame is being read
-    // or sent, so a CMPL never queues behind more than the one on its way
-    wire payload_open = send_seq == next_seq || (rd_in_frame && rd_seq + 12'd1 == next_seq);
-    wire start_open   = room && !restart_pending && (is_cmpl || payload_open || !type_ok);
+    // A PAYLOAD frame starts only once every committed frame is being read
+    // or sent, so a CMPL never queues behind more than the one on its way.
+    // The test is registered for timing; a cycle late it only moves a
+    // PAYLOAD by a cycle against a CMPL, never out of sequence.
+    wire start_open = room && !restart_pending && (is_cmpl || payload_open || !type_ok);
 
     wire line_idle     = run && send_seq == next_seq && !rd_in_frame && !a_valid && !m_valid
                          && !replay_pending && !nak_request && !sync_request && !link_request;
@@ -155,6 +158,13 @@ module link_outbound (
             replay_mem[wr_addr[10:0]] <= mem_wdata;
 
     wire commit = wstate == W_TAIL && (!through || b_advance);
+
+    // closed for the cycle after a commit, which the registered test misses
+    always @(posedge clk or posedge rst)
+        if (rst)
+            payload_open <= 1'b0;
+        else
+            payload_open <= !commit && (send_seq == next_seq || (rd_in_frame && rd_seq + 12'd1 == next_seq));
 
     // beats of a cut-through frame, to stage b as they are written
     wire        through_first = ob_fire && through_start;
@@ -194,8 +204,9 @@ module link_outbound (
             check_base_addr <= (ack_next == next_seq) ? commit_addr : ack_start;
         end
 
-    // reader, held while a cut-through frame owns stage b
-    wire        reader_free = !through && !through_first;
+    // reader, held while a cut-through frame owns stage b; in the cycle it
+    // starts, line_idle already leaves the reader nothing to load
+    wire        reader_free = !through;
     wire        can_send    = run && send_seq != next_seq && !restart_pending;
     wire        mem_read    = a_advance && rd_in_frame;
     wire        rd_end      = rd_beat == rd_length - 4'd1;

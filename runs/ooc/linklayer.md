@@ -18,6 +18,8 @@ the script existed. Every later row is a run of the script.
 | same RTL, static placer | 2,453 | 760 | 97 | 8 | 106.4 | 102.0 | 107.0 |
 | acknowledgement measured before it is applied | 2,479 | 810 | 97 | 8 | 114.7 | 118.3 | 111.7 |
 | credit test from expected | 2,473 | 810 | 97 | 8 | 126.0 | 127.3 | 127.6 |
+| cut-through CMPL, PAYLOAD admission, block RAM output register (5e54665 RTL) | 2,733 | | 97 | 8 | 120.3 | 116.5 | 121.1 |
+| admission test registered, reader held by the cut-through frame only | 2,691 | 928 | 97 | 8 | 123.1 | 126.0 | 125.9 |
 
 Fmax is in MHz. Yosys reports 1,181 LUT4, 262 CCU2C and 97 TRELLIS_DPR16X4
 (staging buffer and the per-frame start and length tables) for the last
@@ -66,9 +68,34 @@ was made from (`credit_base`), so the test is `expected - credit_base >=
 unit benches give the same cycle counts for every case before and after
 this step.
 
+## Outbound priority and cut-through
+
+The outbound changes for the CMPL latency (runs/top/outbound_priority.md)
+first cost the unit its margin: seed 2 ended at 116.5 MHz. Every seed ran
+from the sequence registers through the equality of `send_seq` and
+`next_seq` (PAYLOAD admission and the idle test of the cut-through path)
+into `ob_ready`, through `ob_valid` and the first cut-through beat, and on
+into the clock enables of stage a. Two changes brought it back. The stage a
+hold no longer includes the first cut-through beat, because in that cycle
+the idle test already leaves the reader nothing to load. The admission test
+is registered and closed for the cycle after a commit, which only moves a
+PAYLOAD frame by a cycle against a CMPL. The three seeds now end at 8.1,
+7.9 and 7.9 ns in the transmitter enables (`txf_valid`, `txf_data`), 6.1
+to 6.3 ns of it routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source txf_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.12 Source txf_valid_TRELLIS_FF_Q.CE
+Info: 2.02 ns logic, 6.11 ns routing
+```
+
+The replay buffer's block RAM output (`mem_q`) now feeds only the stage m
+register, so no logic follows the 4.26 ns clock-to-out. Whether Yosys
+folded that register into the DP16KD output register was not checked.
+
 ## Remaining paths
 
-At 126 to 128 MHz the three seeds end in three different places, each with
+Before the outbound changes, at 126 to 128 MHz the three seeds ended in three different places, each with
 about 7.9 ns: the inbound sequence check into the frame state enables
 (seed 1), the send offset and stale test of `link_outbound` into the
 transmit pipeline enables (seed 2), and the replay-space distances into
