@@ -168,12 +168,17 @@ with ``(s - E) mod 4096 >= 2048`` is behind).
      - as a CRC error
 
 A NAK is outstanding until *E* advances or the replay timeout passes.
+Outside RUN the link layer reads and discards every frame. A frame that
+began inside RUN and whose last beat is read outside it is discarded whole,
+and *E* does not change, so the partner resends it after the SYNC exchange.
 
 Outbound, the link layer keeps every sequenced frame in the 16 KB replay
 buffer until the ASIC's cumulative acknowledgement covers it. On a NAK it
 resends from the acknowledgement plus one (``ev_replay``). If the oldest
 unacknowledged frame has waited ``replay_timeout`` core cycles (2,048 by
 default) without the acknowledgement advancing, it resends from that frame.
+The window of unacknowledged frames is below 2,048, because the smallest
+sequenced frame takes 16 bytes of the buffer.
 
 The matcher acknowledges an inbound frame when the frame leaves the FIFO for
 the staging buffer, so a classifier that stalls for longer than the ASIC's
@@ -184,8 +189,6 @@ slot. The ASIC restarts its replay timer on every LINK frame with the flag.
 The flag is only set while the next acknowledgement depends on the matcher's
 core alone, and LINK frames go out at least every 256 core cycles, so a lost
 frame is still resent once the FIFO has drained.
-The window of unacknowledged frames is below 2,048, because the smallest
-sequenced frame takes 16 bytes of the buffer.
 
 Frame credits
 ~~~~~~~~~~~~~
