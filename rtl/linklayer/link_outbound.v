@@ -86,7 +86,6 @@ module link_outbound (
         else
             room <= room_next;
 
-
     // Transmit pipeline: stage a reads the replay buffer, stage m takes the
     // block RAM output into a plain register, stage b drives the
     // transmitter. A CMPL that finds everything idle skips a and m and is

@@ -71,8 +71,21 @@ PAYLOAD frames wait at the head of the completion builder's output queue,
 which holds back the completions behind them and in turn the slices'
 completion ports. The outcome of matching must not depend on that timing,
 so the failure points at the slice's interlock (or the path into it) under
-completion back-pressure, which the earlier timing did not reach. It was
-not traced further than the `ob` port. Without the admission (e3e7b66) the case
+completion back-pressure, which the earlier timing did not reach.
+
+A monitor on slice 3's operation streams at ab284d7 (build-folder copy with
+the monitor bound in) shows that the post was handed to the slice well
+before the arrival:
+
+```
+113875556 ps  POST seq 65 handle 6b010084 match 6359ffff7fffffff
+115564444 ps  ARR  seq 77 handle 2a3a0097 match 6359fffe7fffffff
+115742222 ps  ARR  seq 80 handle 2a3a009e match 635900027fffffff
+```
+
+The post (any source, tag 0x7fffffff) matches the arrival, and no
+operation between sequence 65 and 77 takes it, so the arrival must hit it.
+It was not traced inside the slice. Without the admission (e3e7b66) the case
 passes, but CMPL frames again queue behind every PAYLOAD frame written
 before them.
 
