@@ -170,13 +170,13 @@ module tb_link_rtl;
         end
 
         // SYNC exchange with the seen flag: run on a SYNC that has it,
-        // answer every SYNC once running
+        // answer every SYNC without the running flag once running
         if (!rx_link_up) begin
             sync_seen = 1'b0;
             have_partner = 1'b0;
             sync_timer = 255;
         end else if (sync_valid) begin
-            if (sync_seen || !have_partner)
+            if ((sync_seen && !sync_word[14]) || !have_partner)
                 sync_answer = 1'b1;
             have_partner = 1'b1;
             if (sync_word[13])
@@ -191,7 +191,7 @@ module tb_link_rtl;
                 nak_due = 1'b0;
                 naks = naks + 1;
             end else if (rx_link_up && (sync_answer || (!sync_seen && sync_timer >= 256))) begin
-                send_frame(4'hA, {18'd0, have_partner, !up_seen, expected[11:0]});
+                send_frame(4'hA, {17'd0, sync_seen, have_partner, !up_seen, expected[11:0]});
                 sync_timer = 0;
                 sync_answer = 1'b0;
             end else if (rx_link_up && sync_seen && (link_timer >= 512 || expected - last_link >= 16)) begin
