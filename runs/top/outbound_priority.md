@@ -89,6 +89,12 @@ It was not traced inside the slice. Without the admission (e3e7b66) the case
 passes, but CMPL frames again queue behind every PAYLOAD frame written
 before them.
 
+## Whole-chip cases at ab284d7
+
+All 22 cases were run at ab284d7 (seed 1; the last eight on a build of
+adcf1fd, whose RTL differs by a blank line). 21 pass, every one with no
+replay time-out; wildcards fails as above.
+
 ## Not run
 
 The release latency run (latency64) was not repeated, so the effect on the
