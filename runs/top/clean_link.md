@@ -92,9 +92,9 @@ clean cases (basic, credit_exhaustion, sync_answer, core_stall, watermark,
 ack_range), counting ASIC time-outs and duplicates, and the DUT's NAKs,
 duplicates, gaps and retrains.
 
-The check was seen to fail on the first build of f37acc8's cut-through
-path, which sent every cut-through CMPL frame a second time from the replay
-buffer:
+The check was seen to fail on a first, uncommitted version of the
+cut-through path of e3e7b66, which sent every cut-through CMPL frame a
+second time from the replay buffer:
 
 ```
 # error at 213420000 ps: replay, time-out, NAK or link loss on a clean link (0x0 0x0)
