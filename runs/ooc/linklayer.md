@@ -90,8 +90,9 @@ Info: 2.02 ns logic, 6.11 ns routing
 ```
 
 The replay buffer's block RAM output (`mem_q`) now feeds only the stage m
-register, so no logic follows the 4.26 ns clock-to-out. Whether Yosys
-folded that register into the DP16KD output register was not checked.
+register, so no logic follows the 4.26 ns clock-to-out. Yosys does not fold
+that register into the block RAM: the synthesized DP16KD cells keep
+`REGMODE_B = NOREG`, so the register stays in the fabric.
 
 ## Remaining paths
 
