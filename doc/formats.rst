@@ -552,6 +552,38 @@ beats already sent to the ring are taken back, so no partial frame is sent.
 A reset of the tx domain sends IDLE at once, so the frame on the wire is
 aborted at the partner, while the forwarded clock keeps running.
 
+The link layer reports these errors to the error log (its own source).
+
+.. list-table:: Link layer error log codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+     - err_info
+   * - 0x20
+     - ACK_RANGE
+     - an acknowledgement beyond the frames held, ignored
+     - ``{base_seq, 8'd0, next_seq}``
+   * - 0x21
+     - SYNC_RANGE
+     - a SYNC expects a frame never sent
+     - ``{base_seq, 8'd0, expected by the partner}``
+   * - 0x22
+     - RX_FRAME
+     - an inbound frame of a wrong type or length, discarded
+     - expected sequence number
+   * - 0x23
+     - OB_FRAME
+     - an outbound frame of a type other than CMPL or PAYLOAD, dropped, or
+       one longer than 8 body beats, dropped, or cut after 8 beats and sent
+       when it was already passing cut-through
+     - ``ob_type``
+   * - 0x24
+     - PARTNER_LOST
+     - the ASIC reported lost state, the link restarts
+     - sequence number expected by the ASIC
+
 Link layer to classifier
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

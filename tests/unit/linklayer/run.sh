@@ -8,7 +8,7 @@ iverilog -g2012 -Irtl/include -o "$out/tb_link_layer.vvp" \
     tests/unit/linklayer/tb_link_layer.sv rtl/linklayer/*.v
 status=0
 for c in basic loss duplicates credit_exhaustion r5_burst retrain_mid_frame retrain_last_beat \
-         sync_answer core_stall \
+         sync_answer core_stall overlong_cmpl \
          reset_sync_lost reset_with_outstanding watermark ack_range; do
     line=$(timeout 60 vvp -n "$out/tb_link_layer.vvp" +case=$c | grep -E "^(PASS|FAIL)" | tail -1)
     echo "${line:-FAIL $c: no result}"

@@ -18,6 +18,8 @@ module tb_link_layer;
     integer last_beat_drop_at;   // link lost as an accepted frame's last beat is read
     integer stall_from, stall_until;   // classifier stopped, ASIC must not time out
     integer clean_case;      // no loss, retrain or reset: no replay of any kind
+    integer overlong_at;     // one CMPL of 9 body beats, cut at 8 on its way out
+    integer overlong_n = -1;
     integer watermark_test;
     integer ack_range_at;    // cycle of one acknowledgement outside the window
     integer limit_cycles;
@@ -183,6 +185,7 @@ module tb_link_layer;
     integer n_nak_sent = 0, n_nak_recv = 0, n_replay = 0, n_retrain = 0, n_dup = 0, n_gap = 0, n_err = 0;
     integer n_discard_full = 0, n_lost_in = 0, n_lost_out = 0;
     integer n_ack_range = 0;
+    integer n_ob_error = 0;
     reg     ack_range_sent = 0;
     reg     [11:0] ack_range_base;
     always @(posedge clk) if (!rst) begin
@@ -196,6 +199,8 @@ module tb_link_layer;
             fail("acknowledgement outside the window was applied");
         if (err_valid && err_code == 8'h20 && ack_range_sent) begin
             n_ack_range <= n_ack_range + 1;
+        end else if (err_valid && err_code == 8'h23 && overlong_at != 0) begin
+            n_ob_error <= n_ob_error + 1;
         end else if (err_valid && err_code != 8'h24) begin
             n_err <= n_err + 1;
             fail($sformatf("error log entry %02x info %08x", err_code, err_info));
@@ -277,6 +282,10 @@ module tb_link_layer;
                     end
                     // completion and payload frames for this message
                     out_type[ob_made] = `FT_CMPL; out_len[ob_made] = 4; out_aux[ob_made] = 0;
+                    if (overlong_at != 0 && overlong_n < 0 && cycle >= overlong_at) begin
+                        out_len[ob_made] = 9;
+                        overlong_n = ob_made;
+                    end
                     ob_made = ob_made + 1;
                     for (int p = 0; p < payload_frames; p++) begin
                         out_type[ob_made] = `FT_PAYLOAD;
@@ -296,7 +305,10 @@ module tb_link_layer;
 
     // completion builder model: ob frames, and cmp_sent for each CMPL
     always @(negedge clk) begin
-        ob_valid = ob_fed_n < ob_made && !rst;
+        // the overlong CMPL waits for an idle link layer, so it goes cut-through
+        ob_valid = ob_fed_n < ob_made && !rst
+                   && !(ob_fed_n == overlong_n && ob_beat == 0
+                        && !(dut.outbound.wstate == 0 && dut.outbound.line_idle && !txf_valid));
         ob_type  = out_type[ob_fed_n];
         ob_aux   = out_aux[ob_fed_n];
         ob_last  = ob_beat == out_len[ob_fed_n] - 1;
@@ -470,7 +482,8 @@ module tb_link_layer;
                 if (n < ob_epoch_n || n >= ob_made)
                     fail($sformatf("outbound seq %0d names frame %0d outside 0..%0d", s, n, ob_made - 1));
                 else begin
-                    if (t != out_type[n] || ctrl[3:0] != out_aux[n] || body != 2 * out_len[n])
+                    if (t != out_type[n] || ctrl[3:0] != out_aux[n]
+                        || body != 2 * (n == overlong_n ? 8 : out_len[n]))
                         fail($sformatf("outbound frame %0d type %0d aux %0d words %0d", n, t, ctrl[3:0], body));
                     for (int i = 0; i < body; i++)
                         if (tx_words[1 + i] != out_word(n, i))
@@ -752,7 +765,7 @@ module tb_link_layer;
         if (!$value$plusargs("case=%s", case_name)) case_name = "basic";
         n_in = 600; loss_in = 0; loss_out = 0; asic_timeout = 4000; msg_stall = 0; payload_frames = 0;
         retrain_at = 0; retrain2_at = 0; reset_at = 0; last_beat_drop_at = 0;
-        sync_script_at = 0; stall_from = 0; stall_until = 0; clean_case = 0; watermark_test = 0; ack_range_at = 0; limit_cycles = 200000;
+        sync_script_at = 0; stall_from = 0; stall_until = 0; clean_case = 0; overlong_at = 0; watermark_test = 0; ack_range_at = 0; limit_cycles = 200000;
         high_watermark = 768; low_watermark = 512; replay_timeout = 2048;
         if (case_name == "basic") clean_case = 1;
         else if (case_name == "loss") begin loss_in = 30; loss_out = 30; end
@@ -762,6 +775,7 @@ module tb_link_layer;
         else if (case_name == "retrain_mid_frame") begin retrain_at = 4000; retrain2_at = 9001; loss_in = 10; end
         else if (case_name == "retrain_last_beat") begin last_beat_drop_at = 3000; end
         else if (case_name == "sync_answer") begin sync_script_at = 3000; clean_case = 1; end
+        else if (case_name == "overlong_cmpl") begin overlong_at = 3000; clean_case = 1; end
         else if (case_name == "core_stall") begin stall_from = 2000; stall_until = 8000; clean_case = 1; end
         else if (case_name == "reset_sync_lost") begin reset_at = 6000; end
         else if (case_name == "reset_with_outstanding") begin reset_at = 5000; msg_stall = 900; loss_in = 10; end
@@ -818,6 +832,8 @@ module tb_link_layer;
                                || n_dup != 0 || n_gap != 0 || n_retrain != 0))
                 fail($sformatf("clean link: ASIC time-outs %0d duplicates %0d, DUT NAKs %0d/%0d duplicates %0d gaps %0d retrains %0d",
                                a_timeouts, a_dup, n_nak_sent, n_nak_recv, n_dup, n_gap, n_retrain));
+            if (overlong_at != 0 && (overlong_n < 0 || n_ob_error != 1))
+                fail($sformatf("overlong CMPL %0d logged %0d frame errors", overlong_n, n_ob_error));
             if (stall_until != 0 && a_timeouts != 0)
                 fail($sformatf("ASIC replay timer expired %0d times while the classifier stalled", a_timeouts));
             if (sync_script_at != 0 && (sync_stray != 6 || sync_owed != 0))
