@@ -39,9 +39,10 @@ takes more than 2 cycles. Cycles:
 | r5_burst (4 PAYLOAD frames per message) | 22 / >1,023 / >1,023 | 24 / >1,023 / >1,023 | 15 / 16 / 88 | 14 / 15 / >1,023 |
 
 The idle check fails on 89d77dc (`idle CMPL frame 2 took 8 cycles to the
-outbound FIFO`) and passes on the later commits. The largest wait at
-ab284d7 in r5_burst is one CMPL that queued behind a PAYLOAD frame held
-back for 1,971 cycles, while a go-back-N replay of 193 frames after an
+outbound FIFO`) and passes on the later commits. The largest wait in
+r5_burst was traced in a copy of the bench with a monitor added, whose
+random draws differ: one CMPL queued behind a PAYLOAD frame held back for
+1,971 cycles, while a go-back-N replay of 193 frames after an
 outbound loss was read out (the replay reads in sequence order, so the
 CMPL would wait as long without the admission). The bench's medians count
 CMPL frames behind other CMPL frames as well.
