@@ -73,22 +73,36 @@ module async_fifo #(
     sync_bit #(.WIDTH(ADDR_BITS + 1)) rptr_sync (
         .clk(wr_clk), .rst(wr_chip_rst), .d(rptr_gray), .q(rptr_gray_at_w));
 
-    // fill level from registered copies only; full and free are one or two
-    // writes stale, so they keep a margin of two entries
-    reg  [ADDR_BITS:0] rptr_at_w;
-    reg                wr_full;
-    reg  [ADDR_BITS:0] wr_free_level;
-    wire [ADDR_BITS:0] used_w = wptr_fill - rptr_at_w;
+    // Fill level in two registered steps. The pointer difference is taken
+    // first, and the write of that same cycle is added back in the second
+    // step, so full and free lag the writes exactly as a one-step count
+    // would and only see reads a cycle later. Both are one or two writes
+    // stale, so they keep a margin of two entries.
+    localparam [ADDR_BITS+1:0] FREE_LIMIT = DEPTH - 2;
+    localparam [ADDR_BITS+1:0] FULL_LIMIT = DEPTH - 3;
+
+    reg  [ADDR_BITS:0]   rptr_at_w;
+    reg  [ADDR_BITS:0]   used_early;
+    reg                  wrote_early;
+    reg                  wr_full;
+    reg  [ADDR_BITS:0]   wr_free_level;
+    wire                 wr_fire;
+    wire [ADDR_BITS+1:0] free_room = FREE_LIMIT - {1'b0, used_early} - {{(ADDR_BITS+1){1'b0}}, wrote_early};
+    wire [ADDR_BITS+1:0] full_room = FULL_LIMIT - {1'b0, used_early} - {{(ADDR_BITS+1){1'b0}}, wrote_early};
 
     always @(posedge wr_clk or posedge wr_chip_rst) begin
         if (wr_chip_rst) begin
             rptr_at_w     <= 0;
+            used_early    <= 0;
+            wrote_early   <= 1'b0;
             wr_full       <= 1'b1;
             wr_free_level <= 0;
         end else begin
             rptr_at_w     <= from_gray(rptr_gray_at_w);
-            wr_full       <= used_w >= DEPTH - 2;
-            wr_free_level <= (used_w >= DEPTH - 2) ? 0 : DEPTH - 2 - used_w;
+            used_early    <= wptr_fill - rptr_at_w;
+            wrote_early   <= wr_fire;
+            wr_full       <= full_room[ADDR_BITS+1];
+            wr_free_level <= free_room[ADDR_BITS+1] ? {(ADDR_BITS+1){1'b0}} : free_room[ADDR_BITS:0];
         end
     end
 
@@ -106,44 +120,54 @@ module async_fifo #(
     assign wr_running = wr_run_q && !wr_rst_s && !wr_rst;
     assign wr_ready   = wr_running && !wr_full;
 
-    wire wr_fire = wr_valid && wr_ready;
+    assign wr_fire = wr_valid && wr_ready;
 
     always @(posedge wr_clk)
         if (wr_fire)
             mem[wptr_fill[ADDR_BITS-1:0]] <= wr_data;
 
+    // the incremented fill pointer is kept as a register, so the write of
+    // this cycle only selects between two registers and never enters a carry
+    reg  [ADDR_BITS:0] wptr_fill_next;
+    wire [ADDR_BITS:0] wptr_written = wr_fire ? wptr_fill_next : wptr_fill;
+
     always @(posedge wr_clk or posedge wr_chip_rst) begin
         if (wr_chip_rst) begin
-            wstate      <= RUN;
-            wptr_fill   <= 0;
-            wptr_commit <= 0;
-            wptr_pub    <= 0;
-            wptr_gray   <= 0;
+            wstate         <= RUN;
+            wptr_fill      <= 0;
+            wptr_fill_next <= 1;
+            wptr_commit    <= 0;
+            wptr_pub       <= 0;
+            wptr_gray      <= 0;
         end else begin
             wptr_gray <= to_gray(wptr_pub);
             case (wstate)
                 RUN: begin
                     if (wr_rst_s || rstate_at_w == STOP)
                         wstate <= STOP;
-                    if (wr_fire)
-                        wptr_fill <= wptr_fill + 1'b1;
+                    if (wr_fire) begin
+                        wptr_fill      <= wptr_fill_next;
+                        wptr_fill_next <= wptr_fill_next + 1'b1;
+                    end
                     if (COMMIT == 0) begin
-                        wptr_commit <= wptr_fill + wr_fire;
+                        wptr_commit <= wptr_written;
                     end else if (wr_abort) begin
-                        wptr_fill <= wptr_commit;
+                        wptr_fill      <= wptr_commit;
+                        wptr_fill_next <= wptr_commit + 1'b1;
                     end else if (wr_commit) begin
-                        wptr_commit <= wptr_fill + wr_fire;
+                        wptr_commit <= wptr_written;
                     end
                     if (wptr_pub != wptr_commit)
                         wptr_pub <= wptr_pub + 1'b1;
                 end
                 STOP:
                     if (rstate_at_w == STOP || rstate_at_w == CLEARED) begin
-                        wptr_fill   <= 0;
-                        wptr_commit <= 0;
-                        wptr_pub    <= 0;
-                        wptr_gray   <= 0;
-                        wstate      <= CLEARED;
+                        wptr_fill      <= 0;
+                        wptr_fill_next <= 1;
+                        wptr_commit    <= 0;
+                        wptr_pub       <= 0;
+                        wptr_gray      <= 0;
+                        wstate         <= CLEARED;
                     end
                 CLEARED:
                     if (!wr_rst_s && rstate_at_w != STOP && rstate_at_w != RUN)
@@ -162,8 +186,11 @@ module async_fifo #(
 
     reset_sync rd_chip_sync (.clk(rd_clk), .arst(chip_rst), .rst(rd_chip_rst));
 
-    reg                rd_held;
     reg  [ADDR_BITS:0] rptr;
+    reg  [ADDR_BITS:0] rptr_gray_next;
+    reg                fetched;
+    reg  [WIDTH-1:0]   fetch_data;
+    reg                rd_held;
     wire [1:0]         wstate_at_r;
     wire [ADDR_BITS:0] wptr_gray_at_r;
     wire               rd_rst_s;
@@ -174,14 +201,6 @@ module async_fifo #(
         .clk(rd_clk), .rst(rd_chip_rst), .d(wstate), .q(wstate_at_r));
     sync_bit #(.WIDTH(ADDR_BITS + 1)) wptr_sync (
         .clk(rd_clk), .rst(rd_chip_rst), .d(wptr_gray), .q(wptr_gray_at_r));
-
-    reg  [ADDR_BITS:0] wptr_at_r;
-
-    always @(posedge rd_clk or posedge rd_chip_rst)
-        if (rd_chip_rst)
-            wptr_at_r <= 0;
-        else
-            wptr_at_r <= from_gray(wptr_gray_at_r);
 
     // a held word is offered only while this side runs, so nothing is
     // accepted in the cycles before the reset reaches the flush state
@@ -196,38 +215,75 @@ module async_fifo #(
     assign rd_running = rd_run_q && !rd_rst_s && !rd_rst;
     assign rd_valid   = rd_held && rd_running;
 
-    wire rd_fetch = rd_running && (rptr != wptr_at_r) && (!rd_held || rd_ready);
+    // The memory is read into its own register and from there into a
+    // two-word output queue (rd_data, then a spare), so the block RAM's
+    // clock-to-out ends inside the FIFO and the reader's ready only steers
+    // the queue. A fetch waits for room among the three words held outside
+    // the memory, never for rd_ready. The pointers are compared in gray
+    // code straight from the synchronizer, which saves the cycle that the
+    // read register costs, so rd_valid still rises at the fourth read edge
+    // after the write pointer is published.
+    reg              spare_held;
+    reg  [WIDTH-1:0] spare_data;
+
+    wire rd_take  = rd_valid && rd_ready;
+    wire rd_room  = !(fetched && rd_held && spare_held);
+    wire rd_fetch = rd_running && rd_room && (rptr_gray_next != wptr_gray_at_r);
+    wire rd_head  = !rd_held || rd_take;
+    wire rd_move  = fetched && (rd_head || !spare_held);
 
     always @(posedge rd_clk)
         if (rd_fetch)
-            rd_data <= mem[rptr[ADDR_BITS-1:0]];
+            fetch_data <= mem[rptr[ADDR_BITS-1:0]];
+
+    always @(posedge rd_clk) begin
+        if (rd_head)
+            rd_data <= spare_held ? spare_data : fetch_data;
+        if (!spare_held || rd_take)
+            spare_data <= fetch_data;
+    end
 
     always @(posedge rd_clk or posedge rd_chip_rst) begin
         if (rd_chip_rst) begin
-            rstate    <= RUN;
-            rptr      <= 0;
-            rptr_gray <= 0;
-            rd_held   <= 1'b0;
+            rstate         <= RUN;
+            rptr           <= 0;
+            rptr_gray_next <= 0;
+            rptr_gray      <= 0;
+            fetched        <= 1'b0;
+            rd_held        <= 1'b0;
+            spare_held     <= 1'b0;
         end else begin
-            rptr_gray <= to_gray(rptr);
+            rptr_gray <= rptr_gray_next;
             case (rstate)
                 RUN: begin
                     if (rd_rst_s || wstate_at_r == STOP) begin
-                        rstate  <= STOP;
-                        rd_held <= 1'b0;
-                    end else if (rd_fetch) begin
-                        rd_held <= 1'b1;
-                        rptr    <= rptr + 1'b1;
-                    end else if (rd_valid && rd_ready) begin
-                        rd_held <= 1'b0;
+                        rstate     <= STOP;
+                        fetched    <= 1'b0;
+                        rd_held    <= 1'b0;
+                        spare_held <= 1'b0;
+                    end else begin
+                        if (rd_fetch) begin
+                            rptr           <= rptr + 1'b1;
+                            rptr_gray_next <= to_gray(rptr + 1'b1);
+                        end
+                        fetched <= rd_fetch || (fetched && !rd_move);
+                        if (rd_head) begin
+                            rd_held    <= spare_held || fetched;
+                            spare_held <= spare_held && fetched;
+                        end else begin
+                            spare_held <= spare_held || fetched;
+                        end
                     end
                 end
                 STOP: begin
-                    rd_held <= 1'b0;
+                    fetched    <= 1'b0;
+                    rd_held    <= 1'b0;
+                    spare_held <= 1'b0;
                     if (wstate_at_r == STOP || wstate_at_r == CLEARED) begin
-                        rptr      <= 0;
-                        rptr_gray <= 0;
-                        rstate    <= CLEARED;
+                        rptr           <= 0;
+                        rptr_gray_next <= 0;
+                        rptr_gray      <= 0;
+                        rstate         <= CLEARED;
                     end
                 end
                 CLEARED:
@@ -241,5 +297,14 @@ module async_fifo #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // a write may only take an entry that the read side has fetched
+    wire [ADDR_BITS:0] unread = wptr_fill - rptr;
+
+    always @(posedge wr_clk)
+        if (wr_fire && unread >= DEPTH)
+            $error("async_fifo %m: write into an unread entry (fill %0d, read %0d)", wptr_fill, rptr);
+`endif
 
 endmodule

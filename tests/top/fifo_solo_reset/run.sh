@@ -1,7 +1,8 @@
 #!/bin/sh
 # fifo_solo_reset_stale: async_fifo against single-side resets, then the same
 # bench against a copy whose write pointer is cleared asynchronously, which
-# must fail.
+# must fail. fifo_credit: copies with a free count or a full flag that lag
+# too far must fail the credit and overflow checks.
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top/fifo_solo_reset}
@@ -71,4 +72,39 @@ else
         status=1
     fi
 fi
+# the credit and overflow checks must catch a free count that misses the
+# write in flight, and a full flag without its margin
+python3 - "$ROOT/rtl/common/async_fifo.v" "$BUILD" <<'EOF'
+import sys
+text = open(sys.argv[1]).read()
+faults = {
+    "no_wrote": (" - {{(ADDR_BITS+1){1'b0}}, wrote_early};", ";", 2),
+    "late_full": ("FULL_LIMIT = DEPTH - 3;", "FULL_LIMIT = DEPTH;", 1),
+}
+for name, (old, new, count) in faults.items():
+    if text.count(old) != count:
+        sys.exit(f"cannot plant the fault {name}")
+    open(f"{sys.argv[2]}/async_fifo_{name}.v", "w").write(text.replace(old, new))
+EOF
+[ $? -eq 0 ] || { echo "fifo_credit: FAIL (faults not planted)"; exit 1; }
+
+for fault in no_wrote late_full; do
+    case $fault in
+        no_wrote) expect="free count above the free entries" ;;
+        late_full) expect="write into an unread entry" ;;
+    esac
+    if ! build "$fault" "$BUILD/async_fifo_$fault.v" 0; then
+        echo "fifo_credit $fault: FAIL (build)"
+        status=1
+        continue
+    fi
+    log="$BUILD/$fault.log"
+    timeout 300 "$BUILD/$fault/sim" +seed=1 > "$log" 2>&1
+    if grep -q "$expect" "$log"; then
+        echo "fifo_credit $fault: caught as expected"
+    else
+        echo "fifo_credit $fault: FAIL (fault not caught)"
+        status=1
+    fi
+done
 exit $status

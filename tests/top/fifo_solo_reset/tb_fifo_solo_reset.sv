@@ -121,6 +121,7 @@ module tb_fifo_solo_reset;
     integer frame_words = 0;
 
     integer i;
+    reg [ADDR_BITS:0] unread;
 
     // write side: sample at the edge, drive the next cycle with NBAs
     always @(posedge wr_clk) begin
@@ -129,6 +130,13 @@ module tb_fifo_solo_reset;
             fail("wr_ready high while wr_rst is asserted", 0);
         else if (!wr_running && wr_ready)
             fail("wr_ready high while the write side is not running", 0);
+
+        // The free count is the writer's credit. It must never exceed the
+        // entries the read side has really freed, less the write that the
+        // count cannot see yet.
+        unread = dut.wptr_fill - dut.rptr;
+        if (wr_running && wr_free + unread > (1 << ADDR_BITS) - 1)
+            fail("free count above the free entries less one", wr_free);
 
         if (wr_running && !wr_running_q) begin
             wr_interval = wr_interval + 1;
