@@ -114,6 +114,7 @@ module sdram_ctrl #(
     // executor
     reg  [3:0]  state;
     reg  [13:0] wait_count;
+    reg         wait_done;
     reg  [2:0]  ras_count;
     reg         init_refresh_second;
     reg         live;
@@ -130,8 +131,25 @@ module sdram_ctrl #(
     wire [31:0] stage_word = stage[{exec_slot, word_index}];
     wire [21:0] next_addr  = exec_slot ? slot_addr[43:22] : slot_addr[21:0];
 
-    wire start_ok = slot_full[exec_slot] && !kill && !init_report_pending &&
-                    (ret_free >= RET_RESERVE);
+    // The return room is compared a cycle ahead of its use, because the
+    // compare's carry chain otherwise heads the whole start decision. The
+    // count is then a cycle staler, which costs at most one word of the
+    // reserve (a read and the tail of the one before take 66 of the 72).
+    reg  ret_room;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ret_room <= 1'b0;
+        else
+            ret_room <= ret_free >= RET_RESERVE;
+
+    // A flush does not hold back a start. A request that starts in the first
+    // cycle of a flush runs dead, like one already under way, and the flush
+    // keeps its slot until its precharge. This keeps the flush out of the
+    // start decision.
+    wire start_ok  = slot_full[exec_slot] && !init_report_pending && ret_room;
+    wire start_now = (state == S_IDLE) && wait_done && !refresh_forced && start_ok;
+    wire busy_now  = busy || start_now;
 
     // read capture
     reg                     elem_valid;
@@ -202,10 +220,15 @@ module sdram_ctrl #(
     wire       refresh_tick = init_done && (refresh_timer == 0);
     wire [3:0] owed_next    = refresh_owed + {3'd0, refresh_tick} - {3'd0, refresh_issue};
 
+    // Whether a refresh is owed is kept as a flag beside the count, so the
+    // idle decision reads one register instead of a compare.
+    reg refresh_any;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             refresh_timer  <= REFRESH_INTERVAL - 1;
             refresh_owed   <= 4'd0;
+            refresh_any    <= 1'b0;
             refresh_forced <= 1'b0;
         end else begin
             if (!init_done || refresh_timer == 0)
@@ -213,6 +236,7 @@ module sdram_ctrl #(
             else
                 refresh_timer <= refresh_timer - 1'b1;
             refresh_owed <= owed_next;
+            refresh_any  <= owed_next != 4'd0;
             if (owed_next >= 4'd8)
                 refresh_forced <= 1'b1;
             else if (owed_next == 4'd0)
@@ -238,6 +262,7 @@ module sdram_ctrl #(
             busy                <= 1'b0;
             state               <= S_POWERUP;
             wait_count          <= INIT_CYCLES - 1;
+            wait_done           <= INIT_CYCLES == 1;
             ras_count           <= 3'd0;
             init_refresh_second <= 1'b0;
             live                <= 1'b0;
@@ -263,8 +288,12 @@ module sdram_ctrl #(
             elem_last     <= 1'b0;
             refresh_issue <= 1'b0;
 
+            // wait_done is high exactly while wait_count is zero and is
+            // taken a cycle ahead, because every state decides on it. Every
+            // reload below is at least one, so each reload clears it.
             if (wait_count != 0)
                 wait_count <= wait_count - 1'b1;
+            wait_done <= wait_count <= 14'd1;
             if (ras_count != 0)
                 ras_count <= ras_count - 1'b1;
 
@@ -299,28 +328,31 @@ module sdram_ctrl #(
 
             case (state)
                 S_POWERUP:
-                    if (wait_count == 0) begin
+                    if (wait_done) begin
                         cmd          <= CMD_PRECHARGE;
                         cmd_addr[10] <= 1'b1;
                         wait_count   <= T_RP - 1;
+                        wait_done    <= 1'b0;
                         state        <= S_INIT_REF;
                     end
 
                 S_INIT_REF:
-                    if (wait_count == 0) begin
+                    if (wait_done) begin
                         cmd                 <= CMD_REFRESH;
                         wait_count          <= T_RFC - 1;
+                        wait_done           <= 1'b0;
                         init_refresh_second <= 1'b1;
                         if (init_refresh_second)
                             state <= S_INIT_MODE;
                     end
 
                 S_INIT_MODE:
-                    if (wait_count == 0) begin
+                    if (wait_done) begin
                         cmd                 <= CMD_MODE;
                         cmd_ba              <= 2'd0;
                         cmd_addr            <= MODE_WORD;
                         wait_count          <= T_MRD - 1;
+                        wait_done           <= 1'b0;
                         cmd_dqm             <= 4'h0;
                         init_done           <= 1'b1;
                         init_report_pending <= 1'b1;
@@ -328,10 +360,11 @@ module sdram_ctrl #(
                     end
 
                 S_IDLE:
-                    if (wait_count == 0) begin
-                        if (refresh_forced || (refresh_owed != 0 && !start_ok)) begin
+                    if (wait_done) begin
+                        if (refresh_forced || (refresh_any && !start_ok)) begin
                             cmd           <= CMD_REFRESH;
                             wait_count    <= T_RFC - 1;
+                            wait_done     <= 1'b0;
                             refresh_issue <= 1'b1;
                         end else if (start_ok) begin
                             cmd        <= CMD_ACTIVE;
@@ -346,12 +379,13 @@ module sdram_ctrl #(
                             word_index <= 5'd0;
                             ras_count  <= T_RAS - 1;
                             wait_count <= T_RCD - 1;
+                            wait_done  <= 1'b0;
                             state      <= S_ACCESS;
                         end
                     end
 
                 S_ACCESS:
-                    if (wait_count == 0) begin
+                    if (wait_done) begin
                         cmd_ba     <= cur_bank;
                         cmd_addr   <= {4'b0000, cur_col};
                         word_index <= word_index + 1'b1;
@@ -397,6 +431,7 @@ module sdram_ctrl #(
                         cmd_ba       <= cur_bank;
                         cmd_addr[10] <= 1'b0;
                         wait_count   <= T_RP - 1;
+                        wait_done    <= 1'b0;
                         busy         <= 1'b0;
                         slot_full[exec_slot] <= 1'b0;
                         exec_slot    <= ~exec_slot;
@@ -432,13 +467,13 @@ module sdram_ctrl #(
             if (kill) begin
                 live           <= 1'b0;
                 fill_data      <= 1'b0;
-                fill_slot      <= busy ? ~exec_slot : exec_slot;
+                fill_slot      <= busy_now ? ~exec_slot : exec_slot;
                 pipe_valid     <= {(READ_LATENCY + 1){1'b0}};
                 pipe_last      <= {(READ_LATENCY + 1){1'b0}};
                 report_pending <= 1'b0;
-                if (!(busy && !exec_slot))
+                if (!(busy_now && !exec_slot))
                     slot_full[0] <= 1'b0;
-                if (!(busy && exec_slot))
+                if (!(busy_now && exec_slot))
                     slot_full[1] <= 1'b0;
             end
         end
