@@ -309,3 +309,89 @@ A gray-coded pointer moves by one per clock, so the inbound FIFO publishes a
 committed frame one beat per rx cycle. Because the reader takes one beat per
 core cycle, which is the slower of the two, this adds no time to a frame's
 crossing.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+Each side of ``async_fifo`` keeps its own binary pointer and publishes it
+as a gray-coded register, which the other side takes through a two-flop
+``sync_bit``. The read side compares its own gray pointer with the
+synchronized write pointer directly and reads the memory into a register of
+its own, from which the word moves into a two-word output queue whose head
+is ``rd_data``. ``rd_valid`` rises at the fourth read-clock edge after the
+write pointer is published. The block RAM's clock-to-out (4.3 ns without
+its output register) ends at a register inside the FIFO, and ``rd_ready``
+only steers the output queue. A fetch from the memory waits for room among
+the three words held outside it, never for ``rd_ready``. The read pointer
+counts these words as read, so the writer sees their entries free as soon
+as they leave the memory.
+
+The write side derives ``wr_free`` and the full flag in two register
+stages. The first takes the difference of the write pointer and the
+synchronized read pointer, and the second subtracts it from the limit
+together with the write made in the same cycle as the difference. Writes
+are therefore seen with the same lag as by a one-step count, and reads one
+write cycle later. Because the read pointer never moves backwards while both
+sides run, the two-stage count is never larger than the one-step count, so
+no user can overrun the FIFO on it. The rule that every user relies on is:
+
+* at every write-clock edge while the write side runs, ``wr_free`` is at
+  most the number of entries the read side has fetched and not yet
+  refilled, less one.
+
+The FIFO single-side reset bench (``make test-fifo``) checks this rule on
+every edge, and every simulation of the RTL stops on a write into an entry
+the read side has not fetched. Copies of the FIFO whose count omits the
+write in flight, or whose full flag has no margin, fail these checks.
+
+Routed delay of the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing leaves a flip-flop of the sending domain and ends at the
+first flip-flop of a synchronizer or at the FIFO's read register, with no
+logic between them. The routed-delay check bounds these paths, and the
+placement keeps each one short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Crossing
+     - Source and destination
+     - What keeps the path short
+   * - FIFO pointers and flush states
+     - gray pointer or state register to the first synchronizer flop
+     - the link FIFOs lie in their link unit's region. The SDRAM queues'
+       pointers cross 30 to 60 columns between the middle band and the
+       controllers, well within the 8 ns sdram period
+   * - inbound frame FIFO data
+     - block RAM write port (rx) to its read port (core) inside one DP16KD
+     - no fabric wire between the domains
+   * - SDRAM request and return FIFO data
+     - block RAM write port to its read port inside one DP16KD, at the ends
+       of EBR row 46
+     - no fabric wire between the domains
+   * - outbound frame FIFO data
+     - distributed RAM written on the core clock, read into the FIFO's
+       tx-side read register
+     - RAM and read register lie in the transmitter's region
+   * - training request and lock status
+     - second of two core-clock registers inside the transmitter to the tx
+       synchronizer
+     - both in the transmitter's region; the long wire from the link layer
+       and the receiver ends at the first core-clock register
+   * - acknowledgement, NAK and SYNC crossing, event pulses, activity toggle
+     - rx-side hold and toggle registers to core-side synchronizers
+     - both in the receiver's region
+   * - register access and counter snapshot
+     - held request, address and data registers to the other side's
+       synchronizers
+     - ctrl_clk has a period of 20 ns, so the placement is left free
+
+The training request and the lock status were first taken into the tx
+synchronizer straight from core-clock logic. The lock status comes from the
+receiver at the left edge of the die, and nextpnr can pack the LUT that
+drives it with the synchronizer's first flop, which the region rules then
+leave beside the receiver, so the crossing or the synchronizer itself runs
+across the die. The two registers inside the transmitter end the long path
+on the core clock, where it has 11.1 ns.

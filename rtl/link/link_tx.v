@@ -86,13 +86,27 @@ module link_tx #(
         .rd_data(fifo_q),
         .rd_running(fifo_running));
 
-    // training controls
+    // Training controls. Both arrive from logic on the far side of the die,
+    // so they are registered twice on the core clock here and cross from a
+    // flip-flop beside the synchronizer. The first register may be packed
+    // with the LUT that drives it; the second stays in this unit's region.
+    reg  [1:0] control_early;
+    reg  [1:0] control_core;
     wire train_s;
     wire locked_s;
 
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            control_early <= 2'b10;
+            control_core  <= 2'b10;
+        end else begin
+            control_early <= {tx_train, tx_rx_locked};
+            control_core  <= control_early;
+        end
+
     sync_bit #(.WIDTH(2)) control_sync (
         .clk(tx_sclk), .rst(tx_rst),
-        .d({tx_train, tx_rx_locked}),
+        .d(control_core),
         .q({train_s, locked_s}));
 
     // Frame ring: a frame is sent only once all its beats are here, so the
