@@ -228,7 +228,7 @@ module async_fifo #(
 
     wire rd_take  = rd_valid && rd_ready;
     wire rd_room  = !(fetched && rd_held && spare_held);
-    wire rd_fetch = rd_running && rd_room && (rptr_gray_next != wptr_gray_at_r);
+    wire rd_fetch = rd_running && (wstate_at_r != STOP) && rd_room && (rptr_gray_next != wptr_gray_at_r);
     wire rd_head  = !rd_held || rd_take;
     wire rd_move  = fetched && (rd_head || !spare_held);
 
@@ -243,11 +243,24 @@ module async_fifo #(
             spare_data <= fetch_data;
     end
 
+    // a fetch implies RUN without a stop, so the pointer needs no state decode
+    wire rptr_clear = (rstate == STOP) && (wstate_at_r == STOP || wstate_at_r == CLEARED);
+
+    always @(posedge rd_clk or posedge rd_chip_rst)
+        if (rd_chip_rst) begin
+            rptr           <= 0;
+            rptr_gray_next <= 0;
+        end else if (rptr_clear) begin
+            rptr           <= 0;
+            rptr_gray_next <= 0;
+        end else if (rd_fetch) begin
+            rptr           <= rptr + 1'b1;
+            rptr_gray_next <= to_gray(rptr + 1'b1);
+        end
+
     always @(posedge rd_clk or posedge rd_chip_rst) begin
         if (rd_chip_rst) begin
             rstate         <= RUN;
-            rptr           <= 0;
-            rptr_gray_next <= 0;
             rptr_gray      <= 0;
             fetched        <= 1'b0;
             rd_held        <= 1'b0;
@@ -262,10 +275,6 @@ module async_fifo #(
                         rd_held    <= 1'b0;
                         spare_held <= 1'b0;
                     end else begin
-                        if (rd_fetch) begin
-                            rptr           <= rptr + 1'b1;
-                            rptr_gray_next <= to_gray(rptr + 1'b1);
-                        end
                         fetched <= rd_fetch || (fetched && !rd_move);
                         if (rd_head) begin
                             rd_held    <= spare_held || fetched;
@@ -279,11 +288,9 @@ module async_fifo #(
                     fetched    <= 1'b0;
                     rd_held    <= 1'b0;
                     spare_held <= 1'b0;
-                    if (wstate_at_r == STOP || wstate_at_r == CLEARED) begin
-                        rptr           <= 0;
-                        rptr_gray_next <= 0;
-                        rptr_gray      <= 0;
-                        rstate         <= CLEARED;
+                    if (rptr_clear) begin
+                        rptr_gray <= 0;
+                        rstate    <= CLEARED;
                     end
                 end
                 CLEARED:
