@@ -326,11 +326,41 @@ module sdram_ctrl #(
                 end
             end
 
+            // Address, bank and the request under way are loaded in every
+            // cycle of their state, not only with the command, so their
+            // enables never wait for the start or refresh decision. The
+            // SDRAM ignores the address under NOP.
+            case (state)
+                S_POWERUP:   cmd_addr[10] <= 1'b1;
+                S_INIT_MODE: begin
+                    cmd_ba   <= 2'd0;
+                    cmd_addr <= MODE_WORD;
+                end
+                S_IDLE: begin
+                    cmd_ba     <= next_addr[6:5];
+                    cmd_addr   <= next_addr[21:10];
+                    cur_write  <= slot_write[exec_slot];
+                    cur_last   <= exec_slot ? slot_last[9:5] : slot_last[4:0];
+                    cur_bank   <= next_addr[6:5];
+                    cur_col    <= {next_addr[9:7], next_addr[4:0]};
+                    word_index <= 5'd0;
+                    ras_count  <= T_RAS - 1;
+                end
+                S_ACCESS: begin
+                    cmd_ba   <= cur_bank;
+                    cmd_addr <= {4'b0000, cur_col};
+                end
+                S_PRECHARGE: begin
+                    cmd_ba       <= cur_bank;
+                    cmd_addr[10] <= 1'b0;
+                end
+                default: ;
+            endcase
+
             case (state)
                 S_POWERUP:
                     if (wait_done) begin
                         cmd          <= CMD_PRECHARGE;
-                        cmd_addr[10] <= 1'b1;
                         wait_count   <= T_RP - 1;
                         wait_done    <= 1'b0;
                         state        <= S_INIT_REF;
@@ -349,8 +379,6 @@ module sdram_ctrl #(
                 S_INIT_MODE:
                     if (wait_done) begin
                         cmd                 <= CMD_MODE;
-                        cmd_ba              <= 2'd0;
-                        cmd_addr            <= MODE_WORD;
                         wait_count          <= T_MRD - 1;
                         wait_done           <= 1'b0;
                         cmd_dqm             <= 4'h0;
@@ -368,16 +396,8 @@ module sdram_ctrl #(
                             refresh_issue <= 1'b1;
                         end else if (start_ok) begin
                             cmd        <= CMD_ACTIVE;
-                            cmd_ba     <= next_addr[6:5];
-                            cmd_addr   <= next_addr[21:10];
                             busy       <= 1'b1;
                             live       <= 1'b1;
-                            cur_write  <= slot_write[exec_slot];
-                            cur_last   <= exec_slot ? slot_last[9:5] : slot_last[4:0];
-                            cur_bank   <= next_addr[6:5];
-                            cur_col    <= {next_addr[9:7], next_addr[4:0]};
-                            word_index <= 5'd0;
-                            ras_count  <= T_RAS - 1;
                             wait_count <= T_RCD - 1;
                             wait_done  <= 1'b0;
                             state      <= S_ACCESS;
@@ -386,8 +406,6 @@ module sdram_ctrl #(
 
                 S_ACCESS:
                     if (wait_done) begin
-                        cmd_ba     <= cur_bank;
-                        cmd_addr   <= {4'b0000, cur_col};
                         word_index <= word_index + 1'b1;
                         if (cur_write) begin
                             cmd         <= CMD_WRITE;
@@ -428,8 +446,6 @@ module sdram_ctrl #(
                 S_PRECHARGE:
                     if (ras_count == 0) begin
                         cmd          <= CMD_PRECHARGE;
-                        cmd_ba       <= cur_bank;
-                        cmd_addr[10] <= 1'b0;
                         wait_count   <= T_RP - 1;
                         wait_done    <= 1'b0;
                         busy         <= 1'b0;
