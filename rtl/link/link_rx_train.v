@@ -139,6 +139,8 @@ module link_rx_train #(
             assign rel[lane*6 +: 6] = {rel5[4], rel5};
 
             // mark, then its position, then the compare: one step a cycle
+            wire [1:0] pos_next = mark[1] ? 2'd1 : mark[2] ? 2'd2 : mark[3] ? 2'd3 : 2'd0;
+
             always @(posedge clk) begin
                 hist1  <= raw[lane*4 +: 4];
                 hist2  <= hist1;
@@ -146,8 +148,23 @@ module link_rx_train #(
                 hit    <= |mark;
                 multi  <= (mark != 4'b0001) && (mark != 4'b0010) &&
                           (mark != 4'b0100) && (mark != 4'b1000) && (|mark);
-                pos    <= mark[1] ? 2'd1 : mark[2] ? 2'd2 : mark[3] ? 2'd3 : 2'd0;
+                pos    <= pos_next;
                 beat_q <= beat - 3'd1;
+            end
+
+            // The place compares are taken a cycle ahead, against the slot
+            // and phase that the window will hold, because they head the
+            // enables of hits and bad. They are read only while hits is
+            // not zero, so they need no reset.
+            wire       first      = !obs_clear && obs_enable && hit && !multi && hits == 3'd0;
+            wire [2:0] slot_next  = first ? beat_q : slot;
+            wire [1:0] phase_next = first ? pos : phase;
+            reg        at_slot;
+            reg        at_phase;
+
+            always @(posedge clk) begin
+                at_slot  <= beat - 3'd1 == slot_next;
+                at_phase <= pos_next == phase_next;
             end
 
             always @(posedge clk or posedge rst) begin
@@ -174,11 +191,11 @@ module link_rx_train #(
                                 slot  <= beat_q;
                                 phase <= pos;
                                 hits  <= 3'd1;
-                            end else if (beat_q == slot && pos == phase && hits != 3'd7)
+                            end else if (at_slot && at_phase && hits != 3'd7)
                                 hits <= hits + 3'd1;
                             else
                                 bad <= 1'b1;
-                        end else if (hits != 3'd0 && beat_q == slot)
+                        end else if (hits != 3'd0 && at_slot)
                             bad <= 1'b1;
                     end
 
