@@ -9,7 +9,9 @@ the transmitter on the pins of `constraints/tm_top.lpf`, with `tm_clocks`
 and the real I/O primitives, and is timed at its own clock rates. Out of
 context nextpnr places IOLOGIC only at a constrained pad, so there the
 gearing and delay primitives are replaced by the fabric stand-ins of
-`tests/unit/link/ooc_io.v` (a register on SCLK, a wire).
+`tests/unit/link/ooc_io.v` (a register on SCLK, a wire). The script
+fails only when a seed reports no clock, so the verdict against the aim is
+read from its figures.
 
 The first closure steps below were run with the default placer at commit
 e231436 and are kept as they were. Every static-placer row is a run of the
@@ -38,10 +40,15 @@ own 32-beat frame ring, the ring twice because it is read at two addresses.
 | lane and framer reset stages apart | 2,659 | 179.7 | 194.3 | 189.4 | FIFO free count |
 | eye-search run length registered | 2,717 | 179.2 | 204.4 | 190.0 | FIFO free count (1, 3), eye-search best-run compare (2) |
 | eye-search best-run compare registered | 2,728 | 187.7 | 184.2 | 186.4 | FIFO free count |
+| FIFO free count in two stages (step inside 98100bf) | 2,769 | 199.8 | 216.8 | 214.1 | FIFO write into the commit pointer's carry (1), eye search (2, 3) |
+| fill pointer increment registered, read register and output queue (98100bf) | 2,874 | 218.1 | 214.7 | 227.0 | eye-search observation enables |
+| read pointer in its own block (b732079) | 2,851 | 196.5 | 208.4 | 210.9 | eye-search observation enables (1), framer (2, 3) |
+| eye-search place compares a cycle ahead (dc1b298) | 2,873 | 200.2 | 213.5 | 201.3 | FIFO flush state (1), eye-search run (2), framer room (3) |
 
 | Unit, clock | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Worst path |
 |---|---|---|---|---|---|
-| link_rx, core_clk (last row above) | 2,728 | 196.6 | 191.6 | 196.7 | |
+| link_rx, core_clk (eye-search best-run row) | 2,728 | 196.6 | 191.6 | 196.7 | |
+| link_rx, core_clk (dc1b298) | 2,873 | 180.0 | 176.6 | 180.4 | |
 | link_tx, tx_sclk | 1,532 | 208.3 | 213.1 | 208.7 | ring room (1, 2), ring read step (3) |
 | link_tx, core_clk | 1,532 | 248.6 | 241.4 | 221.2 | |
 
@@ -104,9 +111,9 @@ None of these steps adds a cycle on the message path. After a reset the
 training logic starts one cycle and the framer two cycles later than
 before.
 
-## What limits the receiver
+## Inbound FIFO free count
 
-Every seed of the last run ends inside the inbound `async_fifo`, in the
+Up to 45ea0fa every seed ended inside the inbound `async_fifo`, in the
 write side's fill level: the 11-bit difference of the fill and read
 pointers, the compare with DEPTH - 2 and the second subtraction for the
 free count, or the gray decode of the read pointer in front of it.
@@ -117,8 +124,8 @@ Info:      setup  0.00  5.33 Source frame_fifo.wr_free_level_TRELLIS_FF_Q_4.DI
 Info: 1.80 ns logic, 3.53 ns routing
 ```
 
-The FIFO is shared with the other crossings and is not changed here. Two
-one-off runs in the build folder, not part of the script, show what is left
+The FIFO is shared with the other crossings and was not changed in that
+round. Two one-off runs in the build folder, not part of the script, show what is left
 with a changed copy of it:
 
 | FIFO copy | rx_sclk seed 1 | seed 2 | seed 3 |
@@ -135,6 +142,79 @@ the FIFO and a new discard threshold in the framer. With it the receiver's
 own logic meets 200 MHz on every seed, with the eye search's observation
 enables (from the mark position registers, 4.9 ns, 3.5 ns of it routing)
 worst on seeds 2 and 3.
+
+The FIFO now takes the pointer difference into a register and, in the
+next cycle, subtracts it and the write of the cycle it was taken in from
+the limit (98100bf). Full and free therefore lag the writes exactly as the
+one-step count did and see reads one write cycle later. The read pointer
+only moves forward while both sides run, so the two-step count is never
+above the one-step count at the same edge, and every user that was safe on
+the old count is safe on the new one. The framer's room check, which reads
+the count through two more registers and asks for two beats more, is
+unchanged. The rule is stated in the Clocks, resets and crossings chapter
+and checked on every write-clock edge by `make test-fifo`. A copy whose
+count leaves out the write in flight fails that check, and a copy whose
+full flag has no margin fails the overflow check in the FIFO itself.
+
+The write of the cycle then headed the rx clock through the carry of
+`wptr_fill + wr_fire` for the commit pointer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source frame_fifo.wr_rst_sync.meta_TRELLIS_FF_DI.Q
+Info:                               rtl/common/async_fifo.v:149.40-149.59
+Info: 1.84 ns logic, 3.16 ns routing
+```
+
+The incremented fill pointer is now kept as a register, so the write only
+selects between two registers. With the FIFO out of the way, the eye
+search's observation window came next: the compare of the registered beat
+with the window's slot and phase headed the enables of its hit count (5.09
+ns on seed 1, 3.79 ns of it routing). The two compares are now taken a
+cycle ahead against the values that the window will hold (dc1b298). The
+loopback bench gives the same output, line for line, with and without this
+step.
+
+The loopback bench's retrain on request (between its phases 4 and 6) takes
+43 us longer since the training controls are registered twice inside the
+transmitter (2f499b9). Phase 6 ends at 319.9 us, against 277.0 us with the
+transmitter of 45ea0fa on the same FIFO, and the link trains to the same
+shifts. The first training is not affected. The cause was not traced
+further than this swap of one file.
+
+## What limits the receiver
+
+At dc1b298 the receiver meets 200 MHz on seeds 1 to 3 (200.2, 213.5,
+201.3 MHz), with 0.005 and 0.03 ns to spare on seeds 1 and 3. Their worst
+paths are the FIFO's flush state into the enables of its write pointers
+(seed 1) and the framer's room check (seed 3), 3.5 to 3.7 ns of routing in
+5.0 ns.
+
+## Core-to-tx crossing
+
+The first route (0a47e82, seed 1) gave 6.89 ns from core_clk to tx_clk
+against the 6.67 ns tx period. nextpnr names no path for a cross-domain
+delay, so the placements of 45ea0fa (seeds 1, 3 and 4 of the whole-chip
+run, before routing) were searched with a one-off script that follows each
+tx flip-flop's inputs back through LUTs to core-clock registers, adding the
+placer's connection estimates. Every seed gives the same path: the lock
+status leaves a register of the receiver's core-side control at the left
+edge and reaches the transmitter's `control_sync` through the LUT that forms
+`rx_locked`, packed with the synchronizer's first flop.
+
+| Seed | nextpnr core to tx after placement | Path found | Source | LUT and first flop |
+|---|---|---|---|---|
+| 1 | 9.50 ns | 8.93 ns | (10,50) | (113,75) |
+| 3 | 8.99 ns | 8.06 ns | (12,78) | (111,71) |
+| 4 | 8.57 ns | 8.00 ns | (9,56) | (110,68) |
+
+The training request and the lock status are now registered twice on the
+core clock inside the transmitter (2f499b9), and the synchronizer takes the
+second register. The long wire then ends at the first core-clock register,
+with 11.1 ns, and the crossing runs inside the transmitter's region. The
+FIFO's own crossing paths start at its gray pointer and flush-state
+registers or at its distributed RAM, all in the transmitter's region. No
+routed run of the chip with this change has been made, so the routed bound
+is not yet shown.
 
 ## Closure steps at e231436, default placer
 
@@ -171,5 +251,4 @@ Hold times are not reported separately. The rx clock path from the
 PCLKT6 pin through ECLKSYNCB and CLKDIVF is routed by nextpnr
 ("Promoted 'rx.rx_eclk' to bank 6 ECLK0"), but the input setup and hold at
 the IDDRX2F registers are not timed, because the trained DELAYF setting
-decides them at run time. The receiver's 200 MHz aim out of context is not
-met on any seed.
+decides them at run time.

@@ -41,6 +41,96 @@ not change with it. Run again on seed 1 with the present common cells and
 tools, it gave 120.76 MHz on the core clock and 174.55 MHz on the sdram
 clock, against 128.83 and 153.28 MHz in the table.
 
+## Store and controllers together
+
+The first complete route of the chip (0a47e82, seed 1) ended its sdram_clk
+path at the controller. It started at the block RAM of a request queue,
+whose read data leaves the DP16KD 4.26 ns after the clock because the
+block's output register is not used, and ran through six LUT levels of the
+controller's request decoding. Neither run above can show that path,
+because each places the store or a controller alone. `tests/unit/payload/ooc.sh`
+places the payload store with both controllers, connected as in `tm_top`
+(`ooc_top.v`), on seeds 1 to 3 with the static placer, at 120 MHz on the
+core clock and 167 MHz on sdram_clk. Run on a tree of 45ea0fa, it finds
+the same path:
+
+```
+Info:   clk-to-q  4.26  4.26 Source payload.cmd_fifo_b.mem.0.0.DOB14
+Info:      setup  0.00  7.27 Source payload.cmd_fifo_b.rd_fetch_LUT4_D_Z_TRELLIS_FF_CE_Q_..._TRELLIS_FF_Q.CE
+Info: 4.80 ns logic, 2.47 ns routing
+```
+
+The skid register tried in 15b955d took the request a cycle later into the
+controller and was withdrawn (closure record). The fixes below add no
+cycle to a request in normal operation, and the payload bench gives the
+same bandwidth as before (350.6 MB/s per channel on the worst mix, 364.8
+MB/s with 256-byte payloads). Under back pressure the FIFO now fetches up
+to three words ahead, and a flush may let one dead request start, so the
+timing of flushes and stalls is not the same cycle for cycle.
+
+* The FIFO reads its memory into a register of its own and moves the word
+  into a two-word output queue (98100bf). The DP16KD output register
+  (REGMODE) could hold the second stage inside the block, but Yosys maps no
+  output register when it infers a block RAM, and the FIFO would need its
+  memory instantiated by hand for every width it is used at, so the
+  register is a fabric one. The pointers are compared in gray
+  code, which saves the cycle, so `rd_valid` rises at the same read edge as
+  before: a probe with both FIFO versions side by side and a reader that is
+  always ready gave identical outputs on six clock ratios, and a copy with
+  one more cycle gave 861 and 969 mismatching cycles on the first two.
+  A fetch now waits for room among the three words held outside the
+  memory, not for `rd_ready`, so the controller's ready no longer reaches
+  the block RAM's enable or the read pointer.
+* The controller compares the return room with its reserve of 72 words a
+  cycle early. The count is then a cycle staler, which costs one word of
+  the reserve; a read and the tail of the one before need 66.
+* The controller keeps the wait count's zero and the owed refresh as
+  flags, and a request may start in the first cycle of a flush. It then
+  runs dead like one already under way, and the flush keeps its slot until
+  its precharge (4308705). A flush therefore no longer holds back the start
+  decision.
+* The read pointer is updated in a block of its own (b732079), and the
+  command address, bank and the request under way are loaded in every
+  cycle of their state, so their enables do not wait for the start
+  decision (d170d6e).
+
+Every whole-chip case passes at dc1b298 (`tests/top/run_case.sh`, seed 1,
+Verilator, three at a time after the smoke build), each with the same
+completion and payload-check counts as the run of all cases at bdff0fc.
+burst_r5_outbound_drop, which lost a post with the skid register, gives 200
+of 200 completions.
+
+| Step | Core seed 1 | 2 | 3 | sdram seed 1 | 2 | 3 | Worst sdram path |
+|---|---|---|---|---|---|---|---|
+| 45ea0fa | 128.2 | 132.6 | 127.2 | 137.5 | 141.8 | 136.7 | request queue read data into the controller's decoding |
+| FIFO read register and two-step count (inside 98100bf) | 130.2 | 131.1 | 123.0 | 162.9 | 148.6 | 151.4 | flush state into the controller's ready, the fetch and the read pointer |
+| output queue, fetch independent of ready (98100bf) | 132.4 | 127.1 | 123.5 | 158.9 | 152.1 | 145.5 | return room compare into the start decision |
+| return room a cycle early (inside 4308705) | 128.4 | 131.2 | 126.8 | 159.4 | 160.0 | 154.6 | flush into the start decision |
+| wait and refresh flags (inside 4308705) | 117.3 | 128.9 | 135.1 | 158.0 | 150.5 | 153.9 | flush into the start decision |
+| start not held by a flush (4308705) | 129.9 | 127.6 | 127.0 | 165.3 | 167.7 | 168.2 | command state (1), queue read data into the output queue (2) |
+| read pointer block (b732079) | 111.7 | 127.4 | 123.8 | 159.6 | 161.9 | 151.5 | command state into the address enables |
+| address loaded in every cycle of its state (d170d6e, also dc1b298) | 131.5 | 132.8 | 125.9 | 155.6 | 161.8 | 164.6 | command state next-state logic |
+
+Fmax in MHz. The rows between commits are steps of the work tree that the
+named commit contains. Seed 2 of 4308705 ends at the block RAM itself:
+
+```
+Info:   clk-to-q  4.26  4.26 Source payload.cmd_fifo_a.mem.0.0.DOB13
+Info:      setup  0.00  5.96 Source payload.cmd_fifo_a.rd_data_TRELLIS_FF_Q_30.DI
+```
+
+The 167 MHz aim is not met: the best commit passes on two seeds of three,
+and the last one on none. From 4308705 on, the worst paths lie inside the
+controller's command state machine, seven LUT levels with 4.2 to 4.4 ns of
+routing, and the same logic moves by up to 8 MHz from one netlist to the
+next (b732079 changed only the FIFO's read pointer). The next step is a
+one-hot command state with the idle decision taken into a register, which
+was not tried. The core side meets 120 MHz on every seed except seed 1 of
+b732079, whose path ran from the channel's reset stage through its running
+flag and `down_event` into the return FIFO's take (8.95 ns). The
+controller's own out-of-context run (`make ooc`) and the pin check
+(`make iocheck`) were not repeated on these commits.
+
 ## Core-side closure
 
 The first run of the payload store reached 88.6 MHz. The path ran from the
@@ -71,9 +161,9 @@ own register instead of a subtraction in the decode path.
 
 The sdram side of the payload store holds only the write side of the return
 FIFOs and the read side of the command FIFOs from the common cells. Its
-critical path is the gray-to-binary decode and free-level computation inside
-`async_fifo`, and it passes 167 MHz on one seed of three (153 to 170 MHz).
-No change was made to the common FIFO.
+critical path was the gray-to-binary decode and free-level computation inside
+`async_fifo`, and it passed 167 MHz on one seed of three (153 to 170 MHz).
+The FIFO has since been changed (Store and controllers together, above).
 
 ## SDRAM pins
 
