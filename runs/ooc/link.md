@@ -51,9 +51,13 @@ own 32-beat frame ring, the ring twice because it is read at two addresses.
 | link_rx, core_clk (dc1b298) | 2,873 | 180.0 | 176.6 | 180.4 | |
 | link_tx, tx_sclk | 1,532 | 208.3 | 213.1 | 208.7 | ring room (1, 2), ring read step (3) |
 | link_tx, core_clk | 1,532 | 248.6 | 241.4 | 221.2 | |
+| link_tx, tx_sclk (dc1b298) | 1,608 | 210.7 | 208.9 | 217.1 | |
+| link_tx, core_clk (dc1b298) | 1,608 | 259.7 | 232.8 | 251.1 | |
 
-Fmax is in MHz. The transmitter's RTL is unchanged in this round. It meets
-200 MHz on every seed.
+Fmax is in MHz. The transmitter's RTL was unchanged in the round of
+e231436 and meets 200 MHz on every seed. At dc1b298 it carries the FIFO's
+read register and output queue on the tx side and the two training control
+registers, and still meets 200 MHz on every seed.
 
 ## Fmax in context
 
@@ -63,8 +67,17 @@ Fmax is in MHz. The transmitter's RTL is unchanged in this round. It meets
 | tx_sclk | 150 | 211.6 | 206.8 | 192.3 |
 | core_clk | 90 | 180.5 | 183.1 | 170.1 |
 
-This run is on the RTL of the last receiver row. The worst rx path is the
-FIFO free count on every seed.
+This run is on the RTL of the eye-search best-run row. The worst rx path
+is the FIFO free count on every seed. At dc1b298 the same run gives:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| rx_sclk | 150 | 197.0 | 196.5 | 200.0 |
+| tx_sclk | 150 | 199.6 | 211.5 | 191.3 |
+| core_clk | 90 | 173.2 | 182.3 | 178.9 |
+
+Its routed delay from core_clk to tx_sclk is 0.96, 0.94 and 0.97 ns on
+seeds 1 to 3, in a design much smaller than the chip.
 
 ## Receiver steps
 
