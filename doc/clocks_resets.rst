@@ -336,8 +336,7 @@ sides run, the two-stage count is never larger than the one-step count, so
 no user can overrun the FIFO on it. The rule that every user relies on is:
 
 * at every write-clock edge while the write side runs, ``wr_free`` is at
-  most the number of entries the read side has fetched and not yet
-  refilled, less one.
+  most the depth less the words written and not yet fetched, less one.
 
 The FIFO single-side reset bench (``make test-fifo``) checks this rule on
 every edge, and every simulation of the RTL stops on a write into an entry
@@ -347,10 +346,11 @@ write in flight, or whose full flag has no margin, fail these checks.
 Routed delay of the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every crossing leaves a flip-flop of the sending domain and ends at the
-first flip-flop of a synchronizer or at the FIFO's read register, with no
-logic between them. The routed-delay check bounds these paths, and the
-placement keeps each one short.
+The crossings below leave a flip-flop or a RAM of the sending domain and
+end at the first flip-flop of a synchronizer or at the FIFO's read
+register. The routed-delay check bounds these paths, and the placement
+keeps each one short. Only the core-to-tx paths have been traced one by
+one in a placement of the chip.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ placement keeps each one short.
    * - training request and lock status
      - second of two core-clock registers inside the transmitter to the tx
        synchronizer
-     - both in the transmitter's region; the long wire from the link layer
+     - both in the transmitter's region. The long wire from the link layer
        and the receiver ends at the first core-clock register
    * - acknowledgement, NAK and SYNC crossing, event pulses, activity toggle
      - rx-side hold and toggle registers to core-side synchronizers
