@@ -100,11 +100,10 @@ module classifier (
     reg         have_block;
     reg  [5:0]  block;
 
-    // write queue into the buffer
-    (* ram_style = "logic" *) reg [10:0] wq_addr [0:1];
-    (* ram_style = "logic" *) reg [63:0] wq_data [0:1];
-    reg         wq_head, wq_tail;
-    reg  [1:0]  wq_count;
+    // buffer write register
+    reg         write_valid;
+    reg  [10:0] write_addr;
+    reg  [63:0] write_data;
 
     // header stage
     reg         hdr_valid;
@@ -119,21 +118,17 @@ module classifier (
     reg         hdr_frame_error;
     reg         hdr_have_block;
     reg  [5:0]  hdr_block;
-    reg  [1:0]  hdr_barrier;
 
     // intake
     wire push_out   = line_count == 3'd4;
     wire need_write = push_out && payload_beats < 6'd32;
     wire need_block = need_write && !have_block;
 
-    assign msg_ready = !rst && !(need_write && wq_count == 2'd2) &&
-                       !(need_block && !spare_valid) && !(msg_end && hdr_valid);
+    assign msg_ready = !rst && !(need_block && !spare_valid) && !(msg_end && hdr_valid);
 
     wire        take       = msg_valid && msg_ready;
     wire        take_block = take && need_block;
     wire [5:0]  write_block = have_block ? block : spare;
-    wire        wq_push    = take && need_write;
-    wire        wq_pop     = wq_count != 2'd0 && !pb0_rd_en;
 
     wire [3:0]  frame_beats_inc = frame_beats == 4'd15 ? 4'd15 : frame_beats + 4'd1;
     wire [5:0]  payload_beats_inc = payload_beats == 6'd63 ? 6'd63 : payload_beats + 6'd1;
@@ -187,47 +182,40 @@ module classifier (
         end
     end
 
-    // write queue
-    wire [1:0] wq_count_next = wq_count + {1'b0, wq_push} - {1'b0, wq_pop};
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            wq_head  <= 1'b0;
-            wq_tail  <= 1'b0;
-            wq_count <= 2'd0;
-        end else begin
-            if (wq_push)
-                wq_tail <= ~wq_tail;
-            if (wq_pop)
-                wq_head <= ~wq_head;
-            wq_count <= wq_count_next;
-        end
-    end
+    // buffer write register
+    always @(posedge clk or posedge rst)
+        if (rst)
+            write_valid <= 1'b0;
+        else
+            write_valid <= take && need_write;
 
     always @(posedge clk)
-        if (wq_push) begin
-            wq_addr[wq_tail] <= {write_block, payload_beats[4:0]};
-            wq_data[wq_tail] <= line0;
+        if (take && need_write) begin
+            write_addr <= {write_block, payload_beats[4:0]};
+            write_data <= line0;
         end
 
     // payload buffer
-    // port A is shared by the buffer writes and read port 0. A read always
-    // wins, because port 0 promises its data one cycle later, so the write
-    // queue waits and the intake stalls once the queue is full.
-    (* no_rw_check *) reg [63:0] buffer [0:2047];
-
-    wire [10:0] port_a_addr = pb0_rd_en ? pb0_rd_addr : wq_addr[wq_head];
+    // The buffer is kept twice, one copy per read port, so that every write
+    // has a port of its own and the intake never waits for a read. A write
+    // lands in the cycle after its beat is taken, well before the slice can
+    // hand out the block, so the header no longer waits for it.
+    (* no_rw_check *) reg [63:0] buffer_read0 [0:2047];
+    (* no_rw_check *) reg [63:0] buffer_read1 [0:2047];
 
     always @(posedge clk) begin
-        if (wq_pop)
-            buffer[port_a_addr] <= wq_data[wq_head];
+        if (write_valid)
+            buffer_read0[write_addr] <= write_data;
         if (pb0_rd_en)
-            pb0_rd_data <= buffer[port_a_addr];
+            pb0_rd_data <= buffer_read0[pb0_rd_addr];
     end
 
-    always @(posedge clk)
+    always @(posedge clk) begin
+        if (write_valid)
+            buffer_read1[write_addr] <= write_data;
         if (pb1_rd_en)
-            pb1_rd_data <= buffer[pb1_rd_addr];
+            pb1_rd_data <= buffer_read1[pb1_rd_addr];
+    end
 
     // header decode
     wire [7:0]  opcode     = hdr_w01[7:0];
@@ -272,7 +260,7 @@ module classifier (
     // It shares the register input with the refill, so it waits a cycle when
     // a refill lands.
     reg  refill_land;
-    wire enq_ready     = hdr_valid && hdr_step == 2'd1 && hdr_barrier == 2'd0;
+    wire enq_ready     = hdr_valid && hdr_step == 2'd1;
     wire enq_malformed = enq_ready && dec_malformed && !cmp_valid;
     wire enq_direct    = dec_bypass && !out_valid[enq_queue];
     wire enq_bypass    = enq_ready && !dec_malformed && enq_direct && !refill_land;
@@ -286,7 +274,6 @@ module classifier (
         if (rst) begin
             hdr_valid     <= 1'b0;
             hdr_step      <= 2'd0;
-            hdr_barrier   <= 2'd0;
             dec_malformed <= 1'b0;
             dec_post      <= 1'b0;
             dec_arrival   <= 1'b0;
@@ -296,9 +283,6 @@ module classifier (
             dec_seq       <= 16'd0;
             dec_bypass    <= 1'b0;
         end else begin
-            if (hdr_valid && hdr_barrier != 2'd0 && wq_pop)
-                hdr_barrier <= hdr_barrier - 2'd1;
-
             if (take && msg_end) begin
                 hdr_valid         <= 1'b1;
                 hdr_step          <= 2'd0;
@@ -309,7 +293,6 @@ module classifier (
                 hdr_frame_error   <= frame_error || frame_bad;
                 hdr_have_block    <= have_block || take_block;
                 hdr_block         <= write_block;
-                hdr_barrier       <= wq_count_next;
             end else if (hdr_valid) begin
                 case (hdr_step)
                     2'd0: begin

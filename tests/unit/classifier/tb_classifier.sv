@@ -133,6 +133,8 @@ module tb_classifier;
     integer pulse_queue = -1;
     integer pulse_cycle = -1;
     integer last_take_cycle = 0;
+    reg     read_every_cycle = 1'b0;
+    integer write_stall_cycles = 0;
 
     task push_beat(input [63:0] d, input fl, input e);
         begin
@@ -316,6 +318,8 @@ module tb_classifier;
         end
         if (msg_valid && !msg_ready && blocks_in_use == 7'd64)
             full_stall_cycles = full_stall_cycles + 1;
+        if (msg_valid && !msg_ready && !msg_end && blocks_in_use < 7'd60)
+            write_stall_cycles = write_stall_cycles + 1;
         if (blocks_in_use > blocks_peak)
             blocks_peak = blocks_in_use;
     end
@@ -369,7 +373,7 @@ module tb_classifier;
                         rd_busy[p]      = 1'b1;
                     end
                 end else if (rd_beat[p] < rd_beats[p]) begin
-                    if ($urandom_range(0, 3) != 0) begin
+                    if (read_every_cycle || $urandom_range(0, 3) != 0) begin
                         pb_rd_en[p]   <= 1'b1;
                         pb_rd_addr[p] <= {rd_cur_block[p][5:0], rd_beat[p][4:0]};
                         chk_msg[p]    <= rd_msg[p];
@@ -651,6 +655,17 @@ module tb_classifier;
             pulse_queue = -1;
             wait_drained(2000);
         end
+
+        // payload beats are never held up by reads on either port
+        $display("phase 9: payload writes against reads on both ports");
+        read_every_cycle = 1'b1;
+        write_stall_cycles = 0;
+        for (n = 0; n < 400; n = n + 1)
+            make_message(0, $urandom_range(64, 256), 0, -1, 0);
+        wait_drained(200000);
+        if (write_stall_cycles != 0)
+            fail("payload beats held up by buffer reads", write_stall_cycles);
+        read_every_cycle = 1'b0;
 
         $display("messages %0d, delivered %0d, peak blocks %0d, full-buffer stall cycles %0d",
                  generated, delivered_total, blocks_peak, full_stall_cycles);
