@@ -120,7 +120,8 @@ module async_fifo #(
             wptr_pub    <= 0;
             wptr_gray   <= 0;
         end else begin
-            wptr_gray <= to_gray(wptr_pub);
+            // without commit the fill pointer is published with its write
+            wptr_gray <= to_gray(COMMIT == 0 ? wptr_fill + wr_fire : wptr_pub);
             case (wstate)
                 RUN: begin
                     if (wr_rst_s || rstate_at_w == STOP)

@@ -95,20 +95,21 @@ module link_tx #(
         .d({tx_train, tx_rx_locked}),
         .q({train_s, locked_s}));
 
-    // Frame ring: a frame is sent only once all its beats are here, so the
-    // word stream never runs dry inside a frame whatever the core does.
+    // Frame ring. A frame starts once its second beat is here (or its only
+    // beat), because the link layer writes a frame's beats on consecutive
+    // core cycles, which is faster than the wire takes them. A frame that
+    // runs dry all the same, or is cut by a flush, is aborted on the wire
+    // and its remaining beats are skipped. A flush that cuts a frame writes
+    // a cut beat in place of its tail.
     localparam RING = 1 << RING_BITS;
 
-    reg  [65:0]        ring [0:RING-1];
+    reg  [66:0]        ring [0:RING-1];
     reg  [RING_BITS:0] ring_wr;
     reg  [RING_BITS:0] ring_rd;
-    reg  [RING_BITS:0] frame_start;
     reg                filling;
-    reg  [RING_BITS:0] complete;
-    reg                filled;
 
-    // room is registered, so it keeps two beats in hand for the beat
-    // written while it settles
+    // room is registered, so it keeps three beats in hand, for the beat
+    // written while it settles and for a cut beat
     reg                ring_room;
     wire [RING_BITS:0] ring_used = ring_wr - ring_rd;
 
@@ -116,40 +117,44 @@ module link_tx #(
         if (tx_rst)
             ring_room <= 1'b0;
         else
-            ring_room <= ring_used < RING - 2;
+            ring_room <= ring_used < RING - 3;
 
     assign fifo_ready = ring_room;
 
     wire fill_fire = fifo_valid && fifo_ready;
     wire fill_last = fifo_q[64];
+    wire fill_cut  = !fifo_running && filling;
 
     always @(posedge tx_sclk)
-        if (fill_fire)
-            ring[ring_wr[RING_BITS-1:0]] <= fifo_q;
+        if (fill_fire || fill_cut)
+            ring[ring_wr[RING_BITS-1:0]] <= {fill_cut, fill_cut ? 2'b11 : fifo_q[65:64], fifo_q[63:0]};
 
     // The ring is read through registers: one beat at the read pointer and
     // the one after it, because the pointer can step while a beat is in use.
-    // A frame starts one cycle after it is complete, so its first beat has
-    // reached the register.
+    // The beat counts are registered from the read pointer as it will be
+    // after the cycle, so a frame starts from the register of its first beat.
     reg  [RING_BITS:0] ring_rd_next;
-    reg  [65:0]        beat_here;
-    reg  [65:0]        beat_ahead;
+    reg  [66:0]        beat_here;
+    reg  [66:0]        beat_ahead;
     reg                stepped;
-    reg                frame_ready;
+    reg                have_one;
+    reg                have_two;
 
     always @(posedge tx_sclk) begin
         beat_here  <= ring[ring_rd[RING_BITS-1:0]];
         beat_ahead <= ring[ring_rd_next[RING_BITS-1:0]];
     end
 
-    wire [65:0] beat      = stepped ? beat_ahead : beat_here;
+    wire [66:0] beat      = stepped ? beat_ahead : beat_here;
     wire        beat_end  = beat[64];
     wire        beat_half = beat[65];
+    wire        beat_cut  = beat[66];
+    wire        next_here = ring_wr != ring_rd_next;
 
     // serializer
-    localparam [1:0] S_IDLE = 2'd0, S_FRAME = 2'd1, S_EOF = 2'd2, S_TRAIN = 2'd3;
+    localparam [2:0] S_IDLE = 3'd0, S_FRAME = 3'd1, S_EOF = 3'd2, S_TRAIN = 3'd3, S_SKIP = 3'd4;
 
-    reg  [1:0]  state;
+    reg  [2:0]  state;
     reg         high;
     reg  [2:0]  block_word;
     reg  [31:0] a_word;
@@ -161,8 +166,12 @@ module link_tx #(
     reg  [31:0] out_word;
     reg  [3:0]  out_code;
 
-    wire start_frame = state == S_IDLE && !train_s && frame_ready;
-    wire step        = state == S_FRAME && (high || (beat_end && beat_half));
+    wire start_frame = state == S_IDLE && !train_s && (have_two || (have_one && beat_end));
+    wire dry         = state == S_FRAME && high && !beat_end && !next_here;
+    wire skip_step   = state == S_SKIP && (beat_end || next_here);
+    wire step        = (state == S_FRAME && (high || (beat_end && beat_half)) && !dry) || skip_step;
+
+    wire [RING_BITS:0] ring_rd_after = step ? ring_rd_next : ring_rd;
 
     always @(posedge tx_sclk or posedge tx_rst) begin
         if (tx_rst) begin
@@ -170,11 +179,9 @@ module link_tx #(
             ring_rd     <= 0;
             ring_rd_next <= 1;
             stepped     <= 1'b0;
-            frame_ready <= 1'b0;
-            frame_start <= 0;
+            have_one    <= 1'b0;
+            have_two    <= 1'b0;
             filling     <= 1'b0;
-            complete    <= 0;
-            filled      <= 1'b0;
             state       <= S_IDLE;
             high        <= 1'b0;
             block_word  <= 3'd0;
@@ -184,20 +191,17 @@ module link_tx #(
             a_data      <= 1'b0;
             a_first     <= 1'b0;
         end else begin
-            // fill, taking a frame's beats back if a flush cuts it
-            if (!fifo_running && filling) begin
-                ring_wr <= frame_start;
+            // fill, ending a frame cut by a flush with a cut beat
+            if (fill_cut) begin
+                ring_wr <= ring_wr + 1'b1;
                 filling <= 1'b0;
             end else if (fill_fire) begin
                 ring_wr <= ring_wr + 1'b1;
                 filling <= !fill_last;
-                if (fill_last)
-                    frame_start <= ring_wr + 1'b1;
             end
-            filled      <= fill_fire && fill_last;
-            complete    <= complete + filled - start_frame;
-            frame_ready <= complete != 0 && !start_frame;
-            stepped     <= step;
+            have_one <= ring_wr != ring_rd_after && !start_frame;
+            have_two <= ring_wr - ring_rd_after >= 2 && !start_frame;
+            stepped  <= step;
             if (step) begin
                 ring_rd      <= ring_rd_next;
                 ring_rd_next <= ring_rd_next + 1'b1;
@@ -234,6 +238,13 @@ module link_tx #(
                         high    <= 1'b0;
                         if (beat_end)
                             state <= S_EOF;
+                        else if (dry)
+                            state <= S_SKIP;
+                    end else if (beat_cut) begin
+                        a_word <= 32'd0;
+                        a_code <= `FL_IDLE;
+                        a_data <= 1'b0;
+                        state  <= S_IDLE;
                     end else begin
                         a_word <= beat[31:0];
                         if (beat_end && beat_half) begin
@@ -248,6 +259,14 @@ module link_tx #(
                     a_code <= `FL_EOF;
                     a_crc  <= 1'b1;
                     state  <= S_IDLE;
+                end
+
+                // IDLE inside a frame aborts it at the receiver
+                S_SKIP: begin
+                    a_word <= 32'd0;
+                    a_code <= `FL_IDLE;
+                    if (beat_end)
+                        state <= S_IDLE;
                 end
 
                 default: begin

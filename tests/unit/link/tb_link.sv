@@ -197,8 +197,11 @@ module tb_link;
             end
             sent = sent + 1;
             writer_cut = core_rst;
-            for (i = 0; i <= body; i = i + 2)
+            for (i = 0; i <= body; i = i + 2) begin
                 put_beat({(i + 1 <= body) ? w[i + 1] : 32'd0, w[i]}, i + 2 > body, i + 1 > body);
+                if (i == 0)
+                    first_take = $realtime;
+            end
             @(negedge core_clk);
             txf_valid = 1'b0;
             if (writer_cut)
@@ -207,6 +210,24 @@ module tb_link;
             sent_time[n] = $realtime;
         end
     endtask
+
+    // idle latency from the first beat taken to SOF in the output register,
+    // and frames that ran dry in the transmitter
+    realtime first_take = 0.0;
+    reg      measure_idle = 1'b0;
+    realtime idle_min = 1.0e9, idle_max = 0.0;
+    integer  dry_frames = 0;
+
+    always @(posedge tx_sclk) begin
+        if (measure_idle && u_tx.out_code == `FL_SOF) begin
+            if ($realtime - first_take < idle_min)
+                idle_min = $realtime - first_take;
+            if ($realtime - first_take > idle_max)
+                idle_max = $realtime - first_take;
+        end
+        if (u_tx.dry)
+            dry_frames = dry_frames + 1;
+    end
 
     // wire-side monitor: frame number and time of each SOF, error injection
     integer wire_frames = 0;
@@ -537,6 +558,19 @@ module tb_link;
         settle_core(1000);
         $display("%t phase 4: down at %t, %0d frames lost with the drop", $realtime, t_down, skipped_drop);
         check(downs == 1, "link went down more than once for one drop");
+
+        // an idle transmitter puts a CMPL frame's SOF in its output register
+        // at most 9 tx cycles and 1 core cycle after the first beat is taken
+        measure_idle = 1'b1;
+        for (i = 0; i < 40; i = i + 1) begin
+            settle_core(60 + i);
+            send_frame(`FT_CMPL, 8, body_word(sent, 1));
+        end
+        settle_core(100);
+        measure_idle = 1'b0;
+        $display("%t idle transmitter: first beat to SOF %0.1f to %0.1f ns", $realtime, idle_min / 1000.0, idle_max / 1000.0);
+        check(idle_max <= 9 * 6667 + 11111, "idle transmitter slower than 9 tx cycles and 1 core cycle");
+        check(dry_frames == 0, "a frame ran dry in the transmitter");
 
         // retrain on request
         @(negedge core_clk);
