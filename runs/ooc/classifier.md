@@ -15,23 +15,26 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 
 | Item | Value |
 |---|---|
-| LUT4 (logic) | 1,693 |
+| LUT4 (logic) | 1,598 |
 | CCU2C | 126 |
 | Distributed RAM | 32 DPR16X4 (arrival fields, 128 x 16) |
-| TRELLIS_COMB after packing | 2,247 |
-| FF | 2,429 |
-| EBR | 10 (8 payload buffer, 2 operation queues) |
+| TRELLIS_COMB after packing | 2,152 |
+| FF | 2,349 |
+| EBR | 18 (16 payload buffer, 2 operation queues) |
 
 | Seed | Fmax |
 |---|---|
-| 1 | 138.64 MHz |
-| 2 | 134.37 MHz |
-| 3 | 137.19 MHz |
+| 1 | 130.98 MHz |
+| 2 | 140.33 MHz |
+| 3 | 129.22 MHz |
 
-The EBR count matches the unit's budget (2 plus 8). The LUT count is about
-190 above the customer's estimate of 1,500, most of it the shared input of
+The EBR count is the unit's budget of 2 plus 16 for the payload buffer, which
+is kept once per read port (see the last section). The LUT count is about
+100 above the customer's estimate of 1,500, most of it the shared input of
 the output registers that the queue bypass added. Most of the flip-flops are
-the eight output registers of the operation streams (8 x 160 bits).
+the eight output registers of the operation streams (8 x 160 bits). The
+worst path on seeds 1 and 3 is the free-list search into the spare block
+register, 7.64 and 7.74 ns.
 
 ## Closure
 
@@ -89,3 +92,21 @@ the three seeds run side by side.
 
 Not checked here: the paths into and out of the unit, which belong to the
 top-level run.
+
+## Payload buffer per read port
+
+The buffer writes shared EBR port A with read port 0 of the completion
+builder, and a read always won, so the write queue filled behind the
+builder's payload reads and the intake stalled. The buffer is now kept
+twice, one copy per read port, and every payload beat is written into both
+copies from one register in the cycle after it is taken. The two-entry write
+queue and the header's wait for the last payload write are gone. Yosys maps
+each copy to 8 DP16KD with the write on one port and the read on the other.
+
+| Commit | TRELLIS_COMB | FF | EBR | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|
+| 45ea0fa | 2,247 | 2,429 | 10 | 138.6 MHz | 134.4 MHz | 137.2 MHz |
+| 940418d | 2,152 | 2,349 | 18 | 131.0 MHz | 140.3 MHz | 129.2 MHz |
+
+The 45ea0fa row is the RTL of the previous section, unchanged up to that
+commit.
