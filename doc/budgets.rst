@@ -191,46 +191,48 @@ eager with 64 bytes of payload, which gives the largest MSG_END frame
      - 2
      -
      - assumed allowance
-   * - classifier decode, hash and stream push
+   * - message register, classifier decode, hash and stream push
      -
-     - 3
+     - 4
      -
-     - assumed allowance
+     - RTL, classifier bench (3 cycles)
    * - arrival pipe, 8 rows and at most 8 more
      -
      - 16
      -
      - slice rule
-   * - completion builder
+   * - completion builder, ``cmp_valid`` to the first beat on ``ob``
      -
-     - 2
+     - 3
      -
-     - assumed allowance
+     - RTL, completion bench
    * - link layer, first beat into the outbound FIFO
      -
      - 2
      -
      - assumed allowance
-   * - outbound crossing of the first beat
+   * - outbound crossing: the second beat one core cycle behind the
+       first, up to one cycle of phase with the first synchronizer flop,
+       the second flop, pointer register, FIFO output register
      -
-     - 2
+     - 1
      - 4
-     - FIFO structure
-   * - framing and output gearing
+     - RTL, link bench
+   * - ring write, beat count register, control word and output registers
      -
      -
-     - 3
-     - assumed allowance
+     - 4
+     - RTL, link bench
    * - total cycles
      - 8
-     - 43
-     - 7
+     - 44
+     - 8
      -
    * - total time
      - 53.3 ns
-     - 477.8 ns
-     - 46.7 ns
-     - 577.8 ns
+     - 488.9 ns
+     - 53.3 ns
+     - 595.6 ns
 
 Queueing at rated load
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -266,24 +268,24 @@ that are stored. Under this traffic:
    * - Part
      - Time
    * - path through idle units
-     - 577.8 ns
+     - 595.6 ns
    * - inbound and slice queueing
      - 0
    * - outbound queueing
      - 206.7 ns
    * - expected hit at depth 64
-     - 784.4 ns
+     - 802.2 ns
    * - budget
      - 1,000 ns
    * - margin
-     - 215.6 ns
+     - 197.8 ns
 
 The margin covers one older arrival of the same slice in the arrival pipe
 (177.8 ns) or two more CMPL frames ahead on the wire (133.3 ns), but not
 both. Traffic that stacks every queue at once (an older arrival of the same
 slice 16 cycles ahead, the completions of all three other slices and one of
 its own slice ahead, a committed PAYLOAD frame and a LINK frame) gives
-577.8 + 177.8 + 406.7 = 1,162 ns, which exceeds the budget. Such bursts are
+595.6 + 177.8 + 406.7 = 1,180 ns, which exceeds the budget. Such bursts are
 not rated traffic, and the bound is claimed for rated traffic only. A link
 replay delays the frames behind it by the replay time and is outside the
 bound. The depth-256 runs report their latency distribution without a
@@ -527,19 +529,21 @@ column is checked against the memories each unit needs.
    * - classifier payload buffer
      - 1
      -
-     - 8
-     - 64 blocks of 256 bytes, 2,048 x 64
+     - 16
+     - 64 blocks of 256 bytes, 2,048 x 64, one copy per read port
    * - plan
      -
      - 53,800 of 83,640 (64 %)
-     - 132 of 208 (63 %)
+     - 140 of 208 (67 %)
      -
 
 The design as placed in the first full place and route (commit 5a15a54,
 ``runs/pnr/README.md``) uses 139 blocks. Beyond the plan it holds one
 payload slot free list per slice (4 blocks), and the core register block
 takes 5 blocks for its counters, their shadow copies and the decode table,
-against the 2 planned for the control unit.
+against the 2 planned for the control unit. The second copy of the
+classifier's payload buffer, which keeps the intake from waiting for the
+completion builder's reads, brings the count to 147.
 
 Pins and banks
 --------------

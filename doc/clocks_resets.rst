@@ -258,7 +258,8 @@ clock through ``reset_sync``, so the length of that path decides nothing.
      - events during a reset are not counted
    * - outbound frame FIFO, 64-bit beats
      - core to tx
-     - ``async_fifo`` without commit
+     - ``async_fifo`` without commit. The write pointer is published in the
+       cycle of its write.
      - flushed. The replay buffer resends the frames.
    * - training request and lock status (``tx_train``, ``tx_rx_locked``)
      - core to tx

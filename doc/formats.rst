@@ -537,14 +537,18 @@ Link layer to link transmitter
      - the status word of the training block reports a locked receiver
 
 ``link_tx`` appends the CRC word and sends frames back to back, IDLE when it
-has none. It starts a frame only when all its beats are in its own 32-beat
-ring, so the word stream never pauses inside a frame. A frame in progress is
-finished before training starts, and a training block before training stops.
-If the outbound FIFO is flushed by a reset of either side while a frame is
-being written, the rest of that frame is accepted and dropped, and the
-beats already sent to the ring are taken back, so no partial frame is sent.
-A reset of the tx domain sends IDLE at once, so the frame on the wire is
-aborted at the partner, while the forwarded clock keeps running.
+has none. It starts a frame once the frame's second beat, or its only beat,
+is in its own 32-beat ring. The link layer writes the beats of a frame on
+consecutive core cycles, 720 MB/s against the 600 MB/s of the wire, so the
+word stream does not pause inside a frame. A frame whose next beat is
+missing all the same is aborted with an IDLE word and the rest of its beats
+are skipped. A frame in progress is finished before training starts, and a
+training block before training stops. If the outbound FIFO is flushed by a
+reset of either side while a frame is being written, the rest of that frame
+is accepted and dropped, and a cut mark takes the place of its tail in the
+ring, so the partial frame is aborted on the wire. A reset of the tx domain
+sends IDLE at once, so the frame on the wire is aborted at the partner,
+while the forwarded clock keeps running.
 
 Link layer to classifier
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,16 +579,17 @@ Classifier
 ~~~~~~~~~~
 
 The classifier keeps a payload buffer of 64 blocks of 256 bytes (32 beats
-each), 2,048 x 64 bits in eight EBR. The header is the last four beats of a
-message, so the classifier holds the four youngest beats of the message in
-a delay line and writes a beat into the block only when four younger beats
-have arrived. A block is taken from the free list when the first payload
-beat is written, so posts and messages without payload never wait for one.
-While no block is free, ``msg_ready`` stays low, and no beat is ever
-dropped. The block stays allocated until its payload has been released to
-the completion builder or written to the payload store. The header then
-names the slice, and the operation is handed to its stream only after every
-payload write of the message is done.
+each), 2,048 x 64 bits, twice in eight EBR each. The header is the last four
+beats of a message, so the classifier holds the four youngest beats of the
+message in a delay line and writes a beat into the block only when four
+younger beats have arrived. A block is taken from the free list when the
+first payload beat is written, so posts and messages without payload never
+wait for one. While no block is free, ``msg_ready`` stays low, and no beat
+is ever dropped. The block stays allocated until its payload has been
+released to the completion builder or written to the payload store. The
+header then names the slice. A payload write lands in the cycle after its
+beat is taken, so every payload write of the message is done before the
+operation is handed to its stream.
 
 Operations leave the classifier on two streams per slice, one for arrivals
 and one for posts, each in sequence order. The streams are packed, slice *s*
@@ -681,11 +686,11 @@ completion is queued. The completion builder reports the MALFORMED
 completion as an arrival, so the link layer's count of the slice rises and
 falls by one and the token returns with the completion.
 
-The payload buffer has two read ports and two free ports, port 0
-(``pb0_*``) for the completion builder and port 1 (``pb1_*``) for the
-payload store. Port 0 shares its EBR port with the buffer writes and always
-wins, because its data is due one cycle later. The writes wait in a
-two-entry queue, and ``msg_ready`` falls while that queue is full.
+The payload buffer has two read ports and two free ports, port 0 (``pb0_*``)
+for the completion builder and port 1 (``pb1_*``) for the payload store.
+Each read port has its own copy of the buffer, and the buffer writes go to
+both copies on their other EBR port, so a read never holds up a write and
+``msg_ready`` never falls for one.
 
 .. list-table:: Payload buffer ports (``pb0_*`` and ``pb1_*``)
    :header-rows: 1
