@@ -111,7 +111,7 @@ module link_tx #(
     // room is registered, so it keeps three beats in hand, for the beat
     // written while it settles and for a cut beat
     reg                ring_room;
-    wire [RING_BITS:0] ring_used = ring_wr - ring_rd;
+    reg  [RING_BITS:0] ring_used;
 
     always @(posedge tx_sclk or posedge tx_rst)
         if (tx_rst)
@@ -133,10 +133,15 @@ module link_tx #(
     // the one after it, because the pointer can step while a beat is in use.
     // The beat counts are registered from the read pointer as it will be
     // after the cycle, so a frame starts from the register of its first beat.
+    // The fill level ring_used (ring_wr - ring_rd) and the flag of a beat
+    // after the read pointer are registers of their own, and the step only
+    // picks between values formed from them, so it stays off the carry
+    // chains.
     reg  [RING_BITS:0] ring_rd_next;
     reg  [66:0]        beat_here;
     reg  [66:0]        beat_ahead;
     reg                stepped;
+    reg  [2:0]         beat_flags;
     reg                have_one;
     reg                have_two;
 
@@ -146,10 +151,15 @@ module link_tx #(
     end
 
     wire [66:0] beat      = stepped ? beat_ahead : beat_here;
-    wire        beat_end  = beat[64];
-    wire        beat_half = beat[65];
-    wire        beat_cut  = beat[66];
-    wire        next_here = ring_wr != ring_rd_next;
+    wire        beat_end  = beat_flags[0];
+    wire        beat_half = beat_flags[1];
+    wire        beat_cut  = beat_flags[2];
+    reg         next_here;
+
+    // fill levels without a carry chain
+    wire used_one   = |ring_used;
+    wire used_two   = |ring_used[RING_BITS:1];
+    wire used_three = |ring_used[RING_BITS:2] || &ring_used[1:0];
 
     // serializer
     localparam [2:0] S_IDLE = 3'd0, S_FRAME = 3'd1, S_EOF = 3'd2, S_TRAIN = 3'd3, S_SKIP = 3'd4;
@@ -171,13 +181,14 @@ module link_tx #(
     wire skip_step   = state == S_SKIP && (beat_end || next_here);
     wire step        = (state == S_FRAME && (high || (beat_end && beat_half)) && !dry) || skip_step;
 
-    wire [RING_BITS:0] ring_rd_after = step ? ring_rd_next : ring_rd;
-
     always @(posedge tx_sclk or posedge tx_rst) begin
         if (tx_rst) begin
             ring_wr     <= 0;
             ring_rd     <= 0;
             ring_rd_next <= 1;
+            ring_used   <= 0;
+            next_here   <= 1'b0;
+            beat_flags  <= 3'd0;
             stepped     <= 1'b0;
             have_one    <= 1'b0;
             have_two    <= 1'b0;
@@ -199,9 +210,20 @@ module link_tx #(
                 ring_wr <= ring_wr + 1'b1;
                 filling <= !fill_last;
             end
-            have_one <= ring_wr != ring_rd_after && !start_frame;
-            have_two <= ring_wr - ring_rd_after >= 2 && !start_frame;
+            if ((fill_cut || fill_fire) && !step) begin
+                ring_used <= ring_used + 1'b1;
+                next_here <= used_one;
+            end else if (!(fill_cut || fill_fire) && step) begin
+                ring_used <= ring_used - 1'b1;
+                next_here <= used_three;
+            end else begin
+                next_here <= used_two;
+            end
+            have_one <= (step ? used_two : used_one) && !start_frame;
+            have_two <= (step ? used_three : used_two) && !start_frame;
             stepped  <= step;
+            // the flags of the beat in use, picked ahead of the data
+            beat_flags <= step ? ring[ring_rd_next[RING_BITS-1:0]][66:64] : ring[ring_rd[RING_BITS-1:0]][66:64];
             if (step) begin
                 ring_rd      <= ring_rd_next;
                 ring_rd_next <= ring_rd_next + 1'b1;
