@@ -217,6 +217,8 @@ module tb_link;
     reg      measure_idle = 1'b0;
     realtime idle_min = 1.0e9, idle_max = 0.0;
     integer  dry_frames = 0;
+    integer  thin_starts = 0;
+    reg [5:0] ring_fill;
 
     always @(posedge tx_sclk) begin
         if (measure_idle && u_tx.out_code == `FL_SOF) begin
@@ -227,6 +229,9 @@ module tb_link;
         end
         if (u_tx.dry)
             dry_frames = dry_frames + 1;
+        ring_fill = u_tx.ring_wr - u_tx.ring_rd;
+        if (u_tx.start_frame && !u_tx.beat_end && ring_fill < 2)
+            thin_starts = thin_starts + 1;
     end
 
     // wire-side monitor: frame number and time of each SOF, error injection
@@ -560,9 +565,10 @@ module tb_link;
         check(downs == 1, "link went down more than once for one drop");
 
         // an idle transmitter puts a CMPL frame's SOF in its output register
-        // at most 9 tx cycles and 1 core cycle after the first beat is taken
+        // 8 to 9 tx cycles and 1 core cycle after the first beat is taken
+        // (300 ppm fast); 64 frames of 5 beats start at every ring position
         measure_idle = 1'b1;
-        for (i = 0; i < 40; i = i + 1) begin
+        for (i = 0; i < 64; i = i + 1) begin
             settle_core(60 + i);
             send_frame(`FT_CMPL, 8, body_word(sent, 1));
         end
@@ -570,7 +576,9 @@ module tb_link;
         measure_idle = 1'b0;
         $display("%t idle transmitter: first beat to SOF %0.1f to %0.1f ns", $realtime, idle_min / 1000.0, idle_max / 1000.0);
         check(idle_max <= 9 * 6667 + 11111, "idle transmitter slower than 9 tx cycles and 1 core cycle");
+        check(idle_min >= 8 * 6660 + 11111, "frame started before its second beat could be in the ring");
         check(dry_frames == 0, "a frame ran dry in the transmitter");
+        check(thin_starts == 0, "a frame started with one of several beats in the ring");
 
         // retrain on request
         @(negedge core_clk);

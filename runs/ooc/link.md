@@ -165,6 +165,32 @@ registered copy of the tx reset. In context this took the worst seed from
 | frame count one step later | | | 165.0 to 191.8 |
 | local reset copy for the FIFO | | 196.6 to 210.4 | 189.9 to 191.2 |
 
+## Transmitter early frame start
+
+The transmitter now starts a frame once its second beat (or its only beat) is
+in the ring, and the outbound FIFO publishes its write pointer in the cycle
+of the write (commit b188fe8). The start and abort decisions first sat in
+front of the ring's fill arithmetic, two carry chains in series:
+
+```
+Info: Max frequency for clock  'tx_sclk': 122.90 MHz (FAIL at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source ring_rd_TRELLIS_FF_Q_2.Q
+```
+
+The fill level, the flag of a beat after the read pointer and the flags of
+the beat in use are now registers of their own, and the step only picks
+between values formed from them (commit db6ae3a). The link bench gives the
+same wire trace before and after this step. The runs below use the commands
+of `tests/unit/link/ooc.sh tx`.
+
+| Commit | TRELLIS_COMB | seed 1 | seed 2 | seed 3 | core_clk, worst seed |
+|---|---|---|---|---|---|
+| b188fe8 | | 122.9 | 118.9 | 120.4 | 220.2 |
+| db6ae3a | 1,502 | 205.3 | 200.6 | 201.3 | 221.8 |
+
+Fmax is in MHz, tx_sclk at 200 MHz. The in-context run of `ooc.sh echo` was
+not repeated for these commits.
+
 ## Not checked
 
 Hold times are not reported separately. The rx clock path from the
