@@ -1,4 +1,193 @@
-# Expected-hit latency through the classifier and the completion builder
+# Expected-hit latency through the classifier, the completion builder and the transmitter
+
+The expected-hit path runs from the last header bit at the inbound pins to
+the first bit of the CMPL frame at the outbound pins. It was split per unit
+by a probe module, kept outside the repository and bound into `tm_top`
+through `run_case.sh --design`, which logs core-cycle times at the unit
+ports (`msg_end` taken, operation offered and taken on `arr_*`, completion
+offered and taken on `cmp_*`, first CMPL beat offered and taken on `ob`,
+entry into the outbound FIFO on `txf`) and, for the inbound part, the first
+and last beat of every in-order MSG_END frame that the link layer reads from
+the inbound FIFO. The short run is the `latency64` case cut to 300 rounds
+(`python3 -m model.gen_cases --long --case latency64 --rounds 300`, 1,200
+expected hits), paced at the rated load like the release run. The RTL
+carries no probe.
+
+## Cause
+
+At 45ea0fa the three parts of the path stood at 238 / 418 / 3,246 ns
+(pins to message end), 422 / 556 / 911 ns (message end to CMPL entry) and
+131 / 195 / 317 ns (CMPL entry to pins), min / median / p99, on the short
+run.
+
+* The classifier's payload buffer shared EBR port A between the payload
+  writes and the completion builder's reads (`pb0_*`), and a read always
+  won. The two-entry write queue filled behind the builder's payload reads
+  and `msg_ready` fell. The message register in front of the classifier held
+  its input low for 6,054 cycles of the short run, and the classifier took
+  4 / 4 / 20 cycles from `msg_end` to the operation offered.
+* The transmitter started a frame only once all its beats were in its ring,
+  and the outbound FIFO published the write pointer two core cycles after
+  the write. An idle transmitter put SOF in its output register 126.7 to
+  133.2 ns after the first beat was taken (link bench).
+* A ready completion waits in the builder for the frame being issued, 1
+  cycle at the median and 10 at the 99th percentile.
+
+## Fix
+
+The classifier keeps the buffer twice, one copy per read port, and writes
+every payload beat into both copies from one register in the cycle after it
+is taken (940418d). The write queue and the header's wait for the last
+payload write are gone. The cost is 8 EBR. At the message register 3,439
+stall cycles remain, every one of them a `msg_end` waiting for the header
+stage while the case fills the queues to depth 64, in the first 15,000
+cycles and before the measured window. The classifier's own bench now reads
+both ports every cycle against a stream of payload messages and fails on
+the old RTL (`payload beats held up by buffer reads`, 3,909 cycles).
+
+The transmitter starts a frame once its second beat, or its only beat, is in
+the ring, and the outbound FIFO publishes the write pointer in the cycle of
+the write when it runs without commit (b188fe8, two lines of the common FIFO,
+which also speeds up the payload store's FIFOs). The link layer writes a
+frame's beats on consecutive core cycles (720 MB/s against the 600 MB/s of
+the wire), so the second beat leaves at least a tx cycle of margin for every
+later beat, also with a synchronizer that resolves a cycle late. A frame
+whose next beat is missing is aborted with an IDLE word, and a flush that
+cuts a frame writes a cut mark in its place, so a partial frame is never
+sent whole. At b188fe8 the two-beat test compared the ring pointers at 32
+bits, so a frame could start on one beat just after the pointers wrapped.
+The timing fix that followed (db6ae3a) keeps the fill level in a register,
+which also removes that fault. A side-by-side simulation of the two
+versions with the compare cut to 6 bits in the older one showed no
+difference in 60,065 tx cycles of random frames. The link bench checks the
+idle figure from both sides (8 to 9 tx cycles and one core cycle, 64.5 to
+71.0 ns) over 64 frames that start at every ring position, and b188fe8 fails
+it at 59.4 ns.
+
+Nothing was changed in the completion builder (see the trials below).
+
+## Split per part, short run
+
+Core cycles, min / median / p99. The builder figure is from the completion
+taken to the first CMPL beat offered on `ob`, the link layer figure from
+that offer to the entry into the outbound FIFO.
+
+| Part | 45ea0fa | 940418d | db6ae3a |
+|---|---|---|---|
+| classifier, `msg_end` to operation offered | 4 / 4 / 20 | 4 / 4 / 5 | 4 / 4 / 5 |
+| waiting for the arrival pipe | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
+| slice, operation taken to completion offered | 22 / 23 / 26 | 22 / 23 / 27 | 22 / 23 / 30 |
+| builder intake, completion offered to taken | 4 / 4 / 5 | 4 / 4 / 5 | 4 / 4 / 5 |
+| builder, completion taken to first beat on `ob` | -1 / 1 / 10 | -1 / 1 / 8 | -1 / 1 / 8 |
+| link layer, first beat offered to FIFO entry | 8 / 16 / 31 | 8 / 17 / 32 | 8 / 17 / 32 |
+| message end to CMPL entry | 38 / 50 / 82 | 38 / 51 / 86 | 38 / 50 / 84 |
+
+| Part, ns, min / median / p99 | 45ea0fa | 940418d | db6ae3a |
+|---|---|---|---|
+| pins to message end | 238 / 418 / 3,246 | 238 / 398 / 3,159 | 238 / 398 / 3,190 |
+| message end to CMPL entry | 422 / 556 / 911 | 422 / 567 / 911 | 422 / 556 / 900 |
+| CMPL entry to pins | 131 / 195 / 317 | 131 / 197 / 319 | 68 / 92 / 215 |
+| expected hit | 854 / 1,195 / 4,085 | 860 / 1,154 / 4,037 | 793 / 1,037 / 4,004 |
+| hits above 1 us | 1,065 of 1,200 | 992 | 763 |
+
+The short run takes the replay time-out of a clean link in its window, which
+sets its 99th percentile and its longest hit (12.7 us). At b188fe8 the CMPL
+entry to the pins was 57 / 91 / 215 ns, 28 hits earlier by one or two tx
+cycles than at db6ae3a through the one-beat starts described above.
+
+## Release run
+
+`latency64` ran at full length from a clean export of db6ae3a with its own
+`BUILD_DIR` and `RECORD`, so `runs/release/rates.md` is unchanged. The
+before figures are the release record of bdff0fc, whose RTL is that of
+45ea0fa. The run of b188fe8 gave 729 / 1,018 / 1,331 / 12,664 ns and 5,527
+hits above 1 us.
+
+| Figure, ns | bdff0fc | db6ae3a |
+|---|---|---|
+| latency min / median / p99 / max | 789 / 1,148 / 2,106 / 12,864 | 729 / 1,018 / 1,331 / 12,664 |
+| expected hits above 1 us | 8,343 of 10,000 | 5,533 of 10,000 |
+| pins to message end | 236 / 414 / 1,342 / 3,460 | 236 / 395 / 461 / 3,491 |
+| message end to CMPL entry | 422 / 556 / 744 / 9,144 | 422 / 544 / 733 / 9,122 |
+| CMPL entry to pins | 131 / 195 / 304 / 375 | 68 / 91 / 186 / 286 |
+
+```
+latency64 | simulation and model.check pass | PASS: 20000 completions expected, 20000 observed, 15972 payload checks | pass
+latency64 | every expected hit at most 1,000 ns | max 12664.0 ns, 5533 of 10000 above | FAIL
+```
+
+The bound is still missed. The middle part, 544 ns at the median, is 49
+core cycles against the 25 of the latency table, and the slice (23 against
+16) and the link layer (17 against 2) hold most of the difference. Neither
+was changed here.
+
+## Inbound part and cut-through
+
+The probe splits the inbound part of the short run at db6ae3a as follows
+(ns, expected hits).
+
+| Part | Min | Median | p99 |
+|---|---|---|---|
+| last header bit at the pins to the frame's first beat read by the link layer | 135 | 159 | 2,954 |
+| first to last beat of the frame read into the link layer's staging slot | 44 | 89 | 133 |
+| last beat read to `msg_end` delivered to the classifier | 56 | 133 | 144 |
+| pins to message end | 238 | 398 | 3,194 |
+
+With the classifier no longer stalling, the spread between the minimum and
+the median is the length of the frame, because the frame is stored whole
+twice: the receiver commits it to the inbound FIFO only after its CRC word
+checks, and the link layer reads it whole into a staging slot before it
+delivers the first beat. The p99 of the short run is the replay time-out.
+
+Cut-through, taking the frame into the core as it arrives and dropping it
+when its CRC fails, removes both stores. The wire brings a beat every
+13.3 ns and the core takes one every 11.1 ns, so the last header beat would
+reach the classifier about one crossing after it reaches the receiver. The
+estimate takes the minimum of the first row (135 ns, which includes the
+deserializer, the CRC word and its check) as the time after which a frame is
+known good, and the classifier's header stage can wait for that verdict.
+The inbound part would then be about 135 to 160 ns for every frame length,
+against 238 / 398 ns (min / median) now, a gain of about 100 ns at the
+minimum and 240 ns at the median. This needs a change of the receiver, the
+link layer and the classifier and was not attempted.
+
+## Trials not kept
+
+Holding a PAYLOAD frame back while a completion without a payload store
+read waits at an intake port (on b188fe8, short run). It keeps a PAYLOAD
+frame from starting in the cycles between `cmp_valid` and the completion
+counting as ready. 19 of the 1,200 hits gained about 8 cycles, the builder's
+mean fell from 1.8 to 1.7 cycles, the median stayed at 1 cycle and the median
+hit moved from 1,037 to 1,035 ns. The remaining builder waits are for a
+PAYLOAD frame that had begun before the completion was offered. Cutting that
+frame short would need the PAYLOAD frame's last flag, which the link layer
+takes from the first beat, to be known before the cut, so it was not tried.
+The trial was not kept, because the gain is small and it would change the
+sender rule of the formats chapter.
+
+## Out of context
+
+| Unit | Before, seeds 1 to 3 | After, seeds 1 to 3 | Commit |
+|---|---|---|---|
+| classifier, 120 MHz | 138.6, 134.4, 137.2 MHz | 131.0, 140.3, 129.2 MHz | 940418d |
+| link_tx, tx_sclk at 200 MHz | 208.3, 213.1, 208.7 MHz | 205.3, 200.6, 201.3 MHz | db6ae3a |
+
+The completion builder is unchanged. The unit records (`runs/ooc/`) give the
+steps, including the transmitter at b188fe8 (118.9 to 122.9 MHz).
+
+## Not run
+
+The rate runs (`rate4`, `rate1`, `stripe_mix`), coverage, the netlist and
+four-state runs and the whole-chip place and route were not run with these
+changes. The in-context link timing (`ooc.sh echo`) was not repeated. The
+DP16KD output registers were not used: the payload buffer, body memory and
+queue reads still feed a multiplexer before their registers, the units meet
+120 MHz out of context, and the paths from the classifier's payload buffer
+into the builder are not timed here. The change of the common FIFO was
+checked with `tests/top/fifo_solo_reset/run.sh` (10 seeds pass, the planted
+copy is caught) and the whole-chip cases, not with the payload unit bench.
+
+## Queue bypass and early offer (0a6181d)
 
 The middle part of the expected-hit path runs from the link layer's last
 message beat (`msg_end` taken at the classifier's port in `tm_top`) to the
@@ -12,7 +201,7 @@ entry into the outbound FIFO (`txf`). The run is the `latency64` case cut to
 300`, 1,200 expected hits), paced at the rated load like the release run.
 The RTL carries no probe.
 
-## Cause
+### Cause
 
 An idle classifier offered an operation nine cycles after `msg_end`,
 because every operation was written into its queue as two rows, became a
@@ -36,7 +225,7 @@ Queueing on the path at commit 94d0926 is as follows.
   the FIFO entry a CMPL frame takes 8 cycles when idle and 16 at the
   median, behind frames written into the replay buffer before it.
 
-## Fix
+### Fix
 
 The classifier hands an operation whose stream queue is empty, with no
 refill in flight and its output register free, straight from the header
@@ -76,7 +265,7 @@ arrival is taken, with 9 rows issued for 1,192 of the 1,200 hits in a
 `cmp_valid`.
 Besides the rows the pipe costs 14 cycles, against the 8 of the slice rule.
 
-## Release run
+### Release run
 
 `latency64` ran at full length from clean clones, with its own `BUILD_DIR`
 and `RECORD`, so `runs/release/rates.md` is unchanged. The before figures
@@ -103,7 +292,7 @@ The inbound tail at 12af06c came with other commits: the short run gives a
 99th percentile from the pins to the message end of 3,156 ns with this
 change on dc16dda, 4,411 ns at c22970e without it and 4,444 ns at 12af06c.
 
-## Out of context
+### Out of context
 
 | Unit | Before, seeds 1 to 3 | After, seeds 1 to 3 |
 |---|---|---|
@@ -114,7 +303,7 @@ The before figures are commit 94d0926 run again with the commands of the
 unit records, three seeds side by side. The after figures are commits
 3c5b235 and 0a6181d. The unit records give the steps.
 
-## Trials not kept
+### Trials not kept
 
 These trials ran on the short case at the commits named.
 
@@ -142,7 +331,7 @@ from 533 to 550 ns at the median and from 789 to 922 ns at the 99th
 percentile, because headers then waited in the classifier for the longer
 queue. The trial met 134.3 to 135.6 MHz out of context and was not kept.
 
-## Not run
+### Not run
 
 The rate runs (`rate4`, `rate1`, `stripe_mix`), coverage, the netlist and
 four-state runs and the whole-chip place and route were not run with this
