@@ -193,9 +193,9 @@ eager with 64 bytes of payload, which gives the largest MSG_END frame
      - assumed allowance
    * - message register, classifier decode, hash and stream push
      -
-     - 4
+     - 3
      -
-     - RTL, classifier bench (3 cycles)
+     - RTL, classifier bench (2 cycles)
    * - arrival pipe, 8 rows and at most 8 more
      -
      - 16
@@ -225,14 +225,14 @@ eager with 64 bytes of payload, which gives the largest MSG_END frame
      - RTL, link bench
    * - total cycles
      - 8
-     - 44
+     - 43
      - 8
      -
    * - total time
      - 53.3 ns
-     - 488.9 ns
+     - 477.8 ns
      - 53.3 ns
-     - 595.6 ns
+     - 584.4 ns
 
 Queueing at rated load
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -268,24 +268,24 @@ that are stored. Under this traffic:
    * - Part
      - Time
    * - path through idle units
-     - 595.6 ns
+     - 584.4 ns
    * - inbound and slice queueing
      - 0
    * - outbound queueing
      - 206.7 ns
    * - expected hit at depth 64
-     - 802.2 ns
+     - 791.1 ns
    * - budget
      - 1,000 ns
    * - margin
-     - 197.8 ns
+     - 208.9 ns
 
 The margin covers one older arrival of the same slice in the arrival pipe
 (177.8 ns) or two more CMPL frames ahead on the wire (133.3 ns), but not
 both. Traffic that stacks every queue at once (an older arrival of the same
 slice 16 cycles ahead, the completions of all three other slices and one of
 its own slice ahead, a committed PAYLOAD frame and a LINK frame) gives
-595.6 + 177.8 + 406.7 = 1,180 ns, which exceeds the budget. Such bursts are
+584.4 + 177.8 + 406.7 = 1,169 ns, which exceeds the budget. Such bursts are
 not rated traffic, and the bound is claimed for rated traffic only. A link
 replay delays the frames behind it by the replay time and is outside the
 bound. The depth-256 runs report their latency distribution without a

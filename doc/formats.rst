@@ -631,7 +631,7 @@ Posts carry zero in ``rendezvous``, ``bytes`` and ``block``.
 The sequence numbers of the two streams of a slice interleave without gaps,
 so a pipe can tell how many older operations of the other kind are still to
 come. An operation whose stream is empty, with no refill in flight and its
-output register free, appears on its stream three cycles after the
+output register free, appears on its stream two cycles after the
 ``msg_end`` beat is accepted; any other waits for the operations ahead of it
 in the queue.
 

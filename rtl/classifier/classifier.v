@@ -110,12 +110,10 @@ module classifier (
     reg  [1:0]  hdr_step;
     // reserved header bits are kept but never read
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [63:0] hdr_w01;
+    reg  [63:0] head_w01;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [63:0] hdr_w23;
-    reg  [31:0] hdr_w4;
-    reg  [5:0]  hdr_payload_beats;
-    reg         hdr_frame_error;
+    reg  [63:0] head_w23;
+    reg  [31:0] head_w4;
     reg         hdr_have_block;
     reg  [5:0]  hdr_block;
 
@@ -217,7 +215,14 @@ module classifier (
             pb1_rd_data <= buffer_read1[pb1_rd_addr];
     end
 
-    // header decode
+    // header decode, in the cycle the msg_end beat is taken
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] hdr_w01    = line1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [63:0] hdr_w23    = line2;
+    wire [31:0] hdr_w4     = line3[31:0];
+    wire [5:0]  hdr_payload_beats = push_out ? payload_beats_inc : payload_beats;
+    wire        hdr_frame_error   = frame_error || frame_bad;
     wire [7:0]  opcode     = hdr_w01[7:0];
     wire [8:0]  hdr_bytes  = hdr_w01[24:16];
     wire [31:0] hdr_tag    = hdr_w01[63:32];
@@ -255,6 +260,13 @@ module classifier (
     wire [15:0]         enq_seq   = dec_seq;
     wire [1:0]          hdr_slice = slice_of(hdr_context);
 
+    // header fields as held for the enqueue
+    wire [8:0]  head_bytes   = head_w01[24:16];
+    wire [31:0] head_tag     = head_w01[63:32];
+    wire [15:0] head_source  = head_w23[15:0];
+    wire [15:0] head_context = head_w23[31:16];
+    wire [31:0] head_word3   = head_w23[63:32];
+
     // An operation whose stream is empty, with nothing in flight and the
     // output register free, skips the queue and goes to the output register.
     // It shares the register input with the refill, so it waits a cycle when
@@ -283,29 +295,28 @@ module classifier (
             dec_seq       <= 16'd0;
             dec_bypass    <= 1'b0;
         end else begin
+            // The header is decoded as its msg_end beat is taken. The previous
+            // header has left the stage by then, because msg_end waits while
+            // the stage is busy, so the pointers and flags read here are
+            // current.
             if (take && msg_end) begin
-                hdr_valid         <= 1'b1;
-                hdr_step          <= 2'd0;
-                hdr_w01           <= line1;
-                hdr_w23           <= line2;
-                hdr_w4            <= line3[31:0];
-                hdr_payload_beats <= push_out ? payload_beats_inc : payload_beats;
-                hdr_frame_error   <= frame_error || frame_bad;
-                hdr_have_block    <= have_block || take_block;
-                hdr_block         <= write_block;
+                hdr_valid      <= 1'b1;
+                hdr_step       <= 2'd1;
+                head_w01       <= line1;
+                head_w23       <= line2;
+                head_w4        <= line3[31:0];
+                hdr_have_block <= have_block || take_block;
+                hdr_block      <= write_block;
+                dec_malformed  <= hdr_frame_error || !(is_arrival || is_post) || count_bad || any_wildcard;
+                dec_post       <= is_post;
+                dec_arrival    <= !is_post;
+                dec_rdv        <= is_rdv;
+                dec_slice      <= hdr_slice;
+                dec_index      <= wr_ptr[{is_post, hdr_slice}][DEPTH_BITS-1:0];
+                dec_seq        <= seq_next[hdr_slice];
+                dec_bypass     <= queue_idle[{is_post, hdr_slice}];
             end else if (hdr_valid) begin
                 case (hdr_step)
-                    2'd0: begin
-                        dec_malformed <= hdr_frame_error || !(is_arrival || is_post) || count_bad || any_wildcard;
-                        dec_post      <= is_post;
-                        dec_arrival   <= !is_post;
-                        dec_rdv       <= is_rdv;
-                        dec_slice     <= hdr_slice;
-                        dec_index     <= wr_ptr[{is_post, hdr_slice}][DEPTH_BITS-1:0];
-                        dec_seq       <= seq_next[hdr_slice];
-                        dec_bypass    <= queue_idle[{is_post, hdr_slice}];
-                        hdr_step      <= 2'd1;
-                    end
                     2'd1:
                         if (enq_malformed || enq_bypass)
                             hdr_valid <= 1'b0;
@@ -325,14 +336,14 @@ module classifier (
     // the full flags are a cycle old, which is safe because only this stage
     // fills a queue and it takes more than a cycle between two entries
     wire [DEPTH_BITS-1:0] enq_index = dec_index;
-    wire [71:0] enq_row0_data = {enq_seq[7:0], hdr_context, hdr_source, hdr_tag};
-    wire [71:0] enq_row1_data = {enq_seq[15:8], hdr_word3, hdr_w4};
+    wire [71:0] enq_row0_data = {enq_seq[7:0], head_context, head_source, head_tag};
+    wire [71:0] enq_row1_data = {enq_seq[15:8], head_word3, head_w4};
 
     always @(posedge clk)
         if (enq_row0 || enq_row1)
             queue_mem[{enq_queue, enq_index, enq_row1}] <= enq_row1 ? enq_row1_data : enq_row0_data;
 
-    wire [15:0] enq_extra = {dec_rdv, hdr_bytes & {9{!dec_rdv}}, hdr_block & {6{hdr_have_block}}};
+    wire [15:0] enq_extra = {dec_rdv, head_bytes & {9{!dec_rdv}}, hdr_block & {6{hdr_have_block}}};
 
     always @(posedge clk)
         if (enq_row1 && !dec_post)
@@ -380,10 +391,10 @@ module classifier (
     always @(posedge clk)
         if (enq_malformed) begin
             cmp_rendezvous <= dec_rdv;
-            cmp_handle     <= dec_post ? hdr_word3 : 32'd0;
-            cmp_msgid      <= dec_post ? 32'd0 : hdr_word3;
-            cmp_match      <= {hdr_context, hdr_source, hdr_tag};
-            cmp_length     <= hdr_w4;
+            cmp_handle     <= dec_post ? head_word3 : 32'd0;
+            cmp_msgid      <= dec_post ? 32'd0 : head_word3;
+            cmp_match      <= {head_context, head_source, head_tag};
+            cmp_length     <= head_w4;
             cmp_slice      <= dec_slice;
             cmp_seq        <= dec_seq;
             cmp_arrival    <= dec_arrival;

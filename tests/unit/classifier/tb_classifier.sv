@@ -615,7 +615,7 @@ module tb_classifier;
         if (blocks_in_use != 7'd0)
             fail("blocks still in use after the reset phase", blocks_in_use);
 
-        // an idle classifier offers each operation three cycles after its
+        // an idle classifier offers each operation two cycles after its
         // msg_end beat is taken, on its stream or on the completion port
         $display("phase 6: latency through an idle classifier");
         ready_percent = 100;
@@ -624,8 +624,8 @@ module tb_classifier;
         for (n = 0; n < 200; n = n + 1) begin
             random_message(-1, 10);
             wait_drained(2000);
-            if (last_take_cycle - last_end_cycle != 3)
-                fail("operation not offered three cycles after its message end", last_take_cycle - last_end_cycle);
+            if (last_take_cycle - last_end_cycle != 2)
+                fail("operation not offered two cycles after its message end", last_take_cycle - last_end_cycle);
         end
 
         // posts of one slice back to back against a slow consumer, so that
