@@ -15,26 +15,26 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 
 | Item | Value |
 |---|---|
-| LUT4 (logic) | 1,598 |
+| LUT4 (logic) | 1,593 |
 | CCU2C | 126 |
 | Distributed RAM | 32 DPR16X4 (arrival fields, 128 x 16) |
-| TRELLIS_COMB after packing | 2,152 |
-| FF | 2,349 |
+| TRELLIS_COMB after packing | 2,145 |
+| FF | 2,333 |
 | EBR | 18 (16 payload buffer, 2 operation queues) |
 
 | Seed | Fmax |
 |---|---|
-| 1 | 130.98 MHz |
-| 2 | 140.33 MHz |
-| 3 | 129.22 MHz |
+| 1 | 131.68 MHz |
+| 2 | 137.99 MHz |
+| 3 | 130.75 MHz |
 
 The EBR count is the unit's budget of 2 plus 16 for the payload buffer, which
-is kept once per read port (see the last section). The LUT count is about
+is kept once per read port (section Payload buffer per read port). The LUT count is about
 100 above the customer's estimate of 1,500, most of it the shared input of
 the output registers that the queue bypass added. Most of the flip-flops are
 the eight output registers of the operation streams (8 x 160 bits). The
-worst path on seeds 1 and 3 is the free-list search into the spare block
-register, 7.64 and 7.74 ns.
+worst path of seed 2 is the free-list search into the spare block register,
+as on seeds 1 and 3 of 940418d (7.64 and 7.74 ns).
 
 ## Closure
 
@@ -110,3 +110,21 @@ each copy to 8 DP16KD with the write on one port and the read on the other.
 
 The 45ea0fa row is the RTL of the previous section, unchanged up to that
 commit.
+
+## Header decoded on the msg_end beat
+
+The header used to be copied into header registers as its `msg_end` beat was
+taken and decoded from them a cycle later. It is now decoded from the delay
+line in the cycle the beat is taken, and the registers hold only the fields
+that the enqueue and the malformed completion need. The previous header has
+always left the stage by then, because `msg_end` waits while the stage is
+busy, so the stream pointers, sequence numbers and idle flags read in that
+cycle are current. An idle classifier offers an operation two cycles after
+`msg_end`, one fewer than before.
+
+| Commit | TRELLIS_COMB | FF | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| 940418d | 2,152 | 2,349 | 131.0 MHz | 140.3 MHz | 129.2 MHz |
+| 5249f56 | 2,145 | 2,333 | 131.7 MHz | 138.0 MHz | 130.8 MHz |
+
+The figures at the top of this page are those of 5249f56.
