@@ -38,12 +38,14 @@ run.
 The classifier keeps the buffer twice, one copy per read port, and writes
 every payload beat into both copies from one register in the cycle after it
 is taken (940418d). The write queue and the header's wait for the last
-payload write are gone. The cost is 8 EBR. At the message register 3,439
-stall cycles remain, every one of them a `msg_end` waiting for the header
-stage while the case fills the queues to depth 64, in the first 15,000
-cycles and before the measured window. The classifier's own bench now reads
-both ports every cycle against a stream of payload messages and fails on
-the old RTL (`payload beats held up by buffer reads`, 3,909 cycles).
+payload write are gone. The cost is 8 EBR. At 940418d the message register
+still held its input low for 3,439 cycles. At the classifier's own port
+every stall cycle (3,466 at b188fe8) is a `msg_end` waiting for the header
+stage, all of them in the first 15,000 cycles, while the case fills the
+queues to depth 64 and before the measured window. The classifier's bench
+now reads both ports every cycle against a stream of payload messages and
+fails on the old RTL (`payload beats held up by buffer reads`, 3,909
+cycles).
 
 The transmitter starts a frame once its second beat, or its only beat, is in
 the ring, and the outbound FIFO publishes the write pointer in the cycle of
@@ -64,6 +66,11 @@ idle figure from both sides (8 to 9 tx cycles and one core cycle, 64.5 to
 71.0 ns) over 64 frames that start at every ring position, and b188fe8 fails
 it at 59.4 ns.
 
+The classifier decodes the header in the cycle its `msg_end` beat is taken,
+from its delay line, rather than a cycle later from the header registers
+(5249f56). An idle classifier offers an operation two cycles after
+`msg_end` instead of three, and its bench checks two.
+
 Nothing was changed in the completion builder (see the trials below).
 
 ## Split per part, short run
@@ -72,23 +79,23 @@ Core cycles, min / median / p99. The builder figure is from the completion
 taken to the first CMPL beat offered on `ob`, the link layer figure from
 that offer to the entry into the outbound FIFO.
 
-| Part | 45ea0fa | 940418d | db6ae3a |
-|---|---|---|---|
-| classifier, `msg_end` to operation offered | 4 / 4 / 20 | 4 / 4 / 5 | 4 / 4 / 5 |
-| waiting for the arrival pipe | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
-| slice, operation taken to completion offered | 22 / 23 / 26 | 22 / 23 / 27 | 22 / 23 / 30 |
-| builder intake, completion offered to taken | 4 / 4 / 5 | 4 / 4 / 5 | 4 / 4 / 5 |
-| builder, completion taken to first beat on `ob` | -1 / 1 / 10 | -1 / 1 / 8 | -1 / 1 / 8 |
-| link layer, first beat offered to FIFO entry | 8 / 16 / 31 | 8 / 17 / 32 | 8 / 17 / 32 |
-| message end to CMPL entry | 38 / 50 / 82 | 38 / 51 / 86 | 38 / 50 / 84 |
+| Part | 45ea0fa | 940418d | db6ae3a | 5249f56 |
+|---|---|---|---|---|
+| classifier, `msg_end` to operation offered | 4 / 4 / 20 | 4 / 4 / 5 | 4 / 4 / 5 | 3 / 3 / 4 |
+| waiting for the arrival pipe | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
+| slice, operation taken to completion offered | 22 / 23 / 26 | 22 / 23 / 27 | 22 / 23 / 30 | 22 / 23 / 28 |
+| builder intake, completion offered to taken | 4 / 4 / 5 | 4 / 4 / 5 | 4 / 4 / 5 | 4 / 4 / 5 |
+| builder, completion taken to first beat on `ob` | -1 / 1 / 10 | -1 / 1 / 8 | -1 / 1 / 8 | -1 / 1 / 8 |
+| link layer, first beat offered to FIFO entry | 8 / 16 / 31 | 8 / 17 / 32 | 8 / 17 / 32 | 8 / 16 / 33 |
+| message end to CMPL entry | 38 / 50 / 82 | 38 / 51 / 86 | 38 / 50 / 84 | 37 / 49 / 82 |
 
-| Part, ns, min / median / p99 | 45ea0fa | 940418d | db6ae3a |
-|---|---|---|---|
-| pins to message end | 238 / 418 / 3,246 | 238 / 398 / 3,159 | 238 / 398 / 3,190 |
-| message end to CMPL entry | 422 / 556 / 911 | 422 / 567 / 911 | 422 / 556 / 900 |
-| CMPL entry to pins | 131 / 195 / 317 | 131 / 197 / 319 | 68 / 92 / 215 |
-| expected hit | 854 / 1,195 / 4,085 | 860 / 1,154 / 4,037 | 793 / 1,037 / 4,004 |
-| hits above 1 us | 1,065 of 1,200 | 992 | 763 |
+| Part, ns, min / median / p99 | 45ea0fa | 940418d | db6ae3a | 5249f56 |
+|---|---|---|---|---|
+| pins to message end | 238 / 418 / 3,246 | 238 / 398 / 3,159 | 238 / 398 / 3,190 | 238 / 397 / 3,163 |
+| message end to CMPL entry | 422 / 556 / 911 | 422 / 567 / 911 | 422 / 556 / 900 | 411 / 544 / 844 |
+| CMPL entry to pins | 131 / 195 / 317 | 131 / 197 / 319 | 68 / 92 / 215 | 68 / 91 / 206 |
+| expected hit | 854 / 1,195 / 4,085 | 860 / 1,154 / 4,037 | 793 / 1,037 / 4,004 | 785 / 1,026 / 3,953 |
+| hits above 1 us | 1,065 of 1,200 | 992 | 763 | 736 |
 
 The short run takes the replay time-out of a clean link in its window, which
 sets its 99th percentile and its longest hit (12.7 us). At b188fe8 the CMPL
@@ -97,41 +104,42 @@ cycles than at db6ae3a through the one-beat starts described above.
 
 ## Release run
 
-`latency64` ran at full length from a clean export of db6ae3a with its own
-`BUILD_DIR` and `RECORD`, so `runs/release/rates.md` is unchanged. The
-before figures are the release record of bdff0fc, whose RTL is that of
-45ea0fa. The run of b188fe8 gave 729 / 1,018 / 1,331 / 12,664 ns and 5,527
-hits above 1 us.
+`latency64` ran at full length from clean exports of db6ae3a and 5249f56,
+each with its own `BUILD_DIR` and `RECORD`, so `runs/release/rates.md` is
+unchanged. The before figures are the release record of bdff0fc, whose RTL
+is that of 45ea0fa. The run of b188fe8 gave 729 / 1,018 / 1,331 / 12,664 ns
+and 5,527 hits above 1 us.
 
-| Figure, ns | bdff0fc | db6ae3a |
-|---|---|---|
-| latency min / median / p99 / max | 789 / 1,148 / 2,106 / 12,864 | 729 / 1,018 / 1,331 / 12,664 |
-| expected hits above 1 us | 8,343 of 10,000 | 5,533 of 10,000 |
-| pins to message end | 236 / 414 / 1,342 / 3,460 | 236 / 395 / 461 / 3,491 |
-| message end to CMPL entry | 422 / 556 / 744 / 9,144 | 422 / 544 / 733 / 9,122 |
-| CMPL entry to pins | 131 / 195 / 304 / 375 | 68 / 91 / 186 / 286 |
+| Figure, ns | bdff0fc | db6ae3a | 5249f56 |
+|---|---|---|---|
+| latency min / median / p99 / max | 789 / 1,148 / 2,106 / 12,864 | 729 / 1,018 / 1,331 / 12,664 | 716 / 1,007 / 1,318 / 12,631 |
+| expected hits above 1 us | 8,343 of 10,000 | 5,533 of 10,000 | 5,238 of 10,000 |
+| pins to message end | 236 / 414 / 1,342 / 3,460 | 236 / 395 / 461 / 3,491 | 236 / 395 / 461 / 3,465 |
+| message end to CMPL entry | 422 / 556 / 744 / 9,144 | 422 / 544 / 733 / 9,122 | 411 / 533 / 722 / 9,111 |
+| CMPL entry to pins | 131 / 195 / 304 / 375 | 68 / 91 / 186 / 286 | 68 / 91 / 184 / 286 |
 
 ```
 latency64 | simulation and model.check pass | PASS: 20000 completions expected, 20000 observed, 15972 payload checks | pass
-latency64 | every expected hit at most 1,000 ns | max 12664.0 ns, 5533 of 10000 above | FAIL
+latency64 | every expected hit at most 1,000 ns | max 12630.7 ns, 5238 of 10000 above | FAIL
 ```
 
-The bound is still missed. The middle part, 544 ns at the median, is 49
-core cycles against the 25 of the latency table, and the slice (23 against
-16) and the link layer (17 against 2) hold most of the difference. Neither
-was changed here.
+The bound is still missed. The middle part, 533 ns at the median, is 48
+core cycles against the 24 of the latency table, and the slice (23 against
+16) and the link layer (16 against 2) hold most of the difference. Neither
+was changed here. The longest hits come from the replay time-out on a clean
+link (78 frames replayed after one time-out).
 
 ## Inbound part and cut-through
 
-The probe splits the inbound part of the short run at db6ae3a as follows
+The probe splits the inbound part of the short run at 5249f56 as follows
 (ns, expected hits).
 
 | Part | Min | Median | p99 |
 |---|---|---|---|
-| last header bit at the pins to the frame's first beat read by the link layer | 135 | 159 | 2,954 |
+| last header bit at the pins to the frame's first beat read by the link layer | 135 | 160 | 2,928 |
 | first to last beat of the frame read into the link layer's staging slot | 44 | 89 | 133 |
 | last beat read to `msg_end` delivered to the classifier | 56 | 133 | 144 |
-| pins to message end | 238 | 398 | 3,194 |
+| pins to message end | 238 | 397 | 3,168 |
 
 With the classifier no longer stalling, the spread between the minimum and
 the median is the length of the frame, because the frame is stored whole
@@ -169,7 +177,7 @@ sender rule of the formats chapter.
 
 | Unit | Before, seeds 1 to 3 | After, seeds 1 to 3 | Commit |
 |---|---|---|---|
-| classifier, 120 MHz | 138.6, 134.4, 137.2 MHz | 131.0, 140.3, 129.2 MHz | 940418d |
+| classifier, 120 MHz | 138.6, 134.4, 137.2 MHz | 131.7, 138.0, 130.8 MHz | 5249f56 |
 | link_tx, tx_sclk at 200 MHz | 208.3, 213.1, 208.7 MHz | 205.3, 200.6, 201.3 MHz | db6ae3a |
 
 The completion builder is unchanged. The unit records (`runs/ooc/`) give the
