@@ -1445,9 +1445,13 @@ module match_queue #(
                     c_advanced <= 1'b0;
                     if (c_moved) begin
                         // one row freed: give the pipe its turn, resume later
-                        c_armed   <= 1'b1;
-                        scrub_row <= head;
-                        state     <= O_IDLE;
+                        c_armed         <= 1'b1;
+                        scrub_row       <= head;
+                        hint_valid      <= 1'b1;
+                        hint_row        <= c_target;
+                        hint_prev       <= c_before;
+                        hint_prev_valid <= c_before_valid;
+                        state           <= O_IDLE;
                     end else begin
                         state <= is_protected(c_after) || pass_stop ? O_C_END : O_C_READ;
                     end
@@ -1476,6 +1480,11 @@ module match_queue #(
                             head <= c_source;
                     end
                     scrub_row <= c_empty && c_target_head ? c_source : head;
+                    // every row before the last target is full now
+                    hint_valid      <= 1'b1;
+                    hint_row        <= c_empty ? c_source : c_target;
+                    hint_prev       <= c_before;
+                    hint_prev_valid <= c_before_valid && !(c_empty && c_target_head);
                     state <= O_IDLE;
                 end
 

@@ -416,6 +416,36 @@ def rate_depth256(pairs):
     return case
 
 
+def rate_chip_order(pairs, seed=61):
+    # the order of the whole-chip depth runs: an arrival that takes the
+    # youngest receive, a post that misses, a post that takes the youngest
+    # message, an arrival that misses
+    rng = random.Random(seed)
+    case = Case("rate_chip_order", pw_stall=0, cmp_stall=0)
+    case.mark = 512
+    case.pairs = pairs
+    sizes = (0, 32, 64, 96, 128)
+    tag = 0
+    for _ in range(256):
+        tag += 1
+        youngest_post = tag
+        case.post(tag)
+    for _ in range(256):
+        tag += 1
+        youngest_arrival = tag
+        case.arrival(tag, size=rng.choice(sizes))
+    for _ in range(pairs // 2):
+        case.arrival(youngest_post, size=rng.choice(sizes))
+        tag += 1
+        youngest_post = tag
+        case.post(tag)
+        case.post(youngest_arrival)
+        tag += 1
+        youngest_arrival = tag
+        case.arrival(tag, size=rng.choice(sizes))
+    return case
+
+
 def all_cases(full):
     cases = []
     for pattern in ("APA", "PAP", "AP", "PA"):
@@ -440,6 +470,7 @@ def all_cases(full):
     if full:
         cases.append(random_mix("random_large", 12, 6000, 3, 20000, 30))
         cases.append(rate_depth256(2000))
+        cases.append(rate_chip_order(2000))
     return cases
 
 
@@ -554,6 +585,8 @@ def main():
     parser.add_argument("--full", action="store_true", help="add the long random and rate runs")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--only", default=None)
+    parser.add_argument("--profile", action="store_true",
+                        help="write the cycles spent in each pipe and owner state")
     parser.add_argument("--sources", nargs="*", default=None,
                         help="replace the RTL sources (planted-fault runs)")
     args = parser.parse_args()
@@ -575,7 +608,8 @@ def main():
                    if args.simulator == "verilator" else ["vvp", "-n", binary])
         command += ["+stim=" + stim, "+out=" + out_path, "+pw_stall=%d" % case.pw_stall,
                     "+cmp_stall=%d" % case.cmp_stall, "+seed=%d" % (sum(map(ord, case.name)) % 1000 + 1),
-                    "+mark=%d" % case.mark, "+window=%d" % case.window]
+                    "+mark=%d" % case.mark, "+window=%d" % case.window,
+                    "+profile=%d" % args.profile]
         run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                              text=True, timeout=900)
         if run.returncode != 0 or not os.path.exists(out_path):

@@ -194,6 +194,18 @@ module tb_match_slice;
     integer max_prq = 0, max_umq = 0, min_prq_free = 256, min_umq_free = 256;
     reg [1:0] park_state_before;
 
+    // cycles by pipe and owner state after the mark, for +profile
+    integer profile = 0;
+    integer q_cycles [0:7];
+    integer a_cycles [0:7];
+    integer umq_cycles [0:63];
+    integer prq_cycles [0:63];
+    integer post_starved = 0, arrival_starved = 0;
+    initial begin
+        for (int i = 0; i < 8; i++) begin q_cycles[i] = 0; a_cycles[i] = 0; end
+        for (int i = 0; i < 64; i++) begin umq_cycles[i] = 0; prq_cycles[i] = 0; end
+    end
+
     function [8*12-1:0] status_name(input [3:0] s);
         case (s)
             4'd0: status_name = "MATCH";
@@ -222,6 +234,7 @@ module tb_match_slice;
         void'($value$plusargs("trace=%d", trace));
         void'($value$plusargs("mark=%d", mark));
         void'($value$plusargs("window=%d", window));
+        void'($value$plusargs("profile=%d", profile));
         lfsr = seed * 32'h9E3779B9 + 32'h1;
         load();
         out_file = $fopen(out_path, "w");
@@ -315,6 +328,15 @@ module tb_match_slice;
                 $display("%0d prq compaction", cycle);
         end
 
+        if (mark_cycle >= 0 && outstanding > 0) begin
+            q_cycles[dut.q_state] = q_cycles[dut.q_state] + 1;
+            a_cycles[dut.a_state] = a_cycles[dut.a_state] + 1;
+            umq_cycles[dut.umq.state] = umq_cycles[dut.umq.state] + 1;
+            prq_cycles[dut.prq.state] = prq_cycles[dut.prq.state] + 1;
+            if (dut.q_state == 3'd0 && !post_valid) post_starved = post_starved + 1;
+            if (dut.a_state == 3'd0 && !arr_valid) arrival_starved = arrival_starved + 1;
+        end
+
         // reachability of the model's cases
         if (dut.park_state == 2'd1 && dut.cur_state == 2'd2
             && dut.prq.state >= 5'd6 && dut.prq.state <= 5'd13)
@@ -406,6 +428,14 @@ module tb_match_slice;
                     umq_free_rows, dut.umq.c_armed, umq_count);
             $fwrite(out_file, "SLOTS %0d\n", 1024 - dut.slot_fresh + dut.slot_fill + dut.slot_head_valid
                     + dut.slot_reading + dut.slot_own_valid + (free_total - free_done));
+            if (profile) begin
+                $fwrite(out_file, "PROFILE post_starved %0d arrival_starved %0d\n", post_starved, arrival_starved);
+                for (int i = 0; i < 8; i++)
+                    $fwrite(out_file, "PROFILE q %0d %0d a %0d %0d\n", i, q_cycles[i], i, a_cycles[i]);
+                for (int i = 0; i < 64; i++)
+                    if (umq_cycles[i] + prq_cycles[i] > 0)
+                        $fwrite(out_file, "PROFILE owner %0d umq %0d prq %0d\n", i, umq_cycles[i], prq_cycles[i]);
+            end
             $fwrite(out_file, "COVER park_release_during_compaction %0d\n", cover_park_release_compaction);
             $fwrite(out_file, "COVER blocked_arrival_released %0d\n", cover_blocked);
             $fwrite(out_file, "COVER younger_scan_while_parked %0d\n", cover_park);
