@@ -846,7 +846,8 @@ committed on a descriptor with a double error, because its receive handle,
 length or payload slot could name another operation's buffer. The payload slot
 of an unexpected message removed this way is returned by the slice itself,
 except when the descriptor is the part in error, in which case the slot
-stays allocated until a core reset. Word 6 of an ECC completion is the
+stays allocated until the slice rebuilds its free list (specification,
+section ECC and scrubbing). Word 6 of an ECC completion is the
 sequence number of the operation whose scan found the error, or of the last
 operation the owning pipe took when the scrubber found it. The scrubber
 reports a descriptor error with a zero match word.
@@ -869,7 +870,7 @@ reports a descriptor error with a zero match word.
      - as 0x21, bits 9:8 slot
    * - 0x26
      - UMQ_DESC_DOUBLE
-     - as 0x25, the payload slot is not returned
+     - as 0x25, the payload slot returns only when the free list is rebuilt
 
 A scan checks every slot of a row for a non-zero syndrome but corrects only
 through one corrector per store. The first slot of a row that hits or is in

@@ -383,9 +383,21 @@ goes on as if the entry had not been there. A match is never committed on a
 descriptor that cannot be trusted, because its receive handle, length or
 payload slot could name another operation's buffer.
 
+The payload slot of an entry whose descriptor is lost cannot be known, so it
+stays taken for a while. The slice rebuilds its free list with all 1,024
+indices in the first cycle in which it holds no slot otherwise: the UMQ is
+empty, no arrival is between taking a slot and its append, and every slot
+named by a completion has come back on ``slot_free_valid``. Each lost
+descriptor is logged (UMQ_DESC_DOUBLE). While the UMQ never empties, every
+lost descriptor with a payload keeps one of the 8 slots above the 1,016
+tokens, and a ninth can hold an arrival in its slot wait.
+
 With ``scrub_enable`` set, the scrubber reads one row of each store every
 ``scrub_interval`` core cycles in a cycle where the owning pipe's read port
-is idle, walking match-word and descriptor rows in turn. It corrects and
+is idle, walking match-word and descriptor rows in turn. An idle store
+starts its row reads exactly ``scrub_interval`` cycles apart, and a busy
+one as soon as its owner is next idle. An interval shorter than a scrub step
+(about 8 cycles) scrubs back to back. It corrects and
 writes back under the same rule, and treats a double error in a live slot
 as above. Errors in slots that are not live are ignored.
 
@@ -443,7 +455,9 @@ belongs to one slice, and each slice keeps a FIFO free list of its 1,024
 indices, initialized in increasing order after a core reset. A slot is taken
 when an eager arrival with payload bytes is appended to the UMQ, and returns
 when the completion builder has read it (``slot_free_valid``), when the
-entry is lost to UMQ_ECC, or when the payload was lost.
+entry is lost to UMQ_ECC, or when the payload was lost. A slot lost with its
+descriptor returns when the slice rebuilds its free list (section ECC and
+scrubbing).
 
 Beat *k* of a payload goes to channel A when *k* is even and channel B when
 it is odd, and each channel keeps its half of slot *s* at word addresses

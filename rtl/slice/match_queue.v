@@ -1488,8 +1488,12 @@ module match_queue #(
                     state <= O_IDLE;
                 end
 
+                // the count restarts at 4 for the due register, the two idle
+                // cycles that load the owner's read row and this state, so
+                // that an idle store starts its scrub reads exactly
+                // scrub_interval cycles apart
                 O_SB_M: begin
-                    scrub_timer <= 16'd0;
+                    scrub_timer <= 16'd4;
                     state       <= O_SB_WAIT_M;
                 end
 

@@ -379,6 +379,32 @@ module match_slice #(
             slot_read_data <= slot_ram[slot_read];
     end
 
+    // a descriptor lost to a double error keeps its payload slot, because
+    // its slot field cannot be trusted. The free list is rebuilt whole once
+    // the slice holds no slot otherwise: the umq is empty, no arrival holds
+    // a slot and every slot named by a completion has come back.
+    reg         slot_lost;
+    reg  [10:0] slot_out;
+    reg         slot_quiet;
+    wire        slot_sent;
+    wire        slot_rebuild = slot_lost && slot_quiet && a_state != A_SLOT;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            slot_lost  <= 1'b0;
+            slot_out   <= 11'd0;
+            slot_quiet <= 1'b0;
+        end else begin
+            slot_out   <= slot_out + (slot_sent ? 11'd1 : 11'd0) - (slot_free_valid ? 11'd1 : 11'd0);
+            slot_quiet <= umq_entries == 12'd0 && slot_out == 11'd0 && !slot_own_valid
+                          && a_state != A_SLOT && a_state != A_WRITE && a_state != A_APPEND;
+            if (umq_poison_valid && umq_poison_ready && umq_poison_bad)
+                slot_lost <= 1'b1;
+            else if (slot_rebuild)
+                slot_lost <= 1'b0;
+        end
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             slot_fresh      <= 11'd0;
@@ -403,6 +429,15 @@ module match_slice #(
             end
             if (slot_take && !slot_fresh[10])
                 slot_fresh <= slot_fresh + 11'd1;
+
+            if (slot_rebuild) begin
+                slot_fresh      <= 11'd0;
+                slot_write      <= 10'd0;
+                slot_read       <= 10'd0;
+                slot_fill       <= 11'd0;
+                slot_head_valid <= 1'b0;
+                slot_reading    <= 1'b0;
+            end
         end
     end
 
@@ -725,6 +760,7 @@ module match_slice #(
     assign umq_poison_ready = !q_cmp_valid;
 
     wire [8:0]  u_bytes = umq_result_desc[63] ? 9'd0 : umq_result_desc[52:44];
+    assign slot_sent = q_state == Q_SCAN && umq_ack && umq_consume && u_bytes != 9'd0;
 
     always @* begin
         umq_scan_start = 1'b0;

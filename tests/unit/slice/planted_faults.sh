@@ -35,4 +35,7 @@ plant compact_over_bound match_slice "        .protect_a_valid (park_state != P_
 plant post_no_wait     match_slice "arrivals_done_for_post <= !older(arrivals_settled, q_need);" "arrivals_done_for_post <= 1'b1;"
 plant scrub_no_tail_mask match_queue "p1_mask <= own_valid_q & (scrub_row == tail ? tail_mask : ALL);" "p1_mask <= own_valid_q;"
 plant slot_taken_without_payload match_slice "assign slot_take = a_state == A_SLOT && a_needs_slot && slot_available;" "assign slot_take = a_state == A_SLOT && slot_available;"
+plant slot_never_rebuilt match_slice "wire        slot_rebuild = slot_lost && slot_quiet && a_state != A_SLOT;" "wire        slot_rebuild = slot_lost && 1'b0;"
+plant slot_rebuilt_while_out match_slice "slot_quiet <= umq_entries == 12'd0 && slot_out == 11'd0 && !slot_own_valid" "slot_quiet <= umq_entries == 12'd0 && !slot_own_valid"
+plant scrub_interval_late match_queue "scrub_timer <= 16'd4;" "scrub_timer <= 16'd0;"
 exit $status

@@ -49,6 +49,7 @@ class Case:
         self.msgid = 0x1000
         self.handle = 0x2000
         self.doubles = []
+        self.lost_descriptors = []
         self.min_cover = {}
         self.expect_corrected = False
         self.expect_errors = 0
@@ -56,6 +57,7 @@ class Case:
         self.pairs = 0
         self.window = 1 << 30
         self.append_bound = None
+        self.scrub_gap = None
 
     def arrival(self, tag, source=3, context=None, at=0, size=64, rendezvous=False):
         self.msgid += 1
@@ -88,6 +90,9 @@ class Case:
         seq = 0
         blocks = {}
         doomed = {id(op) for op in self.doubles}
+        # a slot lost with its descriptor comes back once the umq is empty
+        lost = {id(op) for op in self.lost_descriptors if op.bytes and op.kind != "rendezvous"}
+        self.slots_lost = 0
         for kind, at, item in self.records:
             if kind == "ecc":
                 lines.append("E %d %d %d %d %d" % (at, item[0], item[1], item[2], item[3]))
@@ -111,10 +116,13 @@ class Case:
                 entries = matcher.umq_ops(SLICE) if op.is_arrival else matcher.prq_ops(SLICE)
                 position = [id(e) for e in entries].index(id(op))
                 expected.extend(matcher.inject_double_error(SLICE, store, position))
+                self.slots_lost += id(op) in lost
+            if not matcher.umq_ops(SLICE):
+                self.slots_lost = 0
             seq += 1
         # payload slots still held at the end: eager unexpected messages left
-        # in the store (a lost descriptor keeps its slot, so those cases skip it)
-        self.slots_held = None if self.doubles else sum(
+        # in the store
+        self.slots_held = sum(
             1 for op in matcher.umq_ops(SLICE) if op.bytes and op.kind != "rendezvous")
         path = os.path.join(directory, self.name + ".stim")
         with open(path, "w") as handle:
@@ -298,8 +306,53 @@ def ecc_double():
     case.inject(4001, 1, 1, 34)
     doomed = case.arrival(700, at=4100)
     case.doubles.append(doomed)
+    case.lost_descriptors.append(doomed)
     case.post(700, at=4600)
     case.expect_errors = 3
+    return case
+
+
+def ecc_desc_slots():
+    # twelve descriptors lost with their payload slots, more than the eight
+    # spare slots above the token count, then every token taken by an eager
+    # message: each arrival must still find a slot
+    case = Case("ecc_desc_slots")
+    at = 0
+    for index in range(12):
+        case.inject(at, 1, 1, 33)
+        case.inject(at + 1, 1, 1, 34)
+        doomed = case.arrival(1000 + index, at=at + 100)
+        case.doubles.append(doomed)
+        case.lost_descriptors.append(doomed)
+        case.post(1000 + index, at=at + 600)
+        at += 1000
+    for index in range(TOKENS - 1):
+        case.arrival(2000 + index, at=at, size=8)
+    # the last descriptor is lost while the others are still stored, and the
+    # store empties while the completion builder still holds slots
+    case.inject(at + 30000, 1, 1, 33)
+    case.inject(at + 30001, 1, 1, 34)
+    doomed = case.arrival(3000, at=at + 30100, size=8)
+    case.doubles.append(doomed)
+    case.lost_descriptors.append(doomed)
+    for index in range(TOKENS - 1):
+        case.post(2000 + index, at=at + 30600)
+    case.post(3000, at=at + 30600)
+    case.expect_errors = 13
+    case.append_bound = 200
+    return case
+
+
+def scrub_interval():
+    # a few entries in each store, then no traffic: every scrub read of an
+    # idle store starts exactly one interval after the one before
+    case = Case("scrub_interval", pw_stall=0, cmp_stall=0)
+    for index in range(20):
+        case.post(3000 + index)
+        case.arrival(4000 + index)
+    case.scrub(2000, 37)
+    case.scrub(8000, 0)
+    case.scrub_gap = 37
     return case
 
 
@@ -461,6 +514,8 @@ def all_cases(full):
     cases.append(ecc_stuck())
     cases.append(ecc_double())
     cases.append(ecc_scrub())
+    cases.append(scrub_interval())
+    cases.append(ecc_desc_slots())
     cases.append(park_release_during_compaction())
     cases.append(compact_over_park())
     cases.append(fragment_umq())
@@ -530,6 +585,7 @@ def check(case, expected, blocks, out_path):
     end = None
     errors = 0
     slots_free = None
+    lost_ids = {op.handle for op in case.lost_descriptors}
     with open(out_path) as handle:
         for line in handle:
             fields = line.split()
@@ -540,7 +596,9 @@ def check(case, expected, blocks, out_path):
                 got.append(completion)
                 problems.extend(check_payload(completion, extra, writes, blocks))
             elif fields[0] == "W":
-                block, slot, size = (int(value) for value in fields[1:4])
+                block, slot, size, msgid = (int(value) for value in fields[1:5])
+                if msgid in lost_ids:
+                    continue
                 if slot in writes:
                     problems.append("payload slot %d written twice while in use" % slot)
                 writes[slot] = (block, size)
@@ -569,9 +627,13 @@ def check(case, expected, blocks, out_path):
     if case.append_bound is not None and stats.get("max_arrival_wait", 1 << 30) > case.append_bound:
         problems.append("an arrival waited %s cycles from its offer to its commit, bound %d"
                         % (stats.get("max_arrival_wait"), case.append_bound))
-    if case.slots_held is not None and slots_free != 1024 - case.slots_held:
+    if slots_free != 1024 - case.slots_held - case.slots_lost:
         problems.append("%s payload slots free at the end, expected %d"
-                        % (slots_free, 1024 - case.slots_held))
+                        % (slots_free, 1024 - case.slots_held - case.slots_lost))
+    if case.scrub_gap is not None and (stats.get("scrub_gap_min"), stats.get("scrub_gap_max")) != (
+            case.scrub_gap, case.scrub_gap):
+        problems.append("scrub reads %s to %s cycles apart, interval %d"
+                        % (stats.get("scrub_gap_min"), stats.get("scrub_gap_max"), case.scrub_gap))
     if case.expect_corrected and stats.get("corrected", 0) == 0:
         problems.append("no corrected error reported")
     if errors != case.expect_errors:

@@ -201,6 +201,10 @@ module tb_match_slice;
     integer umq_cycles [0:63];
     integer prq_cycles [0:63];
     integer post_starved = 0, arrival_starved = 0;
+
+    // cycles between the starts of successive scrub reads of each store
+    integer prq_scrub_last = -1, umq_scrub_last = -1;
+    integer scrub_gap_min = 1 << 30, scrub_gap_max = 0;
     initial begin
         for (int i = 0; i < 8; i++) begin q_cycles[i] = 0; a_cycles[i] = 0; end
         for (int i = 0; i < 64; i++) begin umq_cycles[i] = 0; prq_cycles[i] = 0; end
@@ -285,7 +289,7 @@ module tb_match_slice;
             end
         end
         if (pw_valid && pw_ready) begin
-            $fwrite(out_file, "W %0d %0d %0d\n", pw_block, pw_slot, pw_bytes);
+            $fwrite(out_file, "W %0d %0d %0d %0d\n", pw_block, pw_slot, pw_bytes, dut.a_msgid);
             writes = writes + 1;
             last_activity = cycle;
         end
@@ -335,6 +339,21 @@ module tb_match_slice;
             prq_cycles[dut.prq.state] = prq_cycles[dut.prq.state] + 1;
             if (dut.q_state == 3'd0 && !post_valid) post_starved = post_starved + 1;
             if (dut.a_state == 3'd0 && !arr_valid) arrival_starved = arrival_starved + 1;
+        end
+
+        if (dut.prq.state == 6'd14) begin
+            if (prq_scrub_last >= 0 && cycle - prq_scrub_last < scrub_gap_min) scrub_gap_min = cycle - prq_scrub_last;
+            if (prq_scrub_last >= 0 && cycle - prq_scrub_last > scrub_gap_max) scrub_gap_max = cycle - prq_scrub_last;
+            prq_scrub_last = cycle;
+        end
+        if (dut.umq.state == 6'd14) begin
+            if (umq_scrub_last >= 0 && cycle - umq_scrub_last < scrub_gap_min) scrub_gap_min = cycle - umq_scrub_last;
+            if (umq_scrub_last >= 0 && cycle - umq_scrub_last > scrub_gap_max) scrub_gap_max = cycle - umq_scrub_last;
+            umq_scrub_last = cycle;
+        end
+        if (!scrub_enable) begin
+            prq_scrub_last = -1;
+            umq_scrub_last = -1;
         end
 
         // reachability of the model's cases
@@ -420,6 +439,8 @@ module tb_match_slice;
                     cycle > limit, mark_cycle);
             $fwrite(out_file, "STAT arrivals %0d posts %0d completions %0d writes %0d corrected %0d doubles %0d compact_rows %0d errors %0d\n",
                     a_next, p_next, completions, writes, corrected, doubles, compact_rows, errors_logged);
+            if (scrub_gap_max > 0)
+                $fwrite(out_file, "STAT scrub_gap_min %0d scrub_gap_max %0d\n", scrub_gap_min, scrub_gap_max);
             $fwrite(out_file, "STAT max_prq %0d max_umq %0d min_prq_free %0d min_umq_free %0d max_arrival_wait %0d\n",
                     max_prq, max_umq, min_prq_free, min_umq_free, max_arrival_wait);
             $fwrite(out_file, "STATE a %0d cur %0d park %0d q %0d prq %0d umq %0d prq_ready %0d umq_ready %0d append %0d/%0d umq_free %0d umq_armed %0d umq_count %0d\n",
