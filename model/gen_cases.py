@@ -683,12 +683,14 @@ def case_smoke(b):
 
 # long cases
 
-def depth_rounds(b, slices, depth, rounds, note):
+def depth_rounds(b, slices, depth, rounds, note, random_position=False):
     """Each searched queue holds depth live entries and the match is the youngest.
 
     A round on a slice is: an arrival that hits the youngest receive, a post
     that misses the UMQ, a post that hits the youngest unexpected message and
     an arrival that misses the PRQ. Every scan therefore reads depth entries.
+    With random_position the two hits take an entry at a random position of
+    the queue instead, so that consumption leaves holes anywhere.
     """
     b.note(note)
     tag = {index: 0 for index in slices}
@@ -714,10 +716,16 @@ def depth_rounds(b, slices, depth, rounds, note):
             raise RuntimeError("slice %d %s holds %d entries, not %d"
                                % (index, store, count(index), depth))
 
+    def hit_tag(index, store, youngest):
+        if not random_position:
+            return youngest
+        entries = b.matcher.prq_ops(index) if store == "prq" else b.matcher.umq_ops(index)
+        return entries[b.rng.randrange(len(entries))].tag
+
     for _ in range(rounds):
         for index in slices:
             depth_of(index, "prq")
-            b.arrival(b.context(index), 1, youngest_post[index],
+            b.arrival(b.context(index), 1, hit_tag(index, "prq", youngest_post[index]),
                       b.rng.choice((0, 32, 64, 96, 128)), 0)
         for index in slices:
             depth_of(index, "umq")
@@ -725,7 +733,7 @@ def depth_rounds(b, slices, depth, rounds, note):
             b.post(b.context(index), 1, youngest_post[index], 0)
         for index in slices:
             depth_of(index, "umq")
-            b.post(b.context(index), 1, youngest_arrival[index], 0)
+            b.post(b.context(index), 1, hit_tag(index, "umq", youngest_arrival[index]), 0)
         for index in slices:
             depth_of(index, "prq")
             youngest_arrival[index] = fresh(index)
@@ -740,6 +748,18 @@ def case_rate4(b, rounds):
 
 def case_rate1(b, rounds):
     depth_rounds(b, [0], 256, rounds, "depth 256 on one communicator")
+
+
+def case_rate4_random(b, rounds):
+    depth_rounds(b, range(SLICES), 256, rounds,
+                 "depth 256 on four communicators, one per slice, hits at random positions",
+                 random_position=True)
+
+
+def case_rate1_random(b, rounds):
+    depth_rounds(b, [0], 256, rounds,
+                 "depth 256 on one communicator, hits at random positions",
+                 random_position=True)
 
 
 # 150 M link words a second over 3.5 M posts and 3.5 M arrivals
@@ -798,6 +818,8 @@ LONG_CASES = {
     "rate1": (case_rate1, 62),
     "latency64": (case_latency64, 63),
     "stripe_mix": (case_stripe_mix, 64),
+    "rate4_random": (case_rate4_random, 65),
+    "rate1_random": (case_rate1_random, 66),
 }
 LONG_ROUNDS = 2500
 

@@ -2,9 +2,10 @@
 # Full-length rate, latency and SDRAM bandwidth runs of the whole chip in
 # Verilator, each checked by model.check and measured; writes
 # runs/release/rates.md and exits non-zero on any miss, failure or time-out.
-#   tests/release/run_rates.sh [case ...]     (default: all four)
+#   tests/release/run_rates.sh [case ...]     (default: all six)
 # DESIGN="files" replaces rtl/ and sim/ecp5/, BUILD_DIR and RECORD move the
-# build folder and the record
+# build folder and the record, SEED sets the testbench seed (1) and
+# CASE_SEED the generator seed of every case (each case's own by default)
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$ROOT"
@@ -14,13 +15,25 @@ DESIGN_OPTION=""
 [ -n "${DESIGN:-}" ] && DESIGN_OPTION="--design"
 LONG=$BUILD/long
 TIMEOUT=${TIMEOUT:-5400}
-CASES=${*:-"rate4 rate1 latency64 stripe_mix"}
+SEED=${SEED:-1}
+CASE_SEED=${CASE_SEED:-}
+export SEED CASE_SEED
+CASES=${*:-"rate4 rate1 latency64 stripe_mix rate4_random rate1_random"}
 mkdir -p "$BUILD"
 rm -f "$BUILD"/*.status "$BUILD"/*.json "$BUILD"/*.results
 
 # the cases are written on demand and never committed
-python3 -m model.gen_cases --long --out "$LONG" > "$BUILD/gen_cases.txt" 2>&1 ||
-    { cat "$BUILD/gen_cases.txt"; echo "run_rates: FAIL, case generation"; exit 1; }
+if [ -n "$CASE_SEED" ]; then
+    rm -f "$BUILD/gen_cases.txt"
+    for name in $CASES; do
+        python3 -m model.gen_cases --long --case $name --seed "$CASE_SEED" --out "$LONG" \
+            >> "$BUILD/gen_cases.txt" 2>&1 ||
+            { cat "$BUILD/gen_cases.txt"; echo "run_rates: FAIL, case generation"; exit 1; }
+    done
+else
+    python3 -m model.gen_cases --long --out "$LONG" > "$BUILD/gen_cases.txt" 2>&1 ||
+        { cat "$BUILD/gen_cases.txt"; echo "run_rates: FAIL, case generation"; exit 1; }
+fi
 BUILD=$BUILD sh tests/top/run_case.sh ${DESIGN_OPTION:+"$DESIGN_OPTION" "$DESIGN"} \
     --cases "$LONG" --build-only rate4 ||
     { echo "run_rates: FAIL, build"; exit 1; }
@@ -32,8 +45,8 @@ BUILD=$BUILD sh tests/top/run_case.sh ${DESIGN_OPTION:+"$DESIGN_OPTION" "$DESIGN
 # latency run is paced at the rated load exactly.
 pace_of() {
     case $1 in
-        rate4) echo 140056 ;;
-        rate1) echo 612745 ;;
+        rate4|rate4_random) echo 140056 ;;
+        rate1|rate1_random) echo 612745 ;;
         latency64) echo 142857 ;;
         stripe_mix) echo 140056 ;;
     esac
@@ -46,7 +59,7 @@ run() {
     rm -f "$BUILD/$name.measure" "$BUILD/$name.sdram" "$BUILD/$name.path"
     begin=$(date +%s)
     BUILD=$BUILD sh tests/top/run_case.sh ${DESIGN_OPTION:+"$DESIGN_OPTION" "$DESIGN"} \
-        --cases "$LONG" --timeout "$TIMEOUT" \
+        --cases "$LONG" --timeout "$TIMEOUT" --seed "$SEED" \
         --plusarg pace_ps=$(pace_of $name) --plusarg measure=$BUILD/$name.measure \
         --plusarg path_trace=$BUILD/$name.path \
         --plusarg max_us=100000 $extra $name > "$BUILD/$name.run" 2>&1
@@ -62,8 +75,8 @@ wait
 # targets
 for name in $CASES; do
     case $name in
-        rate4) targets="--post-target 3.5e6" ;;
-        rate1) targets="--post-target 0.8e6 --slices 0" ;;
+        rate4|rate4_random) targets="--post-target 3.5e6" ;;
+        rate1|rate1_random) targets="--post-target 0.8e6 --slices 0" ;;
         latency64) targets="--latency-bound" ;;
         stripe_mix) targets="--post-target 3.5e6 --sdram $BUILD/$name.sdram" ;;
     esac
