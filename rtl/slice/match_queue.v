@@ -111,6 +111,7 @@ module match_queue #(
     localparam O_FIX3      = 6'd33;
     localparam O_SB_PICK   = 6'd34;
     localparam O_EV_PICK   = 6'd35;
+    localparam O_EV_CLEAN  = 6'd36;
 
     localparam F_SCAN    = 2'd0;
     localparam F_DESC    = 2'd1;
@@ -813,8 +814,9 @@ module match_queue #(
                 a_en   = 1'b1;
                 a_addr = {1'b0, sc_row};
             end
-            O_EV_DESC: begin
-                a_en   = 1'b1;
+            // a clean hit reads its descriptor while its slot is selected
+            O_EV_DESC, O_EV_PICK: begin
+                a_en   = state == O_EV_DESC || event_clean;
                 a_addr = {1'b1, ev_row};
             end
             O_CONSUME_W: begin
@@ -961,6 +963,7 @@ module match_queue #(
             p2_valid <= 1'b0;
         end else begin
             p1_valid <= a_en && !scan_event && (state == O_SCAN || state == O_EV_DESC
+                                                || state == O_EV_PICK
                                                 || state == O_SB_M || state == O_SB_D);
             pr_valid <= p1_valid && !scan_event;
             p2_valid <= pr_valid && !scan_event;
@@ -985,7 +988,7 @@ module match_queue #(
 
     always @(posedge clk) begin
         case (state)
-            O_EV_DESC: begin
+            O_EV_DESC, O_EV_PICK: begin
                 p1_kind <= K_DESC;
                 p1_row  <= ev_row;
                 p1_mask <= slot_bit(ev_slot);
@@ -1223,7 +1226,14 @@ module match_queue #(
                     end
                 end
 
-                O_EV_PICK: state <= event_clean ? O_FIXED : O_FIX;
+                O_EV_PICK: state <= event_clean ? O_EV_CLEAN : O_FIX;
+
+                // a clean slot is a hit, and its word is the selected one
+                O_EV_CLEAN: begin
+                    ev_match        <= fix_word[63:0];
+                    ev_double_match <= 1'b0;
+                    state           <= O_EV_WAIT;
+                end
 
                 O_EV_DESC: state <= O_EV_WAIT;
 

@@ -113,7 +113,7 @@ module tb_match_slice;
     integer     e_c [0:MAX_EVENTS-1];
     integer     e_d [0:MAX_EVENTS-1];
 
-    integer trace = 0, mark = -1, mark_cycle = -1;
+    integer trace = 0, mark = -1, mark_cycle = -1, mark_done = -1;
     integer pw_stall = 0, cmp_stall = 0, seed = 1, quiet = 2000, limit = 4000000;
     integer window = 1 << 30, oldest = 0;
     integer offer_cycle [0:65535];
@@ -272,6 +272,8 @@ module tb_match_slice;
             if (first_accept < 0) first_accept = cycle;
             last_activity = cycle;
         end
+        if (cmp_valid && cmp_seq == mark && mark_cycle >= 0 && mark_done < 0)
+            mark_done = cycle;
         if (cmp_valid && cmp_ready) begin
             $fwrite(out_file, "C %0s 1 %0d %0d %0d 0x%08x 0x%08x 0x%08x 0x%04x 0x%04x 0x%08x %0d %0d %0d %0d\n",
                     status_name(cmp_status), cmp_unexpected, cmp_rendezvous, cmp_bytes,
@@ -435,8 +437,8 @@ module tb_match_slice;
 
         if ((a_next == a_total && p_next == p_total && e_next == e_total
              && cycle - last_activity > quiet) || cycle > limit) begin
-            $fwrite(out_file, "END %0d %0d %0d %0d %0d\n", cycle, first_accept, last_completion,
-                    cycle > limit, mark_cycle);
+            $fwrite(out_file, "END %0d %0d %0d %0d %0d %0d\n", cycle, first_accept, last_completion,
+                    cycle > limit, mark_cycle, mark_done);
             $fwrite(out_file, "STAT arrivals %0d posts %0d completions %0d writes %0d corrected %0d doubles %0d compact_rows %0d errors %0d\n",
                     a_next, p_next, completions, writes, corrected, doubles, compact_rows, errors_logged);
             if (scrub_gap_max > 0)
