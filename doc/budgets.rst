@@ -48,6 +48,14 @@ Cost of one operation
 Waiting for older operations of the other kind is not part of these
 figures. It is counted in the timeline below.
 
+The RTL misses the rule by 3 cycles on an expected hit. An arrival that
+takes a receive nine rows deep in an idle slice is offered as a completion
+20 cycles after its accept, 11 besides the rows (unit bench case
+``idle_hit64``, commit 5f18d5a, 22 cycles before it). Of these, 3 are the
+read and compare pipeline behind the last row, 5 the pick, the descriptor
+read and its check, and 3 the result and the two output registers of the
+slice.
+
 Rated traffic
 ~~~~~~~~~~~~~
 
@@ -135,12 +143,22 @@ orders.
      - 25 %
      - 37 %
 
-This traffic takes every match at the tail, so it leaves holes only in the
-tail row and needs no compaction. Traffic that matches at random positions
-leaves holes that compaction removes in idle cycles. Each row compacted
-costs about one read and one write cycle of the owning pipe, so such traffic
-lowers the capacity, and the figure is reported by the rate runs rather than
-budgeted here.
+The figures of the RTL differ from the timeline in one respect. An append
+takes the slot above every slot written to the tail row since the row was
+allocated, so a slot consumed in the tail is not taken again, and the rated
+traffic leaves one hole in each store per match. A row's worth (4 in the
+UMQ, 8 in the PRQ) becomes a row to free once the tail has moved on, and a
+compaction pass frees it. In the order of the rate runs the unit bench
+(case ``rate_chip_order``, commit 5f18d5a) measures 86.5 cycles per pair, of
+which about 6 go to UMQ passes, so the capacity is 1.04 M/s per slice, 19 %
+above the four-communicator rate and 30 % above the one-communicator rate.
+In random order (``rate_depth256``) it measures 81.5.
+
+Traffic that matches at random positions leaves holes anywhere, and
+compaction removes them between operations. Each row compacted costs about
+one read and one write cycle of the owning pipe, so such traffic lowers the
+capacity, and the figure is reported by the rate runs (``rate4_random``,
+``rate1_random``) rather than budgeted here.
 
 Expected-hit latency at depth 64
 --------------------------------

@@ -64,7 +64,18 @@ def rows_for(entry):
         rows.append(("measured figures", reason, False))
         return rows
     failures = " ".join(result["failures"])
-    if name in ("rate4", "rate4_random", "stripe_mix"):
+    if name in ("rate4_random", "rate1_random"):
+        # the requirement's rates are defined with the youngest entry
+        # matching, so these are reported against no target
+        slices = range(4) if name == "rate4_random" else [0]
+        rows.append(("posts and arrivals, reported (no target)",
+                     "%s / %s M/s" % (mps(result["post_total"]), mps(result["arrival_total"])),
+                     None))
+        for index in slices:
+            rows.append(("slice %d posts and arrivals, reported (no target)" % index,
+                         "%s / %s M/s" % (mps(result["posts"][index]),
+                                          mps(result["arrivals"][index])), None))
+    if name in ("rate4", "stripe_mix"):
         rows.append(("posts, four slices, at least 3.5 M/s", mps(result["post_total"]) + " M/s",
                      result["post_total"] >= 3.5e6))
         rows.append(("arrivals, four slices, at least 3.5 M/s",
@@ -75,7 +86,7 @@ def rows_for(entry):
                          "%s / %s M/s" % (mps(result["posts"][index]),
                                           mps(result["arrivals"][index])),
                          low >= 0.875e6))
-    if name in ("rate1", "rate1_random"):
+    if name == "rate1":
         rows.append(("slice 0 posts, at least 0.8 M/s", mps(result["posts"][0]) + " M/s",
                      result["posts"][0] >= 0.8e6))
         rows.append(("slice 0 arrivals, at least 0.8 M/s", mps(result["arrivals"][0]) + " M/s",
@@ -98,7 +109,7 @@ def rows_for(entry):
         rows.append(("offered load fits the inbound link",
                      "%.1f %% of 600 MB/s" % (100 * result["link_load"]),
                      result["link_load"] <= 1.0))
-    if failures and all(row[2] for row in rows):
+    if failures and all(row[2] is not False for row in rows):
         rows.append(("other checks of the measurement", failures, False))
     return rows
 
@@ -140,9 +151,10 @@ def main(argv=None):
     all_pass = True
     for entry in entries:
         for target, figure, passed in rows_for(entry):
-            all_pass = all_pass and passed
+            all_pass = all_pass and passed is not False
             out.append("| %s | %s | %s | %s |" % (entry["name"], target, figure,
-                                                  "pass" if passed else "FAIL"))
+                                                  "reported" if passed is None
+                                                  else "pass" if passed else "FAIL"))
     out.append("")
 
     out += ["## Figures", ""]

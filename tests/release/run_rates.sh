@@ -69,14 +69,19 @@ run() {
 for name in $CASES; do
     [ -n "$(pace_of $name)" ] || { echo "run_rates: unknown case $name"; exit 2; }
     run $name &
+    # at most JOBS simulations side by side
+    running=$((${running:-0} + 1))
+    [ $running -ge ${JOBS:-6} ] && { wait; running=0; }
 done
 wait
 
 # targets
 for name in $CASES; do
     case $name in
-        rate4|rate4_random) targets="--post-target 3.5e6" ;;
-        rate1|rate1_random) targets="--post-target 0.8e6 --slices 0" ;;
+        rate4) targets="--post-target 3.5e6" ;;
+        rate1) targets="--post-target 0.8e6 --slices 0" ;;
+        rate4_random) targets="" ;;
+        rate1_random) targets="--slices 0" ;;
         latency64) targets="--latency-bound" ;;
         stripe_mix) targets="--post-target 3.5e6 --sdram $BUILD/$name.sdram" ;;
     esac

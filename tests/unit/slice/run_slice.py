@@ -489,33 +489,40 @@ def idle_hit64():
     return case
 
 
-def rate_chip_order(pairs, seed=61):
+def rate_chip_order(pairs, seed=61, random_position=False):
     # the order of the whole-chip depth runs: an arrival that takes the
     # youngest receive, a post that misses, a post that takes the youngest
-    # message, an arrival that misses
+    # message, an arrival that misses; or with random_position, an entry at
+    # a random position of the queue in place of the youngest
     rng = random.Random(seed)
-    case = Case("rate_chip_order", pw_stall=0, cmp_stall=0)
+    case = Case("rate_random_position" if random_position else "rate_chip_order",
+                pw_stall=0, cmp_stall=0)
     case.mark = 512
     case.pairs = pairs
-    case.pair_bound = PAIR_CYCLES
+    # the rate rule holds for the youngest entry matching; random
+    # positions are reported only
+    case.pair_bound = None if random_position else PAIR_CYCLES
     sizes = (0, 32, 64, 96, 128)
     tag = 0
+    posts, arrivals = [], []
     for _ in range(256):
         tag += 1
-        youngest_post = tag
+        posts.append(tag)
         case.post(tag)
     for _ in range(256):
         tag += 1
-        youngest_arrival = tag
+        arrivals.append(tag)
         case.arrival(tag, size=rng.choice(sizes))
     for _ in range(pairs // 2):
-        case.arrival(youngest_post, size=rng.choice(sizes))
+        index = rng.randrange(len(posts)) if random_position else -1
+        case.arrival(posts.pop(index), size=rng.choice(sizes))
         tag += 1
-        youngest_post = tag
+        posts.append(tag)
         case.post(tag)
-        case.post(youngest_arrival)
+        index = rng.randrange(len(arrivals)) if random_position else -1
+        case.post(arrivals.pop(index))
         tag += 1
-        youngest_arrival = tag
+        arrivals.append(tag)
         case.arrival(tag, size=rng.choice(sizes))
     return case
 
@@ -548,6 +555,7 @@ def all_cases(full):
         cases.append(random_mix("random_large", 12, 6000, 3, 20000, 30))
         cases.append(rate_depth256(2000))
         cases.append(rate_chip_order(2000))
+        cases.append(rate_chip_order(2000, random_position=True))
     return cases
 
 
