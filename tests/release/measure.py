@@ -135,13 +135,15 @@ def analyse(args):
     if summary["ops"] != total:
         raise MeasureError("the model sent %d operations, the case has %d" % (summary["ops"], total))
 
-    # window: the operations after the fill, less 5 % at each end
+    # window: the operations after the fill, less 5 % at each end. With
+    # random hit positions some stored operations never end, so the window
+    # is bounded by the first and last operations inside it that ended.
     measured = total - fill
-    first = fill + measured // 20
-    last = total - 1 - measured // 20
-    if first not in ends or last not in ends:
-        raise MeasureError("operation %d or %d never completed, no window"
-                           % (first, last))
+    inside = [index for index in ends
+              if fill + measured // 20 <= index <= total - 1 - measured // 20]
+    if not inside:
+        raise MeasureError("no operation after the fill completed, no window")
+    first, last = min(inside), max(inside)
     start, stop = ends[first]["first"], ends[last]["first"]
     if stop <= start:
         raise MeasureError("empty window")
