@@ -93,7 +93,9 @@ the figure above the offered 3.570 M/s is not a capacity. The capacity per
 slice on this order is about 90 MHz / 86.5 cycles, 1.04 M pairs a second,
 from the unit bench.
 
-SEED2
+The same runs at testbench seed 2 and generator seed 2 (`SEED=2
+CASE_SEED=2 sh tests/release/run_rates.sh rate4 rate1`, clean clone of
+552053c) had not finished when this record was written.
 
 `rate1` stays at 0.816 M/s (0.8 M/s required), and `latency64` went from a
 median of 1,148 ns with 8,343 of 10,000 hits over 1 us at bdff0fc to 1,127
@@ -146,7 +148,6 @@ an architecture change. Neither was tried.
 
 ## Not run
 
-`rate4` and `rate1` at a second seed are in the section above. The
-random-position runs were not made at a second seed. `formal/slice.m` was
+The random-position runs were not made at a second seed. `formal/slice.m` was
 neither changed nor run. The coverage, netlist and four-state release runs
 were not repeated.
