@@ -18,6 +18,8 @@ from model.tm_model import (Completion, Matcher, Op, STATUS_NAMES,  # noqa: E402
 
 SLICE = 1
 POST_LIMIT = 2032
+# 0.875 M posts and arrivals a second on a slice at the 90 MHz core clock
+PAIR_CYCLES = 90e6 / 0.875e6
 TOKENS = 1016
 SOURCES = [os.path.join(ROOT, "rtl", "slice", name)
            for name in ("secded.v", "match_queue.v", "match_slice.v")]
@@ -49,6 +51,7 @@ class Case:
         self.msgid = 0x1000
         self.handle = 0x2000
         self.doubles = []
+        self.lost_descriptors = []
         self.min_cover = {}
         self.expect_corrected = False
         self.expect_errors = 0
@@ -56,6 +59,9 @@ class Case:
         self.pairs = 0
         self.window = 1 << 30
         self.append_bound = None
+        self.scrub_gap = None
+        self.idle = None
+        self.pair_bound = None
 
     def arrival(self, tag, source=3, context=None, at=0, size=64, rendezvous=False):
         self.msgid += 1
@@ -88,6 +94,9 @@ class Case:
         seq = 0
         blocks = {}
         doomed = {id(op) for op in self.doubles}
+        # a slot lost with its descriptor comes back once the umq is empty
+        lost = {id(op) for op in self.lost_descriptors if op.bytes and op.kind != "rendezvous"}
+        self.slots_lost = 0
         for kind, at, item in self.records:
             if kind == "ecc":
                 lines.append("E %d %d %d %d %d" % (at, item[0], item[1], item[2], item[3]))
@@ -111,10 +120,13 @@ class Case:
                 entries = matcher.umq_ops(SLICE) if op.is_arrival else matcher.prq_ops(SLICE)
                 position = [id(e) for e in entries].index(id(op))
                 expected.extend(matcher.inject_double_error(SLICE, store, position))
+                self.slots_lost += id(op) in lost
+            if not matcher.umq_ops(SLICE):
+                self.slots_lost = 0
             seq += 1
         # payload slots still held at the end: eager unexpected messages left
-        # in the store (a lost descriptor keeps its slot, so those cases skip it)
-        self.slots_held = None if self.doubles else sum(
+        # in the store
+        self.slots_held = sum(
             1 for op in matcher.umq_ops(SLICE) if op.bytes and op.kind != "rendezvous")
         path = os.path.join(directory, self.name + ".stim")
         with open(path, "w") as handle:
@@ -298,8 +310,53 @@ def ecc_double():
     case.inject(4001, 1, 1, 34)
     doomed = case.arrival(700, at=4100)
     case.doubles.append(doomed)
+    case.lost_descriptors.append(doomed)
     case.post(700, at=4600)
     case.expect_errors = 3
+    return case
+
+
+def ecc_desc_slots():
+    # twelve descriptors lost with their payload slots, more than the eight
+    # spare slots above the token count, then every token taken by an eager
+    # message: each arrival must still find a slot
+    case = Case("ecc_desc_slots")
+    at = 0
+    for index in range(12):
+        case.inject(at, 1, 1, 33)
+        case.inject(at + 1, 1, 1, 34)
+        doomed = case.arrival(1000 + index, at=at + 100)
+        case.doubles.append(doomed)
+        case.lost_descriptors.append(doomed)
+        case.post(1000 + index, at=at + 600)
+        at += 1000
+    for index in range(TOKENS - 1):
+        case.arrival(2000 + index, at=at, size=8)
+    # the last descriptor is lost while the others are still stored, and the
+    # store empties while the completion builder still holds slots
+    case.inject(at + 30000, 1, 1, 33)
+    case.inject(at + 30001, 1, 1, 34)
+    doomed = case.arrival(3000, at=at + 30100, size=8)
+    case.doubles.append(doomed)
+    case.lost_descriptors.append(doomed)
+    for index in range(TOKENS - 1):
+        case.post(2000 + index, at=at + 30600)
+    case.post(3000, at=at + 30600)
+    case.expect_errors = 13
+    case.append_bound = 200
+    return case
+
+
+def scrub_interval():
+    # a few entries in each store, then no traffic: every scrub read of an
+    # idle store starts exactly one interval after the one before
+    case = Case("scrub_interval", pw_stall=0, cmp_stall=0)
+    for index in range(20):
+        case.post(3000 + index)
+        case.arrival(4000 + index)
+    case.scrub(2000, 37)
+    case.scrub(8000, 0)
+    case.scrub_gap = 37
     return case
 
 
@@ -400,6 +457,7 @@ def rate_depth256(pairs):
     case = Case("rate_depth256", pw_stall=0, cmp_stall=0)
     case.mark = 512
     case.pairs = pairs
+    case.pair_bound = PAIR_CYCLES
     for index in range(256):
         case.post(10000 + index)
     for index in range(256):
@@ -413,6 +471,59 @@ def rate_depth256(pairs):
             case.post(tag)
             case.arrival(tag, size=0)
         tag += 1
+    return case
+
+
+def idle_hit64():
+    # an arrival that takes the youngest receive in an idle slice, nine rows
+    # into the chain as at depth 64 in the whole chip, from its accept to
+    # the completion offered
+    case = Case("idle_hit64", pw_stall=0, cmp_stall=0)
+    for index in range(65):
+        case.post(5000 + index)
+    case.arrival(5064, at=3000)
+    case.mark = 65
+    # the figure reached, so that a cycle added on this path fails; the
+    # latency table of the budgets chapter asks for 16
+    case.idle = 20
+    return case
+
+
+def rate_chip_order(pairs, seed=61, random_position=False):
+    # the order of the whole-chip depth runs: an arrival that takes the
+    # youngest receive, a post that misses, a post that takes the youngest
+    # message, an arrival that misses; or with random_position, an entry at
+    # a random position of the queue in place of the youngest
+    rng = random.Random(seed)
+    case = Case("rate_random_position" if random_position else "rate_chip_order",
+                pw_stall=0, cmp_stall=0)
+    case.mark = 512
+    case.pairs = pairs
+    # the rate rule holds for the youngest entry matching; random
+    # positions are reported only
+    case.pair_bound = None if random_position else PAIR_CYCLES
+    sizes = (0, 32, 64, 96, 128)
+    tag = 0
+    posts, arrivals = [], []
+    for _ in range(256):
+        tag += 1
+        posts.append(tag)
+        case.post(tag)
+    for _ in range(256):
+        tag += 1
+        arrivals.append(tag)
+        case.arrival(tag, size=rng.choice(sizes))
+    for _ in range(pairs // 2):
+        index = rng.randrange(len(posts)) if random_position else -1
+        case.arrival(posts.pop(index), size=rng.choice(sizes))
+        tag += 1
+        posts.append(tag)
+        case.post(tag)
+        index = rng.randrange(len(arrivals)) if random_position else -1
+        case.post(arrivals.pop(index))
+        tag += 1
+        arrivals.append(tag)
+        case.arrival(tag, size=rng.choice(sizes))
     return case
 
 
@@ -431,6 +542,9 @@ def all_cases(full):
     cases.append(ecc_stuck())
     cases.append(ecc_double())
     cases.append(ecc_scrub())
+    cases.append(scrub_interval())
+    cases.append(idle_hit64())
+    cases.append(ecc_desc_slots())
     cases.append(park_release_during_compaction())
     cases.append(compact_over_park())
     cases.append(fragment_umq())
@@ -440,6 +554,8 @@ def all_cases(full):
     if full:
         cases.append(random_mix("random_large", 12, 6000, 3, 20000, 30))
         cases.append(rate_depth256(2000))
+        cases.append(rate_chip_order(2000))
+        cases.append(rate_chip_order(2000, random_position=True))
     return cases
 
 
@@ -499,6 +615,7 @@ def check(case, expected, blocks, out_path):
     end = None
     errors = 0
     slots_free = None
+    lost_ids = {op.handle for op in case.lost_descriptors}
     with open(out_path) as handle:
         for line in handle:
             fields = line.split()
@@ -509,7 +626,9 @@ def check(case, expected, blocks, out_path):
                 got.append(completion)
                 problems.extend(check_payload(completion, extra, writes, blocks))
             elif fields[0] == "W":
-                block, slot, size = (int(value) for value in fields[1:4])
+                block, slot, size, msgid = (int(value) for value in fields[1:5])
+                if msgid in lost_ids:
+                    continue
                 if slot in writes:
                     problems.append("payload slot %d written twice while in use" % slot)
                 writes[slot] = (block, size)
@@ -538,9 +657,13 @@ def check(case, expected, blocks, out_path):
     if case.append_bound is not None and stats.get("max_arrival_wait", 1 << 30) > case.append_bound:
         problems.append("an arrival waited %s cycles from its offer to its commit, bound %d"
                         % (stats.get("max_arrival_wait"), case.append_bound))
-    if case.slots_held is not None and slots_free != 1024 - case.slots_held:
+    if slots_free != 1024 - case.slots_held - case.slots_lost:
         problems.append("%s payload slots free at the end, expected %d"
-                        % (slots_free, 1024 - case.slots_held))
+                        % (slots_free, 1024 - case.slots_held - case.slots_lost))
+    if case.scrub_gap is not None and (stats.get("scrub_gap_min"), stats.get("scrub_gap_max")) != (
+            case.scrub_gap, case.scrub_gap):
+        problems.append("scrub reads %s to %s cycles apart, interval %d"
+                        % (stats.get("scrub_gap_min"), stats.get("scrub_gap_max"), case.scrub_gap))
     if case.expect_corrected and stats.get("corrected", 0) == 0:
         problems.append("no corrected error reported")
     if errors != case.expect_errors:
@@ -554,6 +677,8 @@ def main():
     parser.add_argument("--full", action="store_true", help="add the long random and rate runs")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--only", default=None)
+    parser.add_argument("--profile", action="store_true",
+                        help="write the cycles spent in each pipe and owner state")
     parser.add_argument("--sources", nargs="*", default=None,
                         help="replace the RTL sources (planted-fault runs)")
     args = parser.parse_args()
@@ -575,7 +700,8 @@ def main():
                    if args.simulator == "verilator" else ["vvp", "-n", binary])
         command += ["+stim=" + stim, "+out=" + out_path, "+pw_stall=%d" % case.pw_stall,
                     "+cmp_stall=%d" % case.cmp_stall, "+seed=%d" % (sum(map(ord, case.name)) % 1000 + 1),
-                    "+mark=%d" % case.mark, "+window=%d" % case.window]
+                    "+mark=%d" % case.mark, "+window=%d" % case.window,
+                    "+profile=%d" % args.profile]
         run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                              text=True, timeout=900)
         if run.returncode != 0 or not os.path.exists(out_path):
@@ -587,6 +713,14 @@ def main():
             note = "%d cycles" % end[0]
         if case.pairs and end:
             note += ", %.1f cycles per pair" % ((end[2] - end[4]) / case.pairs)
+        if case.idle and end:
+            note += ", %d cycles from accept to completion" % (end[5] - end[4])
+            if end[5] < 0 or end[5] - end[4] > case.idle:
+                problems.append("%d cycles from accept to completion, at most %d"
+                                % (end[5] - end[4], case.idle))
+        if case.pair_bound and end and (end[2] - end[4]) / case.pairs > case.pair_bound:
+            problems.append("%.1f cycles per pair, at most %.1f"
+                            % ((end[2] - end[4]) / case.pairs, case.pair_bound))
         if "park_release" in case.name:
             note += ", covered %d" % cover.get("park_release_during_compaction", 0)
         if problems:

@@ -113,7 +113,7 @@ module tb_match_slice;
     integer     e_c [0:MAX_EVENTS-1];
     integer     e_d [0:MAX_EVENTS-1];
 
-    integer trace = 0, mark = -1, mark_cycle = -1;
+    integer trace = 0, mark = -1, mark_cycle = -1, mark_done = -1;
     integer pw_stall = 0, cmp_stall = 0, seed = 1, quiet = 2000, limit = 4000000;
     integer window = 1 << 30, oldest = 0;
     integer offer_cycle [0:65535];
@@ -194,6 +194,22 @@ module tb_match_slice;
     integer max_prq = 0, max_umq = 0, min_prq_free = 256, min_umq_free = 256;
     reg [1:0] park_state_before;
 
+    // cycles by pipe and owner state after the mark, for +profile
+    integer profile = 0;
+    integer q_cycles [0:7];
+    integer a_cycles [0:7];
+    integer umq_cycles [0:63];
+    integer prq_cycles [0:63];
+    integer post_starved = 0, arrival_starved = 0;
+
+    // cycles between the starts of successive scrub reads of each store
+    integer prq_scrub_last = -1, umq_scrub_last = -1;
+    integer scrub_gap_min = 1 << 30, scrub_gap_max = 0;
+    initial begin
+        for (int i = 0; i < 8; i++) begin q_cycles[i] = 0; a_cycles[i] = 0; end
+        for (int i = 0; i < 64; i++) begin umq_cycles[i] = 0; prq_cycles[i] = 0; end
+    end
+
     function [8*12-1:0] status_name(input [3:0] s);
         case (s)
             4'd0: status_name = "MATCH";
@@ -222,6 +238,7 @@ module tb_match_slice;
         void'($value$plusargs("trace=%d", trace));
         void'($value$plusargs("mark=%d", mark));
         void'($value$plusargs("window=%d", window));
+        void'($value$plusargs("profile=%d", profile));
         lfsr = seed * 32'h9E3779B9 + 32'h1;
         load();
         out_file = $fopen(out_path, "w");
@@ -255,6 +272,8 @@ module tb_match_slice;
             if (first_accept < 0) first_accept = cycle;
             last_activity = cycle;
         end
+        if (cmp_valid && cmp_seq == mark && mark_cycle >= 0 && mark_done < 0)
+            mark_done = cycle;
         if (cmp_valid && cmp_ready) begin
             $fwrite(out_file, "C %0s 1 %0d %0d %0d 0x%08x 0x%08x 0x%08x 0x%04x 0x%04x 0x%08x %0d %0d %0d %0d\n",
                     status_name(cmp_status), cmp_unexpected, cmp_rendezvous, cmp_bytes,
@@ -272,7 +291,7 @@ module tb_match_slice;
             end
         end
         if (pw_valid && pw_ready) begin
-            $fwrite(out_file, "W %0d %0d %0d\n", pw_block, pw_slot, pw_bytes);
+            $fwrite(out_file, "W %0d %0d %0d %0d\n", pw_block, pw_slot, pw_bytes, dut.a_msgid);
             writes = writes + 1;
             last_activity = cycle;
         end
@@ -313,6 +332,30 @@ module tb_match_slice;
                          dut.prq_park_valid, dut.a_state, dut.cur_state, dut.park_state);
             if (dut.prq.state == 5'd6 && dut.prq.c_find == dut.prq.head && !dut.prq.c_prev_valid)
                 $display("%0d prq compaction", cycle);
+        end
+
+        if (mark_cycle >= 0 && outstanding > 0) begin
+            q_cycles[dut.q_state] = q_cycles[dut.q_state] + 1;
+            a_cycles[dut.a_state] = a_cycles[dut.a_state] + 1;
+            umq_cycles[dut.umq.state] = umq_cycles[dut.umq.state] + 1;
+            prq_cycles[dut.prq.state] = prq_cycles[dut.prq.state] + 1;
+            if (dut.q_state == 3'd0 && !post_valid) post_starved = post_starved + 1;
+            if (dut.a_state == 3'd0 && !arr_valid) arrival_starved = arrival_starved + 1;
+        end
+
+        if (dut.prq.state == 6'd14) begin
+            if (prq_scrub_last >= 0 && cycle - prq_scrub_last < scrub_gap_min) scrub_gap_min = cycle - prq_scrub_last;
+            if (prq_scrub_last >= 0 && cycle - prq_scrub_last > scrub_gap_max) scrub_gap_max = cycle - prq_scrub_last;
+            prq_scrub_last = cycle;
+        end
+        if (dut.umq.state == 6'd14) begin
+            if (umq_scrub_last >= 0 && cycle - umq_scrub_last < scrub_gap_min) scrub_gap_min = cycle - umq_scrub_last;
+            if (umq_scrub_last >= 0 && cycle - umq_scrub_last > scrub_gap_max) scrub_gap_max = cycle - umq_scrub_last;
+            umq_scrub_last = cycle;
+        end
+        if (!scrub_enable) begin
+            prq_scrub_last = -1;
+            umq_scrub_last = -1;
         end
 
         // reachability of the model's cases
@@ -394,10 +437,12 @@ module tb_match_slice;
 
         if ((a_next == a_total && p_next == p_total && e_next == e_total
              && cycle - last_activity > quiet) || cycle > limit) begin
-            $fwrite(out_file, "END %0d %0d %0d %0d %0d\n", cycle, first_accept, last_completion,
-                    cycle > limit, mark_cycle);
+            $fwrite(out_file, "END %0d %0d %0d %0d %0d %0d\n", cycle, first_accept, last_completion,
+                    cycle > limit, mark_cycle, mark_done);
             $fwrite(out_file, "STAT arrivals %0d posts %0d completions %0d writes %0d corrected %0d doubles %0d compact_rows %0d errors %0d\n",
                     a_next, p_next, completions, writes, corrected, doubles, compact_rows, errors_logged);
+            if (scrub_gap_max > 0)
+                $fwrite(out_file, "STAT scrub_gap_min %0d scrub_gap_max %0d\n", scrub_gap_min, scrub_gap_max);
             $fwrite(out_file, "STAT max_prq %0d max_umq %0d min_prq_free %0d min_umq_free %0d max_arrival_wait %0d\n",
                     max_prq, max_umq, min_prq_free, min_umq_free, max_arrival_wait);
             $fwrite(out_file, "STATE a %0d cur %0d park %0d q %0d prq %0d umq %0d prq_ready %0d umq_ready %0d append %0d/%0d umq_free %0d umq_armed %0d umq_count %0d\n",
@@ -406,6 +451,14 @@ module tb_match_slice;
                     umq_free_rows, dut.umq.c_armed, umq_count);
             $fwrite(out_file, "SLOTS %0d\n", 1024 - dut.slot_fresh + dut.slot_fill + dut.slot_head_valid
                     + dut.slot_reading + dut.slot_own_valid + (free_total - free_done));
+            if (profile) begin
+                $fwrite(out_file, "PROFILE post_starved %0d arrival_starved %0d\n", post_starved, arrival_starved);
+                for (int i = 0; i < 8; i++)
+                    $fwrite(out_file, "PROFILE q %0d %0d a %0d %0d\n", i, q_cycles[i], i, a_cycles[i]);
+                for (int i = 0; i < 64; i++)
+                    if (umq_cycles[i] + prq_cycles[i] > 0)
+                        $fwrite(out_file, "PROFILE owner %0d umq %0d prq %0d\n", i, umq_cycles[i], prq_cycles[i]);
+            end
             $fwrite(out_file, "COVER park_release_during_compaction %0d\n", cover_park_release_compaction);
             $fwrite(out_file, "COVER blocked_arrival_released %0d\n", cover_blocked);
             $fwrite(out_file, "COVER younger_scan_while_parked %0d\n", cover_park);
