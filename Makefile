@@ -149,6 +149,24 @@ test-top:
 mutation:
 	python3 flow/mutate.py run
 
+# whole-chip cases under timing stress, outside CI: each case on STRESS_SEEDS
+# stress seeds from STRESS_FIRST, STRESS_JOBS runs at a time
+STRESS_CASES ?= burst_r5_outbound_drop link_drop_mid_message credit_replay core_reset_sync \
+    sdram_reset_write_burst sdram_reset_read_burst umq_full_rendezvous prq_full_refused \
+    refresh_stall smoke
+STRESS_SEEDS ?= 50
+STRESS_FIRST ?= 1
+STRESS_JOBS ?= 3
+
+.PHONY: stress test-stress
+
+stress:
+	sh tests/top/stress.sh --jobs $(STRESS_JOBS) --first $(STRESS_FIRST) --count $(STRESS_SEEDS) $(STRESS_CASES)
+
+# two stress seeds of the two link-cut cases, short enough for CI
+test-stress:
+	sh tests/top/stress.sh --jobs 3 --runs $(BUILD)/stress-ci --count 2 burst_r5_outbound_drop link_drop_mid_message
+
 # Murphi models of the link protocol and the slice pipeline, outside CI; each
 # must finish within five minutes
 MODELS := link slice

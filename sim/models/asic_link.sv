@@ -57,6 +57,21 @@ module asic_link #(
     // 10 us was seen in smoke), so the earlier records are given 40 us
     realtime ecc_settle_ps = 40000000.0;
 
+    // timing stress (+stress=<n>, 0 is off): drawn once per run from n,
+    // except the per-event jitter, which is drawn at each event
+    integer  stress = 0;
+    integer  stress_state = 0;
+    realtime start_offset_ps = 0.0;
+    integer  gap_chance = 0;
+    integer  gap_extra_max = 0;
+    integer  drop_jitter_ui = 0;
+    integer  outdrop_jitter = 0;
+    integer  cut_delay_max_ps = 0;
+    integer  drop_min_ps = 3000000;
+    integer  drop_max_ps = 3000000;
+    integer  event_delay_max_ps = 0;
+    realtime out_cut_at = -1.0;
+
     // measurements, off unless +measure=<file> is given; +pace_ps=<p> starts
     // operation n no earlier than p * n after the first, in place of the
     // case gaps
@@ -78,6 +93,16 @@ module asic_link #(
         begin
             value = $random(seed);
             rand_below = (value & 32'h7FFFFFFF) % limit;
+        end
+    endfunction
+
+    // stress draws keep their own state, so the lane skews of a seed stay
+    // what they are without stress
+    function integer stress_draw(input integer low, input integer high);
+        integer value;
+        begin
+            value = $random(stress_state);
+            stress_draw = low + (value & 32'h7FFFFFFF) % (high - low + 1);
         end
     endfunction
 
@@ -391,6 +416,10 @@ module asic_link #(
                 tx_dead = 1'b0;
             if (out_cut && $realtime >= out_cut_until)
                 out_cut = 1'b0;
+            if (out_cut_at >= 0.0 && $realtime >= out_cut_at) begin
+                out_cut_at = -1.0;
+                cut_outbound;
+            end
 
             if (tx_dead)
                 bits = 9'd0;
@@ -405,6 +434,8 @@ module asic_link #(
         begin
             drops = drops + 1;
             tx_dead = 1'b1;
+            if (stress != 0)
+                drop_ps = stress_draw(drop_min_ps, drop_max_ps);
             dead_until = $realtime + drop_ps;
             if (obs != 0)
                 $fdisplay(obs, "# inbound link dropped at %0t ps", $time);
@@ -583,6 +614,13 @@ module asic_link #(
                     else begin
                         drop_armed = 1'b1;
                         drop_ui = pq_len[pq_head];
+                        if (stress != 0) begin
+                            drop_ui = drop_ui + stress_draw(-drop_jitter_ui, drop_jitter_ui);
+                            if (drop_ui < 1)
+                                drop_ui = 1;
+                            $fdisplay(obs, "# stress: inbound drop after %0d ui (case %0d)", drop_ui,
+                                      pq_len[pq_head]);
+                        end
                     end
                     pq_head = (pq_head + 1) % PQ_DEPTH;
                     pq_count = pq_count - 1;
@@ -650,6 +688,7 @@ module asic_link #(
             ui_bits[k] = 10'd0;
         #1;
         wait (ui_ps > 0.0);
+        #(start_offset_ps);
         t_ui = $realtime;
         forever begin
             header_op = -1;
@@ -930,7 +969,9 @@ module asic_link #(
                 endcase
                 if (outdrop_left > 0) begin
                     outdrop_left = outdrop_left - 1;
-                    if (outdrop_left == 0)
+                    if (outdrop_left == 0 && cut_delay_max_ps > 0)
+                        out_cut_at = $realtime + stress_draw(0, cut_delay_max_ps);
+                    else if (outdrop_left == 0)
                         cut_outbound;
                 end
             end
@@ -1095,7 +1136,7 @@ module asic_link #(
         begin
             outdrops = outdrops + 1;
             out_cut = 1'b1;
-            out_cut_until = $realtime + drop_ps;
+            out_cut_until = $realtime + (stress != 0 ? stress_draw(drop_min_ps, drop_max_ps) : drop_ps);
             if (obs != 0)
                 $fdisplay(obs, "# outbound link cut at %0t ps", $time);
         end
@@ -1128,6 +1169,35 @@ module asic_link #(
             pq_first[slot] = 1'b0;
             pq_last[slot] = 1'b0;
             pq_count = pq_count + 1;
+        end
+    endtask
+
+    // stress values of the run; skews and drift follow +seed as without stress
+    task automatic draw_stress;
+        begin
+            stress_state = stress * 32'h9E3779B1 + 17;
+            ppm = stress_draw(-200, 200);
+            drift_ps = stress_draw(0, 30);
+            start_offset_ps = stress_draw(0, 39999);
+            gap_chance = stress_draw(0, 50);
+            gap_extra_max = stress_draw(1, 24);
+            drop_jitter_ui = stress_draw(0, 400);
+            outdrop_jitter = stress_draw(0, 10);
+            cut_delay_max_ps = stress_draw(0, 400000);
+            drop_min_ps = stress_draw(1500000, 3000000);
+            drop_max_ps = drop_min_ps + stress_draw(0, 3000000);
+            event_delay_max_ps = stress_draw(0, 3000000);
+            $display("asic_link: stress %0d: ppm %0.0f, lane drift %0d ps, start offset %0.0f ps, gap chance %0d %%, extra gap 1 to %0d words, drop jitter %0d ui, cut jitter %0d frames, cut delay 0 to %0d ps, drop and cut %0d to %0d ps, event delay 0 to %0d ps",
+                     stress, ppm, drift_ps, start_offset_ps, gap_chance, gap_extra_max,
+                     drop_jitter_ui, outdrop_jitter, cut_delay_max_ps, drop_min_ps, drop_max_ps,
+                     event_delay_max_ps);
+        end
+    endtask
+
+    task automatic stress_delay;
+        begin
+            if (stress != 0 && event_delay_max_ps > 0)
+                #(stress_draw(0, event_delay_max_ps));
         end
     endtask
 
@@ -1212,6 +1282,10 @@ module asic_link #(
                 $fatal(1, "asic_link: cannot open the measurement file");
             $fdisplay(measure, "# measured by asic_link, seed %0d, pace %0d ps", seed, pace_ps);
         end
+        if ($value$plusargs("stress=%d", n))
+            stress = n;
+        if (stress != 0)
+            draw_stress;
         ui_ps = 1.0e6 / (600.0 * (1.0 + ppm * 1.0e-6));
 
         // a few whole unit intervals of skew per lane, a fraction on top
@@ -1250,6 +1324,8 @@ module asic_link #(
         if (DUMPING)
             dump = obs;
         $fdisplay(obs, "# observed by asic_link, seed %0d, inbound %0.1f ppm", seed_used, ppm);
+        if (stress != 0)
+            $fdisplay(obs, "# stress %0d", stress);
 
         rc = $fscanf(stim, " %c", kind);
         while (rc == 1) begin
@@ -1280,6 +1356,8 @@ module asic_link #(
                     pq_type[slot] = frame_type;
                     pq_len[slot] = words;
                     pq_gap[slot] = f == 0 && pace_ps == 0 ? gap : 0;
+                    if (stress != 0 && stress_draw(0, 99) < gap_chance)
+                        pq_gap[slot] = pq_gap[slot] + stress_draw(1, gap_extra_max);
                     pq_op[slot] = DUMPING ? -1 : op_count - 1;
                     pq_first[slot] = f == 0;
                     pq_last[slot] = f == frames - 1;
@@ -1297,10 +1375,19 @@ module asic_link #(
                     2: push_marker(2, a);
                     3: begin
                         wait_sent;
+                        stress_delay;
                         outdrop_left = a;
+                        if (stress != 0) begin
+                            outdrop_left = a + stress_draw(-outdrop_jitter, outdrop_jitter);
+                            if (outdrop_left < 1)
+                                outdrop_left = 1;
+                            $fdisplay(obs, "# stress: outbound cut after %0d frames (case %0d)",
+                                      outdrop_left, a);
+                        end
                     end
                     4: begin
                         wait_sent;
+                        stress_delay;
                         if (a == 3 && !DUMPING) begin
                             if (b) begin
                                 // quiet: every completion of the part before is in
@@ -1323,10 +1410,12 @@ module asic_link #(
                     end
                     6: begin
                         wait_sent;
+                        stress_delay;
                         #(a * 11111);
                     end
                     7: begin
                         wait_sent;
+                        stress_delay;
                         host_call(HOST_STALL, a);
                     end
                     default: $fatal(1, "asic_link: unknown event %0d", code);

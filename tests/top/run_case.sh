@@ -5,7 +5,10 @@
 # <build>/<case>.coverage.dat), --design "FILES" (in place of rtl/ and
 # sim/ecp5/, e.g. a netlist and cell models), --define NAME[=VALUE], --tag T
 # (name of the build folder, for several builds side by side), --build-only,
-# --vflags "ARGS" (more Verilator arguments)
+# --vflags "ARGS" (more Verilator arguments), --no-build (run the existing
+# build even when the sources have changed since), --runs DIR (folder of the
+# run's outputs, the build folder by default), --stress N (timing stress
+# seed, 0 is off)
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top}
@@ -20,6 +23,9 @@ DEFINES=""
 TAG=""
 BUILD_ONLY=0
 VFLAGS=""
+NO_BUILD=0
+RUNS=""
+STRESS=0
 while [ $# -gt 1 ]; do
     case "$1" in
         --icarus) SIM=icarus; shift ;;
@@ -33,6 +39,9 @@ while [ $# -gt 1 ]; do
         --tag) TAG=$2; shift 2 ;;
         --build-only) BUILD_ONLY=1; shift ;;
         --vflags) VFLAGS=$2; shift 2 ;;
+        --no-build) NO_BUILD=1; shift ;;
+        --runs) RUNS=$2; shift 2 ;;
+        --stress) STRESS=$2; shift 2 ;;
         *) echo "unknown option $1"; exit 2 ;;
     esac
 done
@@ -65,7 +74,9 @@ fi
 STAMP=$( (cat $SOURCES rtl/include/*.vh; echo "$DEFINES $COVER_FLAGS $VFLAGS") | sha1sum | cut -c1-16)
 OUT="$BUILD/$SIM${TAG:+_$TAG}"
 mkdir -p "$OUT"
-if [ "$(cat "$OUT/stamp" 2>/dev/null)" != "$STAMP" ]; then
+if [ $NO_BUILD = 1 ]; then
+    [ -f "$OUT/stamp" ] || fail "no build in $OUT"
+elif [ "$(cat "$OUT/stamp" 2>/dev/null)" != "$STAMP" ]; then
     rm -f "$OUT/stamp"
     echo "building the $SIM simulation"
     if [ $SIM = verilator ]; then
@@ -83,13 +94,17 @@ if [ "$(cat "$OUT/stamp" 2>/dev/null)" != "$STAMP" ]; then
 fi
 [ $BUILD_ONLY = 1 ] && { echo "$CASE ($SIM): built in $OUT"; exit 0; }
 
+RUNS=${RUNS:-$BUILD}
+mkdir -p "$RUNS"
+[ $STRESS = 0 ] || PLUSARGS="$PLUSARGS +stress=$STRESS"
+
 # stimulus from the case and its expectation
-STIM="$BUILD/$CASE.stim"
+STIM="$RUNS/$CASE.stim"
 python3 -m tests.top.case_stim $CASES/$CASE.case $CASES/$CASE.expect --out "$STIM" ||
     fail "case conversion"
 
-OBSERVED="$BUILD/$CASE.observed"
-LOG="$BUILD/$CASE.$SIM.log"
+OBSERVED="$RUNS/$CASE.observed"
+LOG="$RUNS/$CASE.$SIM.log"
 rm -f "$OBSERVED"
 [ $COVERAGE = 1 ] && rm -f "$BUILD/$CASE.coverage.dat"
 START=$(date +%s)
@@ -105,11 +120,11 @@ ELAPSED=$(( $(date +%s) - START ))
 [ $STATUS -eq 124 ] && fail "time-out after ${TIMEOUT} s, see $LOG"
 [ -f "$OBSERVED" ] || fail "no observed file, see $LOG"
 
-python3 -m model.check $CASES/$CASE.expect "$OBSERVED" > "$BUILD/$CASE.check" 2>&1
+python3 -m model.check $CASES/$CASE.expect "$OBSERVED" > "$RUNS/$CASE.check" 2>&1
 CHECK=$?
-cat "$BUILD/$CASE.check" | head -30
+cat "$RUNS/$CASE.check" | head -30
 grep "tb_top:" "$LOG" | tail -3
-[ $CHECK -eq 0 ] || fail "model check, see $BUILD/$CASE.check"
+[ $CHECK -eq 0 ] || fail "model check, see $RUNS/$CASE.check"
 [ $STATUS -eq 0 ] || fail "simulation exit status $STATUS, see $LOG"
 grep -q "^tb_top: PASS" "$LOG" || fail "simulation did not report PASS, see $LOG"
 echo "$CASE ($SIM): PASS in ${ELAPSED} s"

@@ -29,7 +29,42 @@ module tb_top;
     reg ref_clk_25 = 1'b0;
     reg board_rst_n = 1'b0;
 
-    always #20000 ref_clk_25 = ~ref_clk_25;
+    // timing stress (+stress=<n>, 0 is off): phase and period of the
+    // reference, and short SDRAM stalls, drawn from n. The period moves in
+    // whole picoseconds (25 ppm steps) so that every PLL measures the same one.
+    integer stress = 0;
+    integer stress_state = 0;
+    integer ref_offset_ps = 0;
+    integer ref_period_ps = 40000;
+    integer stall_mean_ns = 0;
+    integer stall_cycles_max = 0;
+    reg     case_stall = 1'b0;
+
+    function integer stress_draw(input integer low, input integer high);
+        integer value;
+        begin
+            value = $random(stress_state);
+            stress_draw = low + (value & 32'h7FFFFFFF) % (high - low + 1);
+        end
+    endfunction
+
+    initial begin : reference_clock
+        if ($value$plusargs("stress=%d", stress) && stress != 0) begin
+            stress_state = stress * 32'h85EBCA6B + 5;
+            ref_offset_ps = stress_draw(0, 39999);
+            ref_period_ps = 40000 + stress_draw(-4, 4);
+            stall_mean_ns = stress_draw(2000, 40000);
+            stall_cycles_max = stress_draw(1, 24);
+            $display("tb_top: stress %0d: reference offset %0d ps, period %0d ps (%0d ppm), SDRAM stall every %0d ns on average, 1 to %0d cycles",
+                     stress, ref_offset_ps, ref_period_ps, (40000 - ref_period_ps) * 25,
+                     stall_mean_ns, stall_cycles_max);
+            #(ref_offset_ps);
+        end
+        forever begin
+            #(ref_period_ps / 2) ref_clk_25 = ~ref_clk_25;
+            #(ref_period_ps - ref_period_ps / 2) ref_clk_25 = ~ref_clk_25;
+        end
+    end
 
     wire        lnk_in_clk, lnk_in_frame;
     wire [7:0]  lnk_in_data;
@@ -209,17 +244,55 @@ module tb_top;
     task automatic refresh_stall(input integer cycles);
         begin
 `ifdef TB_REFRESH_A
+            case_stall = 1'b1;
             force `TB_REFRESH_A = 1'b1;
             force `TB_REFRESH_B = 1'b1;
             #(cycles * 8000);
             // the space ends an escaped netlist name before the semicolon
             release `TB_REFRESH_A ;
             release `TB_REFRESH_B ;
+            case_stall = 1'b0;
 `else
             tb_error("refresh stall requested but no refresh hook is defined", cycles);
 `endif
         end
     endtask
+
+    // random stalls under stress: a controller held in refresh for a few
+    // cycles starts no request, which shifts every later SDRAM access within
+    // legal timing; a stall of the case itself is left alone
+`ifdef TB_REFRESH_A
+    task automatic random_stalls(input integer channel);
+        integer cycles;
+        forever begin
+            #(stress_draw(0, 2 * stall_mean_ns) * 1000);
+            cycles = stress_draw(1, stall_cycles_max);
+            if (!case_stall) begin
+                if (channel == 0)
+                    force `TB_REFRESH_A = 1'b1;
+                else
+                    force `TB_REFRESH_B = 1'b1;
+                #(cycles * 8000);
+                if (!case_stall && channel == 0)
+                    release `TB_REFRESH_A ;
+                else if (!case_stall)
+                    release `TB_REFRESH_B ;
+            end
+        end
+    endtask
+
+    initial begin
+        wait (board_rst_n);
+        if (stress != 0)
+            random_stalls(0);
+    end
+
+    initial begin
+        wait (board_rst_n);
+        if (stress != 0)
+            random_stalls(1);
+    end
+`endif
 
     // register events wait for the chip to be out of reset with its PLLs
     // locked, and for the core register bus to be ready
