@@ -77,7 +77,7 @@ rm -rf "$BUILD/pair"
 if verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-INITIALDLY \
         -Wno-ZERODLY --top-module tb_asic_pair -Mdir "$BUILD/pair" -o sim \
         tests/top/tb_asic_pair.sv sim/models/asic_link.sv > "$BUILD/pair.build.log" 2>&1; then
-    for case in ${PAIR_CASES:-"wildcards collide_apa fragment_umq"}; do
+    for case in ${PAIR_CASES:-wildcards collide_apa fragment_umq}; do
         python3 -m tests.top.case_stim tests/cases/$case.case tests/cases/$case.expect \
             --out "$BUILD/$case.stim" || { status=1; continue; }
         for fault in none payload duplicate missing field; do
