@@ -51,7 +51,9 @@ def _event(fields, line):
     elif name in ("drop", "wait", "refresh_stall") and count == 2:
         _dec(fields[1], line, name, 1)
     elif name == "reset" and count in (2, 3) and fields[1] in RESET_DOMAINS:
-        if count == 3 and (fields[1] != "core" or fields[2] != "quiet"):
+        if count == 3 and fields[2] not in ("quiet", "busy", "first"):
+            raise CaseError("line %d: reset mode %r" % (line, fields[2]))
+        if count == 3 and fields[2] == "quiet" and fields[1] != "core":
             raise CaseError("line %d: only a core reset can be quiet" % line)
     elif name == "ecc" and count in (4, 5):
         _dec(fields[1], line, "slice", 0, SLICES - 1)
@@ -167,7 +169,7 @@ class Replay:
             table = self.sticky if len(event) == 5 else self.pending
             table.setdefault(key, set()).add(int(event[3]))
         elif event[0] == "reset" and event[1] == "core":
-            mode = "quiet" if len(event) == 3 else "busy"
+            mode = "quiet" if event[2:] == ("quiet",) else "busy"
             for index in range(SLICES):
                 self.lines.append("# lost at the reset: slice %d, %d receives, "
                                   "%d unexpected messages"

@@ -620,6 +620,79 @@ def case_refresh_stall(b):
             b.arrival(context, 6, 0x900 + number, 128, 0)
 
 
+def reset_traffic(b, domain):
+    """Resets of one domain while traffic flows, then resets with an access in
+    the first cycle after they end, each inside mixed traffic and inside a
+    burst of 256-byte payloads written and read."""
+    for round_number, mode in enumerate(("busy", "first")):
+        b.note("%s reset (%s) inside mixed traffic" % (domain, mode))
+        mixed_traffic(b, 30)
+        b.event("reset", domain, mode)
+        mixed_traffic(b, 30)
+        b.drain()
+        b.note("%s reset (%s) while unexpected payloads are written" % (domain, mode))
+        keys = []
+        for number in range(48):
+            if number == 24:
+                b.event("reset", domain, mode)
+            context = b.context(number % SLICES)
+            tag = 0x8000 + round_number * 0x100 + number
+            b.arrival(context, 8, tag, 256, 0)
+            keys.append((context, tag))
+        b.note("%s reset (%s) while they are matched and read" % (domain, mode))
+        for number, (context, tag) in enumerate(keys):
+            if number == 16:
+                b.event("reset", domain, mode)
+            b.post(context, 8, tag, 0)
+        mixed_traffic(b, 10)
+        b.drain()
+
+
+def case_rx_reset_traffic(b):
+    reset_traffic(b, "rx")
+
+
+def case_tx_reset_traffic(b):
+    reset_traffic(b, "tx")
+
+
+def case_sdram_reset_traffic(b):
+    reset_traffic(b, "sdram")
+
+
+def case_ctrl_reset_traffic(b):
+    reset_traffic(b, "ctrl")
+
+
+def case_core_reset_first(b):
+    b.note("a core reset in mid-traffic with core register reads across its end")
+    mixed_traffic(b, 60)
+    b.event("reset", "core", "first")
+    mixed_traffic(b, 60)
+    b.drain()
+    b.note("and a second one while unexpected payloads are written")
+    unexpected_burst(b, 24, 256)
+    b.event("reset", "core", "first")
+    mixed_traffic(b, 60)
+    b.drain()
+
+
+def case_mixed_burst_drain(b):
+    b.note("receives left stored by mixed traffic while 48 unexpected 256-byte messages")
+    b.note("are written and matched, then taken by the drain")
+    mixed_traffic(b, 60)
+    keys = []
+    for number in range(48):
+        context = b.context(number % SLICES)
+        tag = 0x8000 + number
+        b.arrival(context, 8, tag, 256, 0)
+        keys.append((context, tag))
+    for context, tag in keys:
+        b.post(context, 8, tag, 0)
+    mixed_traffic(b, 10)
+    b.drain()
+
+
 def case_smoke(b):
     b.note("mixed traffic over all four slices with every kind of event")
     mixed_traffic(b, 60)
@@ -791,6 +864,12 @@ SHORT_CASES = {
     "park_latency": (case_park_latency, 48),
     "refresh_stall": (case_refresh_stall, 49),
     "smoke": (case_smoke, 1),
+    "rx_reset_traffic": (case_rx_reset_traffic, 56),
+    "tx_reset_traffic": (case_tx_reset_traffic, 58),
+    "sdram_reset_traffic": (case_sdram_reset_traffic, 53),
+    "ctrl_reset_traffic": (case_ctrl_reset_traffic, 54),
+    "core_reset_first": (case_core_reset_first, 55),
+    "mixed_burst_drain": (case_mixed_burst_drain, 54),
 }
 
 LONG_CASES = {

@@ -534,12 +534,45 @@ module asic_link #(
         end
     endfunction
 
+    // a frame started at once, whatever the link state, when the testbench
+    // sees the matcher's rx reset end: the oldest unacknowledged frame again,
+    // or a LINK frame; the replay state is left alone
+    reg kick_frame = 1'b0;
+    integer kicks = 0;
+
+    task automatic start_kick_frame;
+        integer n, slot, crc_saved;
+        begin
+            crc_saved = crc_left;
+            crc_left = 0;
+            if (tx_acked < tx_next) begin
+                slot = tx_acked % 4096;
+                for (n = 0; n < rb_len[slot]; n = n + 1)
+                    txw[1 + n] = rb_body[slot * 24 + n];
+                load_frame(rb_type[slot], 0, tx_acked, rb_len[slot]);
+            end else begin
+                txw[1] = 32'd0;
+                load_frame(T_LINK, 0, 0, 1);
+            end
+            crc_left = crc_saved;
+            kicks = kicks + 1;
+            if (obs != 0)
+                $fdisplay(obs, "# frame started at %0t ps, at the end of an rx reset", $time);
+        end
+    endtask
+
     // the next inbound word
     task automatic next_word(output [31:0] word, output [3:0] code);
         integer n, slot;
         begin
             word = 32'd0;
             code = FL_IDLE;
+
+            if (kick_frame) begin
+                kick_frame = 1'b0;
+                if (!tx_in_frame)
+                    start_kick_frame;
+            end
 
             // clock loss on the outbound link
             if (rx_locked && $realtime - last_rx_edge > 20000.0) begin
@@ -694,6 +727,7 @@ module asic_link #(
             header_op = -1;
             if (tx_dead) begin
                 // a dead link sends nothing and trains again afterwards
+                kick_frame = 1'b0;
                 tx_word_v = 32'd0;
                 tx_code_v = FL_IDLE;
             end else
@@ -1145,13 +1179,20 @@ module asic_link #(
     // ------------------------------------------------------------------
     // case sequencer
 
+    // a busy reset runs beside the sequencer, so calls take turns
+    reg host_busy = 1'b0;
+
     task automatic host_call(input [3:0] command, input [31:0] argument);
         begin
+            while (host_busy)
+                #10000;
+            host_busy = 1'b1;
             host_cmd = command;
             host_arg = argument;
             #1000;
             host_req = ~host_req;
             wait (host_ack == host_req);
+            host_busy = 1'b0;
             last_progress = $realtime;
         end
     endtask
@@ -1172,23 +1213,28 @@ module asic_link #(
         end
     endtask
 
-    // stress values of the run; skews and drift follow +seed as without stress
+    // stress values of the run. Every fourth seed moves only the clocks and
+    // keeps the events and gaps of the case, because a fault that needs a
+    // narrow timing window is found near the case's own timing; the others
+    // scale the jitter to 10, 40 or 100 percent of its range.
     task automatic draw_stress;
+        integer scale;
         begin
             stress_state = stress * 32'h9E3779B1 + 17;
+            scale = stress % 4 == 0 ? 0 : stress % 4 == 1 ? 10 : stress % 4 == 2 ? 40 : 100;
             ppm = stress_draw(-200, 200);
             drift_ps = stress_draw(0, 30);
             start_offset_ps = stress_draw(0, 39999);
-            gap_chance = stress_draw(0, 50);
-            gap_extra_max = stress_draw(1, 24);
-            drop_jitter_ui = stress_draw(0, 400);
-            outdrop_jitter = stress_draw(0, 10);
-            cut_delay_max_ps = stress_draw(0, 400000);
-            drop_min_ps = stress_draw(1500000, 3000000);
-            drop_max_ps = drop_min_ps + stress_draw(0, 3000000);
-            event_delay_max_ps = stress_draw(0, 3000000);
-            $display("asic_link: stress %0d: ppm %0.0f, lane drift %0d ps, start offset %0.0f ps, gap chance %0d %%, extra gap 1 to %0d words, drop jitter %0d ui, cut jitter %0d frames, cut delay 0 to %0d ps, drop and cut %0d to %0d ps, event delay 0 to %0d ps",
-                     stress, ppm, drift_ps, start_offset_ps, gap_chance, gap_extra_max,
+            gap_chance = stress_draw(0, 50) * scale / 100;
+            gap_extra_max = 1 + stress_draw(0, 23) * scale / 100;
+            drop_jitter_ui = stress_draw(0, 400) * scale / 100;
+            outdrop_jitter = stress_draw(0, 10) * scale / 100;
+            cut_delay_max_ps = stress_draw(0, 400000) * scale / 100;
+            drop_min_ps = 3000000 - stress_draw(0, 1500000) * scale / 100;
+            drop_max_ps = 3000000 + stress_draw(0, 3000000) * scale / 100;
+            event_delay_max_ps = stress_draw(0, 3000000) * scale / 100;
+            $display("asic_link: stress %0d: scale %0d %%, ppm %0.0f, lane drift %0d ps, start offset %0.0f ps, gap chance %0d %%, extra gap 1 to %0d words, drop jitter %0d ui, cut jitter %0d frames, cut delay 0 to %0d ps, drop and cut %0d to %0d ps, event delay 0 to %0d ps",
+                     stress, scale, ppm, drift_ps, start_offset_ps, gap_chance, gap_extra_max,
                      drop_jitter_ui, outdrop_jitter, cut_delay_max_ps, drop_min_ps, drop_max_ps,
                      event_delay_max_ps);
         end
@@ -1388,8 +1434,11 @@ module asic_link #(
                     4: begin
                         wait_sent;
                         stress_delay;
+                        // b: 1 quiet, 2 busy, 3 busy with an access in the
+                        // first cycle after the reset; bit 8 of the argument
+                        // asks the testbench for that access
                         if (a == 3 && !DUMPING) begin
-                            if (b) begin
+                            if (b == 1) begin
                                 // quiet: every completion of the part before is in
                                 wait_delivered;
                                 wait_completions(c);
@@ -1397,9 +1446,14 @@ module asic_link #(
                             end
                             core_reset_pending = 1'b1;
                             count = restarts;
-                            host_call(HOST_RESET, 1 << a);
+                            host_call(HOST_RESET, (1 << a) | (b == 3 ? 32'h100 : 32'h0));
                             while (restarts == count)
                                 #20000;
+                        end else if (b >= 2) begin
+                            fork
+                                host_call(HOST_RESET, (1 << a) | (b == 3 ? 32'h100 : 32'h0));
+                            join_none
+                            #1;
                         end else
                             host_call(HOST_RESET, 1 << a);
                     end
@@ -1450,6 +1504,8 @@ module asic_link #(
                       naks_sent, naks_received, crc_injected, crc_errors, duplicates);
             $fdisplay(obs, "# drops %0d, outbound cuts %0d, completions %0d, payload checks %0d, errors %0d",
                       drops, outdrops, completions, payload_checks, errors);
+            if (kicks != 0)
+                $fdisplay(obs, "# frames started at the end of an rx reset %0d", kicks);
             if (!watchdog)
                 $fdisplay(obs, "END");
             if (measure != 0) begin

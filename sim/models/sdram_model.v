@@ -127,6 +127,7 @@ module sdram_model #(
     integer    init_refreshes;
     integer    refresh_row;
     reg        debt_flagged;
+    reg        gap_prev;
     reg        decay_reported;
 
     // burst state
@@ -199,6 +200,7 @@ module sdram_model #(
         init_refreshes = 0;
         refresh_row    = 0;
         debt_flagged   = 1'b0;
+        gap_prev       = 1'b0;
         decay_reported = 1'b0;
         burst_kind     = 0;
         burst_bank     = 0;
@@ -361,6 +363,10 @@ module sdram_model #(
                 debt = 0.0;
             end
         end
+        // the postponed count restarts after an expected gap
+        if (gap_prev && !refresh_gap_expected)
+            debt = 0.0;
+        gap_prev = refresh_gap_expected;
         period = now - t_prev;
         t_prev = now;
 

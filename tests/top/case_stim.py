@@ -19,15 +19,16 @@ from model.tm_model import slice_of
 EVENT_CODES = {"crc": 1, "drop": 2, "outdrop": 3, "reset": 4, "ecc": 5,
                "wait": 6, "refresh_stall": 7}
 DOMAINS = {"rx": 0, "tx": 1, "sdram": 2, "core": 3, "ctrl": 4}
+RESET_MODES = {"quiet": 1, "busy": 2, "first": 3}
 
 
 def event_line(fields, quiet_counts):
     name = fields[0]
     code = EVENT_CODES[name]
     if name == "reset":
-        quiet = int(len(fields) == 3)
+        mode = RESET_MODES[fields[2]] if len(fields) == 3 else 0
         count = quiet_counts.pop(0) if fields[1] == "core" else 0
-        return "E %x %x %x %x" % (code, DOMAINS[fields[1]], quiet, count)
+        return "E %x %x %x %x" % (code, DOMAINS[fields[1]], mode, count)
     if name == "ecc":
         store = 1 if fields[2] == "umq" else 0
         value = (int(fields[3]) | store << 8 | int(fields[1]) << 12

@@ -17,10 +17,16 @@
 `define TB_RESETS {dut.chip_rst, dut.tx_rst, dut.sdram_rst, dut.core_rst, dut.ctrl_rst}
 `endif
 
+// a netlist run has none of the internal names that the port monitors use
+`ifdef TB_NO_PATH_TRACE
+`define TB_NO_PORT_MONITOR
+`endif
+
 module tb_top;
 
     localparam [15:0] REG_ID = 16'h0000, REG_STATUS = 16'h0002, REG_SOFT_RESET = 16'h0005,
-                      REG_ECC_INJECT = 16'h0105;
+                      REG_HIGH_WATERMARK = 16'h0100, REG_ECC_INJECT = 16'h0105;
+    localparam [31:0] HIGH_WATERMARK_RESET = 32'd768;
     localparam [31:0] ID_VALUE = 32'h544D0001, LATE_WORD = 32'hDEADBEEF,
                       REFUSED_WORD = 32'hDEADC0DE;
     localparam [3:0]  HOST_RESET = 4'd1, HOST_ECC = 4'd2, HOST_STALL = 4'd3;
@@ -55,6 +61,9 @@ module tb_top;
             ref_period_ps = 40000 + stress_draw(-4, 4);
             stall_mean_ns = stress_draw(2000, 40000);
             stall_cycles_max = stress_draw(1, 24);
+            // every fourth seed keeps the SDRAM timing of the case
+            if (stress % 4 == 0)
+                stall_cycles_max = 0;
             $display("tb_top: stress %0d: reference offset %0d ps, period %0d ps (%0d ppm), SDRAM stall every %0d ns on average, 1 to %0d cycles",
                      stress, ref_offset_ps, ref_period_ps, (40000 - ref_period_ps) * 25,
                      stall_mean_ns, stall_cycles_max);
@@ -118,7 +127,20 @@ module tb_top;
         .host_req(host_req), .host_cmd(host_cmd), .host_arg(host_arg), .host_ack(host_ack),
         .done(asic_done), .failed(asic_failed));
 
-    // SDRAM, timing checks on
+    // SDRAM, timing checks on. An sdram reset stops refresh until both
+    // controllers have initialised again, a lapse that the payload store
+    // allows, so the models do not count those intervals as postponed
+    // refreshes; their retention check stays on.
+    reg sdram_refresh_gap = 1'b0;
+
+`ifndef TB_NO_PORT_MONITOR
+    always @(posedge dut.sdram_clk)
+        if (dut.sdram_rst)
+            sdram_refresh_gap <= 1'b1;
+        else if (dut.channel_a.init_done && dut.channel_b.init_done)
+            sdram_refresh_gap <= 1'b0;
+`endif
+
     wire [31:0] sda_timing, sda_refresh, sda_gaps, sda_decayed, sda_refreshes, sda_writes, sda_reads;
     wire [31:0] sdb_timing, sdb_refresh, sdb_gaps, sdb_decayed, sdb_refreshes, sdb_writes, sdb_reads;
     wire        sda_ready, sdb_ready;
@@ -126,7 +148,7 @@ module tb_top;
     sdram_model sda (
         .clk(sda_clk), .cke(sda_cke), .cs_n(sda_cs_n), .ras_n(sda_ras_n), .cas_n(sda_cas_n),
         .we_n(sda_we_n), .ba(sda_ba), .addr(sda_addr), .dqm(sda_dqm), .dq(sda_dq),
-        .refresh_gap_expected(1'b0),
+        .refresh_gap_expected(sdram_refresh_gap),
         .timing_errors(sda_timing), .refresh_errors(sda_refresh), .refresh_gaps(sda_gaps),
         .rows_decayed(sda_decayed), .refresh_count(sda_refreshes), .words_written(sda_writes),
         .words_read(sda_reads), .ready(sda_ready));
@@ -134,7 +156,7 @@ module tb_top;
     sdram_model sdb (
         .clk(sdb_clk), .cke(sdb_cke), .cs_n(sdb_cs_n), .ras_n(sdb_ras_n), .cas_n(sdb_cas_n),
         .we_n(sdb_we_n), .ba(sdb_ba), .addr(sdb_addr), .dqm(sdb_dqm), .dq(sdb_dq),
-        .refresh_gap_expected(1'b0),
+        .refresh_gap_expected(sdram_refresh_gap),
         .timing_errors(sdb_timing), .refresh_errors(sdb_refresh), .refresh_gaps(sdb_gaps),
         .rows_decayed(sdb_decayed), .refresh_count(sdb_refreshes), .words_written(sdb_writes),
         .words_read(sdb_reads), .ready(sdb_ready));
@@ -216,17 +238,43 @@ module tb_top;
         end
     endtask
 
-    task automatic soft_reset(input [4:0] mask);
+    // first: an access in the first cycle after the reset ends. The ctrl
+    // domain gets a SPI frame that starts in that cycle, rx gets an inbound
+    // frame from the ASIC model, and the core, which the SPI port cannot
+    // reach that early, gets register reads back to back across the reset.
+    reg kick_armed = 1'b0;
+
+    // domain resets as the port monitors below see them
+    reg     rx_in_reset = 1'b0, tx_in_reset = 1'b0;
+    reg     core_in_reset = 1'b0, ctrl_in_reset = 1'b0;
+    integer core_resets = 0;
+
+    task automatic soft_reset(input [4:0] mask, input first);
         reg [31:0] value;
         integer tries;
         begin
+`ifdef TB_NO_PORT_MONITOR
+            if (first)
+                tb_error("an access after a reset needs the port monitors", mask);
+`endif
+            kick_armed = first && mask[0];
             write_reg(REG_SOFT_RESET, {27'd0, mask});
             if (mask[4]) begin
                 // the port itself was reset; it must answer again
-                #2000000;
+                if (first) begin
+                    wait (ctrl_in_reset);
+                    wait (!ctrl_in_reset);
+                end else
+                    #2000000;
                 read_reg(REG_ID, value);
+                if (first)
+                    $display("tb_top: ID read from the first ctrl cycle after a ctrl reset: 0x%08x at %0t ps",
+                             value, $time);
                 if (value != ID_VALUE)
-                    tb_error("register port dead after a ctrl reset", value);
+                    tb_error(first ? "ID read in the first cycle after a ctrl reset" :
+                                     "register port dead after a ctrl reset", value);
+            end else if (mask[3] && first) begin
+                core_reads_across_reset;
             end else begin
                 tries = 0;
                 value = 32'h1F;
@@ -237,8 +285,81 @@ module tb_top;
                 if (value[4:0] != 5'd0)
                     tb_error("soft reset pulse never ended", value);
             end
+            if (kick_armed)
+                #2000000;
+            kick_armed = 1'b0;
         end
     endtask
+
+    // every read answers with the value, LATE or REFUSED, and reads started
+    // after the reset ends get the value back
+    task automatic core_reads_across_reset;
+        reg [31:0] value;
+        reg        after;
+        integer    reads;
+        begin
+            after = 1'b0;
+            value = 32'd0;
+            reads = 0;
+            while (reads < 40 && !(after && value == HIGH_WATERMARK_RESET)) begin
+                after = core_resets != 0 && !core_in_reset;
+                read_reg(REG_HIGH_WATERMARK, value);
+                reads = reads + 1;
+                $display("tb_top: core register read %0d across a core reset: 0x%08x at %0t ps, core %0s",
+                         reads, value, $time, after ? "started after the core reset" : "started while the core was in reset");
+                if (value != HIGH_WATERMARK_RESET && value != LATE_WORD && value != REFUSED_WORD)
+                    tb_error("core register read across a core reset", value);
+            end
+            if (value != HIGH_WATERMARK_RESET)
+                tb_error("core register reads after a core reset never answered", value);
+            write_reg(REG_STATUS, 32'h000F0000);
+        end
+    endtask
+
+    // port monitors: no transfer while a domain is in reset or in the first
+    // cycle after it, and the cycles from the release to the first transfer
+
+`ifndef TB_NO_PORT_MONITOR
+    wire rx_transfer = dut.receiver.fifo_valid && dut.receiver.fifo_ready;
+    wire tx_transfer = dut.transmitter.fifo_valid && dut.transmitter.fifo_ready;
+    wire sdram_transfer = dut.a_cmd_valid && dut.a_cmd_ready || dut.b_cmd_valid && dut.b_cmd_ready ||
+                          dut.a_ret_valid || dut.b_ret_valid;
+    wire core_transfer = dut.rxf_valid && dut.rxf_ready || dut.txf_valid && dut.txf_ready;
+    wire [3:0] port_errors;
+
+    port_watch #(.NAME("rx")) rx_watch (
+        .clk(dut.rx_clk), .rst(dut.rx_rst), .transfer(rx_transfer), .errors(port_errors[0]));
+    port_watch #(.NAME("tx")) tx_watch (
+        .clk(dut.tx_clk), .rst(dut.tx_rst), .transfer(tx_transfer), .errors(port_errors[1]));
+    port_watch #(.NAME("sdram")) sdram_watch (
+        .clk(dut.sdram_clk), .rst(dut.sdram_rst), .transfer(sdram_transfer), .errors(port_errors[2]));
+    port_watch #(.NAME("core")) core_watch (
+        .clk(dut.core_clk), .rst(dut.core_rst), .transfer(core_transfer), .errors(port_errors[3]));
+
+    always @(posedge dut.rx_clk) begin
+        if (rx_in_reset && !dut.rx_rst && kick_armed && !asic.tx_dead)
+            asic.kick_frame = 1'b1;
+        rx_in_reset = dut.rx_rst;
+    end
+
+    always @(posedge dut.tx_clk) begin
+        if (tx_in_reset && !dut.tx_rst && board_rst_n)
+            $display("tb_top: tx reset ended at %0t ps, core offering a frame %0d", $time,
+                     dut.txf_valid);
+        tx_in_reset = dut.tx_rst;
+    end
+
+    always @(posedge dut.core_clk) begin
+        if (dut.core_rst && !core_in_reset)
+            core_resets = core_resets + 1;
+        core_in_reset = dut.core_rst;
+    end
+
+    always @(posedge dut.ctrl_clk)
+        ctrl_in_reset = dut.ctrl_rst;
+`else
+    wire [3:0] port_errors = 4'd0;
+`endif
 
     // refresh stall: both controllers are held in refresh for the cycles asked
     task automatic refresh_stall(input integer cycles);
@@ -283,13 +404,13 @@ module tb_top;
 
     initial begin
         wait (board_rst_n);
-        if (stress != 0)
+        if (stress != 0 && stall_cycles_max != 0)
             random_stalls(0);
     end
 
     initial begin
         wait (board_rst_n);
-        if (stress != 0)
+        if (stress != 0 && stall_cycles_max != 0)
             random_stalls(1);
     end
 `endif
@@ -309,7 +430,7 @@ module tb_top;
         forever begin
             @(host_req);
             case (host_cmd)
-                HOST_RESET: soft_reset(host_arg[4:0]);
+                HOST_RESET: soft_reset(host_arg[4:0], host_arg[8]);
                 HOST_ECC: core_write(REG_ECC_INJECT, host_arg);
                 HOST_STALL: refresh_stall(host_arg);
                 default: tb_error("unknown host request", host_cmd);
@@ -473,6 +594,8 @@ module tb_top;
 `endif
         if (unknown_events != 0)
             $display("tb_top: %0d changes with an unknown output after reset", unknown_events);
+        if (port_errors != 0)
+            tb_error("port transfer during a reset or in the cycle after it", port_errors);
         if (asic_failed || errors != 0) begin
             $display("tb_top: FAIL (ASIC model %0s, %0d testbench errors)",
                      asic_failed ? "failed" : "passed", errors);
@@ -487,6 +610,40 @@ module tb_top;
         #(max_time);
         $display("tb_top: FAIL, time limit of %0d us reached", limit_us);
         $fatal(1, "tb_top time-out");
+    end
+
+endmodule
+
+// no transfer while the domain is in reset or in the first cycle after it,
+// and the cycles from each release to the first transfer
+module port_watch #(
+    parameter NAME = "port"
+) (
+    input  wire clk,
+    input  wire rst,
+    input  wire transfer,
+    output reg  errors = 1'b0
+);
+
+    reg     was_reset = 1'b0;
+    integer since = -1;
+
+    always @(posedge clk) begin
+        if ((rst || was_reset) && transfer === 1'b1) begin
+            if (!errors)
+                $display("tb_top: ERROR t=%0t %0s transfer in reset or in the cycle after it",
+                         $time, NAME);
+            errors <= 1'b1;
+        end
+        if (was_reset && !rst)
+            since = 0;
+        else if (since >= 0 && transfer === 1'b1) begin
+            $display("tb_top: %0s reset ended, first transfer %0d cycles later, at %0t ps",
+                     NAME, since, $time);
+            since = -1;
+        end else if (since >= 0)
+            since = since + 1;
+        was_reset = rst === 1'b1;
     end
 
 endmodule
