@@ -41,8 +41,9 @@ cd "$ROOT"
 sh tests/top/run_case.sh --tag stress --build-only "$1" || exit 1
 
 LAST=$((FIRST + COUNT - 1))
-for CASE in "$@"; do
-    for SEED in $(seq "$FIRST" "$LAST"); do
+# seed by seed, so that a run cut short has every case on its first seeds
+for SEED in $(seq "$FIRST" "$LAST"); do
+    for CASE in "$@"; do
         echo "$CASE $SEED"
     done
 done | xargs -P "$JOBS" -n 2 sh "$0" --one "$RUNS" "$TIMEOUT"
