@@ -152,12 +152,15 @@ mutation:
 # Murphi models of the link protocol and the slice pipeline, outside CI; each
 # must finish within five minutes
 MODELS := link slice
+# the checker's thread count is fixed when it is generated (0: every
+# hardware thread)
+MODEL_THREADS ?= 0
 
 model: $(addprefix model-,$(MODELS))
 
 model-%: formal/%.m
 	@mkdir -p $(BUILD)/formal
-	rumur --deadlock-detection stuck formal/$*.m -o $(BUILD)/formal/$*.c
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck formal/$*.m -o $(BUILD)/formal/$*.c
 	cc -O2 -mcx16 -o $(BUILD)/formal/$* $(BUILD)/formal/$*.c -lpthread
 	timeout 300 $(BUILD)/formal/$* > $(BUILD)/formal/$*.log 2>&1; status=$$?; tail -n 12 $(BUILD)/formal/$*.log; exit $$status
 

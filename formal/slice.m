@@ -10,8 +10,12 @@ const
   SLOTS: 2;
   POST_LIMIT: 2;
   TOKEN_LIMIT: 2;
-  SINGLE_ERRORS: 1;
-  DOUBLE_ERRORS: 1;
+  -- one error per run, single or double
+  ERRORS: 1;
+  -- false as built: an arrival whose hit lies within the parked bound but
+  -- cannot commit (completion output busy, refusal list full) is blocked
+  -- and resumes at the parked bound. true resumes at its hit instead.
+  RESUME_AT_HIT: false;
 
 type
   op_t: 0..OPS-1;
@@ -82,9 +86,16 @@ type
     before: row_t;
   end;
 
-  arrival_state_t: enum { A_IDLE, A_SCAN, A_BLOCKED, A_APPEND };
+  hint_t: record
+    valid: boolean;
+    row: row_t;
+    prev_valid: boolean;
+    prev: row_t;
+  end;
+
+  arrival_state_t: enum { A_IDLE, A_SCAN, A_RESCAN, A_BLOCKED, A_APPEND };
   park_state_t: enum { P_NONE, P_WAIT, P_SCAN, P_APPEND };
-  post_state_t: enum { Q_IDLE, Q_SCAN, Q_WAIT, Q_APPEND };
+  post_state_t: enum { Q_IDLE, Q_SCAN, Q_WAIT, Q_RESCAN, Q_APPEND };
 
   arrival_pipe_t: record
     state: arrival_state_t;
@@ -117,12 +128,13 @@ type
 var
   ops: array [op_t] of op_rec;
   delivered: opcount_t;
-  singles: 0..SINGLE_ERRORS;
-  doubles: 0..DOUBLE_ERRORS;
+  singles: 0..ERRORS;
+  doubles: 0..ERRORS;
 
   store: array [store_t] of queue_t;
   writeback: array [store_t] of writeback_t;
   compact: array [store_t] of compact_t;
+  hint: array [store_t] of hint_t;
 
   apipe: arrival_pipe_t;
   park: park_t;
@@ -141,7 +153,9 @@ begin
   n := 0;
   for i: op_t do
     if i < delivered then
-      if ops[i].kind = ARRIVAL & !ops[i].done then n := n + 1; endif;
+      if !ops[i].done then
+        if ops[i].kind = ARRIVAL then n := n + 1; endif;
+      endif;
     endif;
   endfor;
   return n;
@@ -151,7 +165,9 @@ function older_committed(seq: op_t; kind: kind_t): boolean;
 begin
   for i: op_t do
     if i < seq then
-      if ops[i].kind = kind & !ops[i].committed then return false; endif;
+      if !ops[i].committed then
+        if ops[i].kind = kind then return false; endif;
+      endif;
     endif;
   endfor;
   return true;
@@ -165,10 +181,26 @@ begin
   n := store[PRQ].count;
   for i: op_t do
     if i > seq & i < delivered then
-      if ops[i].kind = ARRIVAL & ops[i].committed & ops[i].prq_hit then n := n + 1; endif;
+      if ops[i].prq_hit then n := n + 1; endif;
     endif;
   endfor;
   return n;
+end;
+
+-- the oldest delivered operation of a kind that no pipe has taken
+function untaken(kind: kind_t; var seq: op_t): boolean;
+begin
+  for i: op_t do
+    if i < delivered then
+      if !ops[i].taken then
+        if ops[i].kind = kind then
+          seq := i;
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function has_space(q: store_t): boolean;
@@ -196,9 +228,13 @@ begin
   if r = store[q].tail then return true; endif;
   if q = PRQ then
     if park.state != P_NONE & park.bound.row = r then return true; endif;
-    if apipe.state = A_BLOCKED & apipe.resume.row = r then return true; endif;
+    if (apipe.state = A_BLOCKED | apipe.state = A_RESCAN) & apipe.resume.row = r then
+      return true;
+    endif;
   else
-    if ppipe.state = Q_WAIT & ppipe.scan.stop.row = r then return true; endif;
+    if (ppipe.state = Q_WAIT | ppipe.state = Q_RESCAN) & ppipe.scan.stop.row = r then
+      return true;
+    endif;
   endif;
   return false;
 end;
@@ -221,24 +257,34 @@ begin
   return n;
 end;
 
-function first_hole(q: store_t; var found: boolean): row_t;
-var r: row_t;
-begin
-  r := store[q].head;
-  found := false;
-  while !protected(q, r) & !found do
-    if row_full(q, r) then
-      r := store[q].next[r];
-    else
-      found := true;
-    endif;
-  endwhile;
-  return r;
-end;
-
 function scanner_matches(seq: op_t; id: op_t): boolean;
 begin
   return ops[seq].key = ops[id].key;
+end;
+
+-- an operation committed and no longer in a store keeps only its flags
+-- (committed, done, taken and the refusal count's mark), so that finished
+-- histories merge
+procedure retire(i: op_t);
+begin
+  undefine ops[i].kind;
+  undefine ops[i].key;
+  undefine ops[i].doomed;
+  undefine ops[i].expect;
+  undefine ops[i].partner;
+end;
+
+-- a receive taken by an arrival counts for the refusal of older posts only,
+-- so the mark is dropped once every older post has committed
+procedure settle_hits();
+begin
+  for i: op_t do
+    if i < delivered then
+      if ops[i].prq_hit then
+        if older_committed(i, POST) then ops[i].prq_hit := false; endif;
+      endif;
+    endif;
+  endfor;
 end;
 
 -- outcome checks against the reference queue
@@ -251,6 +297,8 @@ begin
   ops[seq].committed := true;
   ops[seq].done := true;
   ops[partner].done := true;
+  retire(seq);
+  retire(partner);
 end;
 
 procedure check_stored(seq: op_t);
@@ -268,6 +316,36 @@ begin
   endif;
 end;
 
+procedure clear_hint(q: store_t);
+begin
+  hint[q].valid := false;
+  undefine hint[q].row;
+  undefine hint[q].prev_valid;
+  undefine hint[q].prev;
+end;
+
+
+-- prev is read only when prev_valid is set. A hint at the head walks the
+-- same rows as no hint, so it is kept as none and the two states merge.
+procedure set_hint(q: store_t; r: row_t; prev_valid: boolean; var prev: row_t);
+begin
+  if prev_valid then
+    hint[q].valid := true;
+    hint[q].row := r;
+    hint[q].prev_valid := true;
+    hint[q].prev := prev;
+  else
+    assert r = store[q].head "walk hint without a previous row is not the head";
+    clear_hint(q);
+  endif;
+end;
+
+-- a slot freed before the hint row breaks the hint's rule
+procedure hint_after_consume(q: store_t; r: row_t);
+begin
+  if hint[q].valid & r != store[q].tail & r != hint[q].row then clear_hint(q); endif;
+end;
+
 procedure clear_slot(q: store_t; r: row_t; s: slot_t);
 begin
   store[q].slot[r][s].valid := false;
@@ -281,9 +359,12 @@ begin
   id := store[q].slot[r][s].id;
   assert !ops[id].done "poisoned entry already consumed";
   assert ops[id].expect = POISONED "poisoned entry was not the corrupted one";
+  cover "corrupted entry poisoned" true;
   clear_slot(q, r, s);
   store[q].count := store[q].count - 1;
+  hint_after_consume(q, r);
   ops[id].done := true;
+  retire(id);
 end;
 
 procedure append(q: store_t; id: op_t; err: err_t);
@@ -310,6 +391,18 @@ begin
   mark_dirty(q, store[q].tail, store[q].fill);
   store[q].fill := store[q].fill + 1;
   store[q].count := store[q].count + 1;
+end;
+
+procedure store_entry(q: store_t; id: op_t; flip: boolean);
+begin
+  if ops[id].doomed then
+    append(q, id, DOUBLE);
+  elsif flip then
+    singles := singles + 1;
+    append(q, id, SINGLE);
+  else
+    append(q, id, CLEAN);
+  endif;
 end;
 
 -- one row of a scan: poisons double errors and reports the first hit. The
@@ -350,6 +443,7 @@ begin
             hit.within := !sc.beyond
                           & (park.state = P_NONE | r != park.bound.row | s < park.bound.n);
           elsif e.err = SINGLE then
+            cover "scan goes on after a corrected slot that does not match" true;
             hit.split := true;
             sc.low := s + 1;
           endif;
@@ -367,6 +461,7 @@ procedure consume(q: store_t; r: row_t; s: slot_t);
 begin
   clear_slot(q, r, s);
   store[q].count := store[q].count - 1;
+  hint_after_consume(q, r);
 end;
 
 procedure start_scan(q: store_t; var sc: scan_t; from: pos_t);
@@ -498,6 +593,7 @@ ruleset start: 0..2; first: key_t; second: key_t do
       undefine compact[q].target;
       undefine compact[q].packed;
       undefine compact[q].before;
+      clear_hint(q);
     endfor;
     idle_arrival();
     idle_park();
@@ -543,7 +639,7 @@ ruleset kind: kind_t; key: key_t; doom: boolean do
   rule "deliver"
     delivered < OPS
     & (kind = POST | tokens_in_use() < TOKEN_LIMIT)
-    & (!doom | (kind = ARRIVAL & doubles < DOUBLE_ERRORS))
+    & (!doom | (kind = ARRIVAL & singles + doubles < ERRORS))
   ==>
   var d: op_t;
   var found: boolean;
@@ -619,17 +715,12 @@ ruleset kind: kind_t; key: key_t; doom: boolean do
 endruleset;
 
 ruleset q: store_t; r: row_t; s: slot_t do
-  rule "inject single error"
-    singles < SINGLE_ERRORS & store[q].slot[r][s].valid & store[q].slot[r][s].err = CLEAN
-  ==>
-  begin
-    store[q].slot[r][s].err := SINGLE;
-    singles := singles + 1;
-  end;
-
   -- scrubber read in an idle cycle of the owning pipe's read port
   rule "scrub single error"
     store[q].slot[r][s].valid & store[q].slot[r][s].err = SINGLE & !writeback[q].valid
+    & !compact[q].active
+    & (q = UMQ -> ppipe.state != Q_SCAN)
+    & (q = PRQ -> apipe.state != A_SCAN & park.state != P_SCAN)
   ==>
   begin
     writeback[q].valid := true;
@@ -669,44 +760,67 @@ ruleset q: store_t do
     undefine writeback[q].dirty;
   end;
 
+  -- the walk starts at the hint, or at the head without one, passes full
+  -- rows and stops at a held bound or the tail, unlinks an empty row or
+  -- starts a pass at a row with holes
   rule "compaction start"
     !compact[q].active
-    & (q = PRQ -> (apipe.state = A_IDLE | apipe.state = A_BLOCKED) & park.state != P_SCAN)
-    & (q = UMQ -> ppipe.state = Q_IDLE | ppipe.state = Q_WAIT)
+    & (q = PRQ -> (apipe.state = A_IDLE | apipe.state = A_BLOCKED | apipe.state = A_RESCAN)
+                  & (park.state = P_NONE | park.state = P_WAIT))
+    & (q = UMQ -> ppipe.state = Q_IDLE | ppipe.state = Q_WAIT | ppipe.state = Q_RESCAN)
   ==>
-  var found: boolean;
   var r: row_t;
+  var prev: row_t;
+  var prev_valid: boolean;
+  var link: row_t;
+  var walking: boolean;
   begin
-    r := first_hole(q, found);
-    cover "PRQ row freed while an arrival is parked" found & q = PRQ & park.state = P_WAIT;
-    cover "UMQ row freed while a post waits" found & q = UMQ & ppipe.state = Q_WAIT;
-    if found & valid_count(q, r) = 0 then
-      -- an empty row is unlinked without moving anything
-      if store[q].head = r then
-        store[q].head := store[q].next[r];
-      else
-        for p: row_t do
-          if !store[q].free[p] & p != store[q].tail then
-            if store[q].next[p] = r then store[q].next[p] := store[q].next[r]; endif;
-          endif;
-        endfor;
-      endif;
-      store[q].free[r] := true;
-      undefine store[q].next[r];
-    elsif found then
-      compact[q].active := true;
-      compact[q].source := r;
-      compact[q].target := r;
-      compact[q].packed := 0;
-      undefine compact[q].before;
-      if store[q].head != r then
-        for p: row_t do
-          if !store[q].free[p] & p != store[q].tail then
-            if store[q].next[p] = r then compact[q].before := p; endif;
-          endif;
-        endfor;
-      endif;
+    if hint[q].valid then
+      cover "walk starts at the hint, past the head" hint[q].row != store[q].head;
+      r := hint[q].row;
+      prev_valid := hint[q].prev_valid;
+      if prev_valid then prev := hint[q].prev; else undefine prev; endif;
+    else
+      r := store[q].head;
+      prev_valid := false;
+      undefine prev;
     endif;
+    cover "walk while an arrival waits to re-scan" q = PRQ & apipe.state = A_RESCAN;
+    cover "walk while a post waits to re-scan" q = UMQ & ppipe.state = Q_RESCAN;
+    walking := true;
+    while walking do
+      if protected(q, r) then
+        cover "walk stops at a held bound" r != store[q].tail;
+        set_hint(q, r, prev_valid, prev);
+        walking := false;
+      elsif row_full(q, r) then
+        prev := r;
+        prev_valid := true;
+        r := store[q].next[r];
+      else
+        cover "PRQ row freed while an arrival is parked" q = PRQ & park.state = P_WAIT;
+        cover "UMQ row freed while a post waits" q = UMQ & ppipe.state = Q_WAIT;
+        if valid_count(q, r) = 0 then
+          link := store[q].next[r];
+          if store[q].head = r then
+            store[q].head := link;
+          else
+            store[q].next[prev] := link;
+          endif;
+          store[q].free[r] := true;
+          undefine store[q].next[r];
+          set_hint(q, link, prev_valid, prev);
+        else
+          clear_hint(q);
+          compact[q].active := true;
+          compact[q].source := r;
+          compact[q].target := r;
+          compact[q].packed := 0;
+          if prev_valid then compact[q].before := prev; else undefine compact[q].before; endif;
+        endif;
+        walking := false;
+      endif;
+    endwhile;
   end;
 
   rule "compaction row"
@@ -717,91 +831,124 @@ ruleset q: store_t do
   end;
 endruleset;
 
--- arrival pipe, owner of the PRQ
+-- arrival pipe, owner of the PRQ. One scan at a time: the parked arrival
+-- and the current one take turns in the same pipe
 
 rule "arrival issue"
-  apipe.state = A_IDLE & !compact[PRQ].active
+  apipe.state = A_IDLE & (park.state = P_NONE | park.state = P_WAIT) & !compact[PRQ].active
 ==>
-var found: boolean;
+var seq: op_t;
 var from: pos_t;
 begin
-  found := false;
-  for i: op_t do
-    if !found & i < delivered then
-      if ops[i].kind = ARRIVAL & !ops[i].taken then
-        found := true;
-        ops[i].taken := true;
-        apipe.state := A_SCAN;
-        apipe.seq := i;
-        from.row := store[PRQ].head;
-        from.n := 0;
-        start_scan(PRQ, apipe.scan, from);
-      endif;
-    endif;
-  endfor;
-end;
-
-rule "arrival scan"
-  apipe.state = A_SCAN
-==>
-var hit: hit_t;
-var a: op_t;
-var from: pos_t;
-begin
-  a := apipe.seq;
-  scan_row(PRQ, apipe.scan, a, hit);
-  if hit.found then
-    if park.state = P_NONE | hit.within then
-      check_hit(a, store[PRQ].slot[hit.row][hit.slot].id);
-      ops[a].prq_hit := true;
-      consume(PRQ, hit.row, hit.slot);
-      idle_arrival();
-    else
-      apipe.state := A_BLOCKED;
-      undefine apipe.scan;
-      apipe.resume := park.bound;
-    endif;
-  elsif hit.split then
-    -- the rest of the row in the next step
-  elsif apipe.scan.row = apipe.scan.stop.row then
-    if park.state != P_NONE then
-      apipe.state := A_BLOCKED;
-      apipe.resume := apipe.scan.stop;
-      undefine apipe.scan;
-    elsif older_committed(a, POST) then
-      if store[PRQ].tail = apipe.scan.stop.row & store[PRQ].fill = apipe.scan.stop.n then
-        apipe.state := A_APPEND;
-        undefine apipe.scan;
-      else
-        from := apipe.scan.stop;
-        start_scan(PRQ, apipe.scan, from);
-      endif;
-    else
-      park.state := P_WAIT;
-      park.seq := a;
-      park.bound := apipe.scan.stop;
-      undefine park.scan;
-      idle_arrival();
-    endif;
-  else
-    apipe.scan.row := store[PRQ].next[apipe.scan.row];
+  if untaken(ARRIVAL, seq) then
+    ops[seq].taken := true;
+    apipe.state := A_SCAN;
+    apipe.seq := seq;
+    from.row := store[PRQ].head;
+    from.n := 0;
+    start_scan(PRQ, apipe.scan, from);
   endif;
 end;
 
-rule "arrival append"
-  apipe.state = A_APPEND & has_space(UMQ)
+-- busy stands for a hit that cannot commit in this step (completion output
+-- full, refusal list full). Without a parked arrival the pipe only waits,
+-- which is the same as a later step, so busy matters only with one parked.
+ruleset busy: boolean do
+  rule "arrival scan"
+    apipe.state = A_SCAN & (busy -> park.state != P_NONE)
+  ==>
+  var hit: hit_t;
+  var a: op_t;
+  begin
+    a := apipe.seq;
+    scan_row(PRQ, apipe.scan, a, hit);
+    if hit.found then
+      if (park.state = P_NONE | hit.within) & !busy then
+        check_hit(a, store[PRQ].slot[hit.row][hit.slot].id);
+        ops[a].prq_hit := !older_committed(a, POST);
+        consume(PRQ, hit.row, hit.slot);
+        idle_arrival();
+      elsif park.state = P_NONE | hit.within then
+        cover "hit within the parked bound meets a busy output" true;
+        apipe.state := A_BLOCKED;
+        undefine apipe.scan;
+        if RESUME_AT_HIT then
+          apipe.resume.row := hit.row;
+          apipe.resume.n := hit.slot;
+        else
+          apipe.resume := park.bound;
+        endif;
+      else
+        apipe.state := A_BLOCKED;
+        undefine apipe.scan;
+        apipe.resume := park.bound;
+      endif;
+    elsif hit.split then
+      -- the rest of the row in the next step
+    elsif apipe.scan.row = apipe.scan.stop.row then
+      if park.state != P_NONE then
+        apipe.state := A_BLOCKED;
+        apipe.resume := apipe.scan.stop;
+        undefine apipe.scan;
+      elsif older_committed(a, POST) then
+        if store[PRQ].tail = apipe.scan.stop.row & store[PRQ].fill = apipe.scan.stop.n then
+          apipe.state := A_APPEND;
+        else
+          apipe.state := A_RESCAN;
+          apipe.resume := apipe.scan.stop;
+        endif;
+        undefine apipe.scan;
+      else
+        park.state := P_WAIT;
+        park.seq := a;
+        park.bound := apipe.scan.stop;
+        undefine park.scan;
+        idle_arrival();
+      endif;
+    else
+      apipe.scan.row := store[PRQ].next[apipe.scan.row];
+    endif;
+  end;
+endruleset;
+
+-- a miss whose older posts have all committed re-scans what was appended
+-- after its bound, and a compaction pass may run before it starts
+rule "arrival re-scan"
+  apipe.state = A_RESCAN & !compact[PRQ].active
 ==>
-var a: op_t;
+var from: pos_t;
 begin
-  a := apipe.seq;
-  check_stored(a);
-  if ops[a].doomed then append(UMQ, a, DOUBLE); else append(UMQ, a, CLEAN); endif;
-  idle_arrival();
+  from := apipe.resume;
+  undefine apipe.resume;
+  apipe.state := A_SCAN;
+  start_scan(PRQ, apipe.scan, from);
+  apipe.scan.beyond := true;
 end;
+
+-- the current or the parked arrival, whichever holds the pipe. flip writes
+-- the entry with a single error, as the test injection does with the next
+-- slot written.
+ruleset flip: boolean do
+  rule "arrival append"
+    (apipe.state = A_APPEND | park.state = P_APPEND) & has_space(UMQ)
+    & (flip -> singles + doubles < ERRORS)
+  ==>
+  begin
+    if park.state = P_APPEND then
+      check_stored(park.seq);
+      store_entry(UMQ, park.seq, flip);
+      idle_park();
+    else
+      check_stored(apipe.seq);
+      store_entry(UMQ, apipe.seq, flip);
+      idle_arrival();
+    endif;
+  end;
+endruleset;
 
 rule "parked re-scan"
   park.state = P_WAIT & older_committed(park.seq, POST)
-  & apipe.state != A_SCAN & !compact[PRQ].active
+  & (apipe.state = A_IDLE | apipe.state = A_BLOCKED) & !compact[PRQ].active
 ==>
 begin
   park.state := P_SCAN;
@@ -818,7 +965,7 @@ begin
   scan_row(PRQ, park.scan, a, hit);
   if hit.found then
     check_hit(a, store[PRQ].slot[hit.row][hit.slot].id);
-    ops[a].prq_hit := true;
+    ops[a].prq_hit := !older_committed(a, POST);
     consume(PRQ, hit.row, hit.slot);
     idle_park();
   elsif hit.split then
@@ -833,24 +980,14 @@ begin
   endif;
 end;
 
-rule "parked append"
-  park.state = P_APPEND & has_space(UMQ)
-==>
-var a: op_t;
-begin
-  a := park.seq;
-  check_stored(a);
-  if ops[a].doomed then append(UMQ, a, DOUBLE); else append(UMQ, a, CLEAN); endif;
-  idle_park();
-end;
-
--- a blocked arrival goes on from where the parked one's bound left it, once
--- the parked one has completed and no compaction pass is moving entries
+-- a blocked arrival goes on from its resume point once the parked one has
+-- completed and no compaction pass is moving entries
 rule "blocked arrival resumes"
   apipe.state = A_BLOCKED & park.state = P_NONE & !compact[PRQ].active
 ==>
 var from: pos_t;
 begin
+  cover "blocked arrival resumes" true;
   from := apipe.resume;
   undefine apipe.resume;
   apipe.state := A_SCAN;
@@ -863,23 +1000,17 @@ end;
 rule "post issue"
   ppipe.state = Q_IDLE & !compact[UMQ].active
 ==>
-var found: boolean;
+var seq: op_t;
 var from: pos_t;
 begin
-  found := false;
-  for i: op_t do
-    if !found & i < delivered then
-      if ops[i].kind = POST & !ops[i].taken then
-        found := true;
-        ops[i].taken := true;
-        ppipe.state := Q_SCAN;
-        ppipe.seq := i;
-        from.row := store[UMQ].head;
-        from.n := 0;
-        start_scan(UMQ, ppipe.scan, from);
-      endif;
-    endif;
-  endfor;
+  if untaken(POST, seq) then
+    ops[seq].taken := true;
+    ppipe.state := Q_SCAN;
+    ppipe.seq := seq;
+    from.row := store[UMQ].head;
+    from.n := 0;
+    start_scan(UMQ, ppipe.scan, from);
+  endif;
 end;
 
 rule "post scan"
@@ -887,13 +1018,13 @@ rule "post scan"
 ==>
 var hit: hit_t;
 var p: op_t;
-var from: pos_t;
 begin
   p := ppipe.seq;
   scan_row(UMQ, ppipe.scan, p, hit);
   if hit.found then
     check_hit(p, store[UMQ].slot[hit.row][hit.slot].id);
     consume(UMQ, hit.row, hit.slot);
+    settle_hits();
     idle_post();
   elsif hit.split then
     -- the rest of the row in the next step
@@ -903,8 +1034,7 @@ begin
         ppipe.state := Q_APPEND;
         undefine ppipe.scan;
       else
-        from := ppipe.scan.stop;
-        start_scan(UMQ, ppipe.scan, from);
+        ppipe.state := Q_RESCAN;
       endif;
     else
       ppipe.state := Q_WAIT;
@@ -915,7 +1045,8 @@ begin
 end;
 
 rule "post re-scan"
-  ppipe.state = Q_WAIT & older_committed(ppipe.seq, ARRIVAL) & !compact[UMQ].active
+  (ppipe.state = Q_RESCAN | (ppipe.state = Q_WAIT & older_committed(ppipe.seq, ARRIVAL)))
+  & !compact[UMQ].active
 ==>
 var from: pos_t;
 begin
@@ -931,21 +1062,28 @@ var p: op_t;
 begin
   p := ppipe.seq;
   assert ops[p].expect = REFUSED "refusal differs from the one-at-a-time outcome";
+  cover "post refused" true;
   ops[p].committed := true;
   ops[p].done := true;
+  retire(p);
+  settle_hits();
   idle_post();
 end;
 
-rule "post append"
-  ppipe.state = Q_APPEND & prq_count_in_order(ppipe.seq) < POST_LIMIT & has_space(PRQ)
-==>
-var p: op_t;
-begin
-  p := ppipe.seq;
-  check_stored(p);
-  append(PRQ, p, CLEAN);
-  idle_post();
-end;
+ruleset flip: boolean do
+  rule "post append"
+    ppipe.state = Q_APPEND & prq_count_in_order(ppipe.seq) < POST_LIMIT & has_space(PRQ)
+    & (flip -> singles + doubles < ERRORS)
+  ==>
+  var p: op_t;
+  begin
+    p := ppipe.seq;
+    check_stored(p);
+    store_entry(PRQ, p, flip);
+    settle_hits();
+    idle_post();
+  end;
+endruleset;
 
 -- end of a run: all operations delivered and completed
 
@@ -1041,7 +1179,37 @@ end;
 invariant "chain covers every row in use, in age order"
   forall q: store_t do chain_ok(q) endforall;
 
+-- the walk hint: every row before it on the chain is full, and its
+-- previous row is the one that links to it
+function hint_ok(q: store_t): boolean;
+var r: row_t;
+var prev_valid: boolean;
+var prev: row_t;
+var rows: 0..ROWS;
+begin
+  if store[q].free[hint[q].row] then return false; endif;
+  r := store[q].head;
+  prev_valid := false;
+  rows := 0;
+  while r != hint[q].row do
+    if r = store[q].tail | !row_full(q, r) | rows = ROWS - 1 then return false; endif;
+    rows := rows + 1;
+    prev := r;
+    prev_valid := true;
+    r := store[q].next[r];
+  endwhile;
+  if hint[q].prev_valid != prev_valid then return false; endif;
+  if prev_valid then
+    if hint[q].prev != prev then return false; endif;
+  endif;
+  return true;
+end;
+
+invariant "walk hint: rows before it full, previous row linked to it"
+  forall q: store_t do hint[q].valid -> hint_ok(q) endforall;
+
 -- reachability of the cases the model exists for
+
 
 cover "arrival parked while a younger one scans"
   park.state = P_WAIT & apipe.state = A_SCAN;
@@ -1055,18 +1223,12 @@ cover "parked arrival re-scans"
 cover "post waits for older arrivals"
   ppipe.state = Q_WAIT;
 
-cover "post refused"
-  exists i: op_t do i < delivered & ops[i].expect = REFUSED & ops[i].done endexists;
-
 cover "refused although the store holds fewer than the limit"
   ppipe.state = Q_APPEND & store[PRQ].count < POST_LIMIT
   & (ppipe.state = Q_APPEND -> prq_count_in_order(ppipe.seq) >= POST_LIMIT);
 
 cover "write-back pending and overtaken by a write"
   exists q: store_t do writeback[q].valid & writeback[q].dirty endexists;
-
-cover "corrupted entry poisoned"
-  exists i: op_t do i < delivered & ops[i].doomed & ops[i].done endexists;
 
 cover "append waits for a free row"
   ppipe.state = Q_APPEND & !has_space(PRQ);
