@@ -111,6 +111,8 @@ dump, none of which CI runs.
 | Field upgrade (hashed bins) | not started | follows the closure of the shipping image |
 | CI time | 24 to 34 minutes against the 20 aimed at (34 at 43b459a on a machine running place and route beside it) | synthesis takes 11 to 13 minutes and the planted-fault check reruns unit benches |
 | Model limits | link model: one frame in flight per wire; slice model: five operations | both documented in formal/README.rst |
+| Slice: arrival blocked on a busy output resumes past its own receive | `busy_within_park` (tests/unit/slice/run_model_cases.py) stores two arrivals as unexpected while their receives stay posted, 515bf0d; `make model-slice` fails on the same fault, df4cd31 | with an arrival parked, a hit within its bound that meets a full completion output is blocked with its resume point at the parked bound; the RTL is not changed, and resuming at the hit passes the model and the bench in a copy (formal/README.rst, runs/model/slice.md) |
+| Slice: compaction walk follows a stale tail pointer | `walk_past_new_tail_378` (same script) hangs the PRQ owner, 515bf0d | an allocation in the cycle the walk reads the old tail's next pointer; found by reasoning beyond the model's reach, RTL not changed; stopping the walk at a row that was the tail when its pointer was read passes in a copy (formal/README.rst) |
 
 Known weaknesses found by reasoning and not yet tested: a descriptor lost to
 a double error leaks its payload slot until a core reset; nextpnr models the

@@ -1,14 +1,183 @@
 # Slice pipeline model, Rumur runs
 
-The model is `formal/slice.m`, checked with Rumur v2025.02.02-1:
+The model is `formal/slice.m`, checked with Rumur v2025.02.02-1 through the
+make target, with the checker generated for six threads:
 
 ```sh
-rumur --deadlock-detection stuck formal/slice.m -o build/slice/slice.c
-cc -O2 -mcx16 -o build/slice/slice build/slice/slice.c -lpthread
-build/slice/slice
+make model-slice MODEL_THREADS=6
 ```
 
-## Final run
+The target generates `build/formal/slice.c`, builds it with `-O2 -mcx16` and
+runs it under `timeout 300`. The copy with `RESUME_AT_HIT` true is run the
+same way by hand:
+
+```sh
+sed 's/RESUME_AT_HIT: false;/RESUME_AT_HIT: true;/' formal/slice.m > build/formal/slice_fix.m
+rumur --threads 6 --deadlock-detection stuck build/formal/slice_fix.m -o build/formal/slice_fix.c
+cc -O2 -mcx16 -o build/formal/slice_fix build/formal/slice_fix.c -lpthread
+timeout 300 build/formal/slice_fix
+```
+
+## The slice after its timing rework
+
+The model was brought up to the slice RTL of 45ea0fa (the slice of fcc18eb):
+one scan at a time in the arrival pipe, the re-scan states of both pipes
+with compaction allowed before them and their bound rows held, the walk
+hint, the arrival that finds a busy output with a hit within the parked
+bound, and covers for each of these. The split at a corrected slot was
+already modelled and now has a cover.
+
+### Runs at df4cd31
+
+| Figure | As built (`make model-slice`) | `RESUME_AT_HIT` true |
+|---|---|---|
+| states explored | 46,738 | 2,612,909 |
+| rules fired | 143,855 | 9,839,659 |
+| state size | 363 bits | 363 bits |
+| checker time | 3 s | 271 s wall (about 203 s exploring, the rest proving liveness) |
+| threads, load | 6, load average about 40 | 6, load average about 40, 142 % CPU |
+| result | assertion failed: stored differs from the one-at-a-time outcome | no error found, all 20 covers hit |
+
+```
+	cover "scan goes on after a corrected slot that does not match" hit 115502 times
+	cover "walk starts at the hint, past the head" hit 6861 times
+	cover "walk while a post waits to re-scan" hit 66780 times
+	cover "hit within the parked bound meets a busy output" hit 8317 times
+	cover "blocked arrival resumes" hit 114616 times
+	cover "write-back pending and overtaken by a write" hit 1684 times
+	No error found.
+	2612909 states, 9839659 rules fired in 271s.
+```
+
+The same copy took 158 s and 225 s in two earlier runs of the same state
+space at lighter load, so the five-minute limit holds on six threads with
+about 30 s to spare at the heaviest load seen. The make target with
+`MODEL_THREADS=6` takes a further 45 s to generate and compile the checker,
+which the limit does not count.
+
+The as-built trace (`build/formal/slice.log`), with the steps of its single error, scrub read and write-back left out:
+
+```
+deliver ARRIVAL key_t_1          arrival 0 misses and is stored in the UMQ
+deliver POST key_t_0             post 1 misses and is stored in the PRQ at 0/0
+deliver POST key_t_1             post 2 will take arrival 0
+deliver ARRIVAL key_t_1          arrival 3 misses with post 2 open: parked, bound 0/1
+deliver ARRIVAL key_t_0
+arrival scan, busy: true         arrival 4 hits post 1 within the bound, output busy: blocked, resume 0/1
+parked re-scan, parked scan      post 2 has committed; arrival 3 misses again and is stored
+blocked arrival resumes          arrival 4 scans from 0/1, misses
+arrival scan                     stored differs from the one-at-a-time outcome
+```
+
+Arrival 4 is stored as an unexpected message while post 1, which it
+matches, stays posted. The first as-built run (run 8 below) found the same
+fault with a younger receive of the same key behind the bound, which the
+resumed arrival took instead of the older one.
+
+### Before and after
+
+| Figure | 5882a6a | df4cd31, `RESUME_AT_HIT` true |
+|---|---|---|
+| states | 7,471,002 | 2,612,909 |
+| state size | 347 bits | 363 bits |
+| wall time | 222 s, 15 threads | 271 s, 6 threads, loaded machine |
+| covers | 13 | 20 |
+| invariants | 5 | 6 (walk hint added) |
+
+### Runs that decided something
+
+Runs 8 to 14 were made on six threads while the machine carried a load
+average between 16 and 56, so their times compare only roughly.
+
+| Run | Configuration | States | Time | Result |
+|---|---|---|---|---|
+| 8 | slice of 45ea0fa modelled, as built | 1,008,868 | 53 s | counterexample: hit differs from the one-at-a-time outcome |
+| 9 | 8 with `RESUME_AT_HIT` true | 8,952,671 | 558 s | no property error, cover "compaction pass runs while a post waits to re-scan" not hit, too slow |
+| 10 | finished operations lose key, fault and outcome | 6,611,180 | 595 s | no error, too slow |
+| 11 | errors carried on each operation from its delivery | over 9,950,000 (stopped) | over 468 s | larger, dropped |
+| 12 | single errors written at the append, scrubber only between operations | over 5,340,000 (stopped) | over 340 s | stopped |
+| 13 | finished operations lose their kind, a hint at the head kept as none | 4,575,676 | 357 s | no error, every cover hit, still over five minutes |
+| 14 | one error per run, single or double | 2,612,909 | 158 s | no error, every cover hit (kept) |
+
+Run 9's cover asked for a pass in progress while the post pipe waits to
+re-scan, which five operations do not reach. It was replaced by a cover on
+the walk itself, which also counts an unlink (atomic in the model).
+
+A further copy set the hint at the last target row whenever a pass ends,
+which is a proposed change to the slice. It explored the same 2,612,909
+states in 225 s. At this size a pass always starts at the head, because a
+full row ahead of a row with holes would need three live entries against
+limits of two, so the hint it leaves names the head and equals no hint. The
+model cannot judge that change without a larger store.
+
+### Fault copies at df4cd31
+
+`sh formal/slice_faults.sh` builds each copy from the model with
+`RESUME_AT_HIT` true and one rule broken, and requires a failed property.
+
+| Copy | Broken rule | Result |
+|---|---|---|
+| as_built | `RESUME_AT_HIT` false, the RTL as it is | stored differs from the one-at-a-time outcome, 101,297 states |
+| miss_does_not_wait | an arrival that misses is stored without waiting for older posts | stored differs from the one-at-a-time outcome, 5,335 states |
+| hint_kept_on_consume | a consumption never drops the walk hint | walk hint invariant failed, 16,841 states |
+| walk_ignores_bound | the parked arrival's bound row is not held against compaction | hit differs from the one-at-a-time outcome, 64,927 states |
+| rescan_bound_not_held | the bound row of an arrival waiting to re-scan is not held | hit differs from the one-at-a-time outcome, 107,769 states |
+| no_dirty_on_move | a compaction move does not cancel a pending write-back | write-back reverts a newer write, 33,574 states |
+
+The script was run at df4cd31 with the script as committed. Its first run
+showed its own checks failing: one change did not apply (`line not found`),
+and a copy whose invariant failed was reported as not caught, because the
+pattern looked for `Invariant` where Rumur prints `invariant`. Both were
+corrected before the run above.
+
+A first run of the script also had a copy without the dirty mark of an
+append (`no_dirty_on_append`). It passed with exactly the states, rules and
+cover counts of the unbroken model (2,612,909 states, the overtaken
+write-back cover hit 1,684 times), because within five operations no freed
+row is allocated again while a write-back for it is pending. The fault is
+equivalent at this size. It stays listed here, and `no_dirty_on_move` took
+its place in the script.
+
+### Testbench cases
+
+`python3 tests/unit/slice/run_model_cases.py` at 515bf0d, 42 cases: 40
+pass and 2 fail.
+
+```
+FAIL busy_within_park (60076 cycles)
+    completion (0, 1, 0, 0, 0, 8212, 5021, 19, 3, 256, 0, 1009) expected 1 got 0
+    completion (0, 1, 0, 0, 0, 8228, 5041, 35, 3, 256, 0, 1033) expected 1 got 0
+FAIL walk_past_new_tail_378 (4000001 cycles)
+    cycle limit reached
+```
+
+In `busy_within_park` arrivals 1009 and 1033 are stored as unexpected
+messages while their receives stay posted. In `walk_past_new_tail_378` the
+walk follows the old tail's stale pointer into free row 1, unlinks it a
+second time, and the PRQ owner then walks a loop of full rows for ever. A
+traced run showed the allocation and the walk's read of row 0 in the same
+cycle (34386) and the second unlink two cycles later.
+
+| RTL | `run_model_cases.py` | `run_slice.py` |
+|---|---|---|
+| 45ea0fa as committed | 40 of 42 | 29 of 29 |
+| copy, blocked arrival resumes at its hit | 41 of 42 (`walk_past_new_tail_378` fails) | 29 of 29 |
+| copy, also the walk stops at a row that was the tail when its pointer was read | 42 of 42 | 29 of 29 |
+
+The copies were run from `/tmp` with `--sources` and are not committed; the
+RTL is not changed. The two `--full` cases were not run on them.
+
+### Not checked
+
+The walk race is outside the model (its walk is one atomic step and at its
+size the limits leave no room for the allocation), so it rests on the
+testbench sweep, which depends on the exact cycle of the walk. The model
+does not include the compaction trigger, so its progress result assumes a
+pass runs whenever an append waits for a row. Six operations were not run.
+
+## Runs before the timing rework
+
+### Final run
 
 | Figure | Value |
 |---|---|
@@ -28,7 +197,7 @@ cover "append waits for a free row" hit 64231 times
 	7088407 states, 30494354 rules fired in 257s.
 ```
 
-## Run after the shared corrector
+### Run after the shared corrector
 
 The scan no longer corrects every slot in line. A scan step now ends at the
 first slot with a single error that does not match, after scheduling its
@@ -44,7 +213,7 @@ write-back, and the next step scans the rest of that row (`hit.split` in
 
 The fault copies were not run again after this change.
 
-## Runs that decided something
+### Runs that decided something
 
 | Run | Configuration | States | Time | Result |
 |---|---|---|---|---|
@@ -74,7 +243,7 @@ Run 3 was stopped. The state count grows about tenfold per operation, so
 the final model runs five operations. What that leaves out is listed in
 `formal/README.rst`.
 
-## Fault copies
+### Fault copies
 
 Copies of the model with one rule broken each, built and run in
 `build/slice/mutants/`. Every copy must report an error.
