@@ -124,7 +124,7 @@ model cannot judge that change without a larger store.
 | rescan_bound_not_held | the bound row of an arrival waiting to re-scan is not held | hit differs from the one-at-a-time outcome, 107,769 states |
 | no_dirty_on_move | a compaction move does not cancel a pending write-back | write-back reverts a newer write, 33,574 states |
 
-The script was run at df4cd31 with the script as committed. Its first run
+The script of db4f7dd was run on the model of df4cd31. Its first run
 showed its own checks failing: one change did not apply (`line not found`),
 and a copy whose invariant failed was reported as not caught, because the
 pattern looked for `Invariant` where Rumur prints `invariant`. Both were
