@@ -35,7 +35,7 @@ def walk_past_new_tail(delay):
     # before, which runs over every full row to the tail (row 0, reused, its
     # next pointer still naming row 1, now free). The post's allocation must
     # land in the cycle the walk reads that pointer, which is delay 378 at
-    # 45ea0fa, so the delays sweep 20 cycles either side.
+    # 45ea0fa, so the delays sweep 40 cycles either side.
     case = Case("walk_past_new_tail_%03d" % delay, pw_stall=0, cmp_stall=0)
     for index in range(2032):
         case.post(index)
@@ -53,7 +53,7 @@ def walk_past_new_tail(delay):
 
 def model_cases(full):
     cases = [busy_within_park()]
-    cases.extend(walk_past_new_tail(delay) for delay in range(358, 399))
+    cases.extend(walk_past_new_tail(delay) for delay in range(338, 419))
     return cases
 
 
