@@ -140,8 +140,9 @@ its place in the script.
 
 ### Testbench cases
 
-`python3 tests/unit/slice/run_model_cases.py` at 515bf0d, 42 cases: 40
-pass and 2 fail.
+`python3 tests/unit/slice/run_model_cases.py` at ea70241, 82 cases: 80
+pass and 2 fail (at 515bf0d, with the sweep 20 cycles either side, 40 of
+42 passed and the same 2 failed).
 
 ```
 FAIL busy_within_park (60076 cycles)
@@ -160,9 +161,9 @@ cycle (34386) and the second unlink two cycles later.
 
 | RTL | `run_model_cases.py` | `run_slice.py` |
 |---|---|---|
-| 45ea0fa as committed | 40 of 42 | 29 of 29 |
-| copy, blocked arrival resumes at its hit | 41 of 42 (`walk_past_new_tail_378` fails) | 29 of 29 |
-| copy, also the walk stops at a row that was the tail when its pointer was read | 42 of 42 | 29 of 29 |
+| 45ea0fa as committed | 80 of 82 | 29 of 29 |
+| copy, blocked arrival resumes at its hit | 81 of 82 (`walk_past_new_tail_378` fails) | 29 of 29 |
+| copy, also the walk stops at a row that was the tail when its pointer was read | 82 of 82 | 29 of 29 |
 
 The copies were run from `/tmp` with `--sources` and are not committed; the
 RTL is not changed. The two `--full` cases were not run on them.
