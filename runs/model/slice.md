@@ -98,6 +98,8 @@ average between 16 and 56, so their times compare only roughly.
 | 12 | single errors written at the append, scrubber only between operations | over 5,340,000 (stopped) | over 340 s | stopped |
 | 13 | finished operations lose their kind, a hint at the head kept as none | 4,575,676 | 357 s | no error, every cover hit, still over five minutes |
 | 14 | one error per run, single or double | 2,612,909 | 158 s | no error, every cover hit (kept) |
+| 15 | 14 with a hint left at the last target row when a pass ends (a proposed slice change), in a copy | 2,612,909 | 225 s | no error, the same state space (see below) |
+| 16 | 14 with the compaction trigger as a guard on walks (armed flag, holes outside the tail, waiting append, the hole count of the cycle before an unlink), in a copy | 1,960,321 | 89 s | no assertion or invariant failed; cover "walk starts at the hint, past the head" not hit |
 
 Run 9's cover asked for a pass in progress while the post pipe waits to
 re-scan, which five operations do not reach. It was replaced by a cover on
@@ -109,6 +111,12 @@ states in 225 s. At this size a pass always starts at the head, because a
 full row ahead of a row with holes would need three live entries against
 limits of two, so the hint it leaves names the head and equals no hint. The
 model cannot judge that change without a larger store.
+
+Run 16 tried the RTL's trigger in place of free walks. It found no fault,
+but with walks only on the trigger no walk starts from a hint past the head
+at this size, so the hint would go unexercised, and the run stopped on that
+cover before any statement on liveness. The model therefore keeps walks free
+of the trigger, and the trigger stays in the list of what it leaves out.
 
 ### Fault copies at df4cd31
 
