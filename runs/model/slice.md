@@ -55,18 +55,20 @@ about 30 s to spare at the heaviest load seen. The make target with
 `MODEL_THREADS=6` takes a further 45 s to generate and compile the checker,
 which the limit does not count.
 
-The as-built trace (`build/formal/slice.log`), with the steps of its single error, scrub read and write-back left out:
+The as-built trace (`build/formal/slice.log`), with the steps of its single
+error, scrub read and write-back left out:
 
 ```
-deliver ARRIVAL key_t_1          arrival 0 misses and is stored in the UMQ
-deliver POST key_t_0             post 1 misses and is stored in the PRQ at 0/0
-deliver POST key_t_1             post 2 will take arrival 0
-deliver ARRIVAL key_t_1          arrival 3 misses with post 2 open: parked, bound 0/1
-deliver ARRIVAL key_t_0
-arrival scan, busy: true         arrival 4 hits post 1 within the bound, output busy: blocked, resume 0/1
-parked re-scan, parked scan      post 2 has committed; arrival 3 misses again and is stored
-blocked arrival resumes          arrival 4 scans from 0/1, misses
-arrival scan                     stored differs from the one-at-a-time outcome
+deliver ARRIVAL key_t_1; arrival issue, scan, append   arrival 0 misses and is stored in the UMQ
+deliver POST key_t_0, POST key_t_1, ARRIVAL key_t_1
+post issue, scan, append                               post 1 misses and is stored in the PRQ at 0/0
+arrival issue, arrival scan                            arrival 3 misses while post 2 is open: parked, bound 0/1
+post issue, post scan                                  post 2 takes arrival 0
+deliver ARRIVAL key_t_0; arrival issue
+arrival scan, busy: true                               arrival 4 hits post 1 within the bound, output busy: blocked, resume 0/1
+parked re-scan, parked scan, arrival append            arrival 3 misses again and is stored
+blocked arrival resumes, arrival scan                  arrival 4 scans from 0/1 and misses
+arrival append                                         stored differs from the one-at-a-time outcome
 ```
 
 Arrival 4 is stored as an unexpected message while post 1, which it
@@ -86,7 +88,7 @@ resumed arrival took instead of the older one.
 
 ### Runs that decided something
 
-Runs 8 to 14 were made on six threads while the machine carried a load
+Runs 8 to 16 were made on six threads while the machine carried a load
 average between 16 and 56, so their times compare only roughly.
 
 | Run | Configuration | States | Time | Result |
@@ -105,8 +107,8 @@ Run 9's cover asked for a pass in progress while the post pipe waits to
 re-scan, which five operations do not reach. It was replaced by a cover on
 the walk itself, which also counts an unlink (atomic in the model).
 
-A further copy set the hint at the last target row whenever a pass ends,
-which is a proposed change to the slice. It explored the same 2,612,909
+Run 15 set the hint at the last target row whenever a pass ends, which
+is a proposed change to the slice. It explored the same 2,612,909
 states in 225 s. At this size a pass always starts at the head, because a
 full row ahead of a row with holes would need three live entries against
 limits of two, so the hint it leaves names the head and equals no hint. The
