@@ -11,7 +11,7 @@ FLOORPLAN := constraints/floorplan.csv
 SEED     ?= 1
 
 # unit testbenches, one target each so a planted fault runs only its own
-UNIT_TESTS := test-slice test-link test-linklayer test-payload test-classifier test-completion test-control
+UNIT_TESTS := test-common test-slice test-link test-linklayer test-payload test-classifier test-completion test-control
 
 export TMPDIR ?= /tmp
 
@@ -49,6 +49,10 @@ test-fifo:
 	SEEDS="1 2 3" sh tests/top/fifo_solo_reset/run.sh
 
 test-unit: $(UNIT_TESTS)
+
+test-common:
+	sh tests/unit/common/run.sh
+	sh tests/unit/common/planted_faults.sh
 
 test-slice:
 	sh tests/unit/slice/run.sh
