@@ -114,13 +114,22 @@ module tm_top (
     wire        txf_valid, txf_ready, txf_last, txf_half;
     wire [63:0] txf_data;
     wire        tx_train, tx_rx_locked;
+    reg         tx_train_q;
+
+    // the training flag goes to the transmitter from a flip-flop; its decode
+    // also feeds the outbound logic and had been placed at the transmitter
+    always @(posedge core_clk or posedge link_rst)
+        if (link_rst)
+            tx_train_q <= 1'b1;
+        else
+            tx_train_q <= tx_train;
 
     link_tx transmitter (
         .chip_rst(chip_rst),
         .core_clk(core_clk), .core_rst(tx_core_rst),
         .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_data(txf_data),
         .txf_last(txf_last), .txf_half(txf_half),
-        .tx_train(tx_train), .tx_rx_locked(tx_rx_locked),
+        .tx_train(tx_train_q), .tx_rx_locked(tx_rx_locked),
         .tx_eclk(tx_eclk), .tx_sclk(tx_clk), .tx_rst(tx_local_rst),
         .lnk_out_clk(lnk_out_clk), .lnk_out_frame(lnk_out_frame), .lnk_out_data(lnk_out_data));
 
@@ -237,6 +246,34 @@ module tm_top (
         .pb1_free_valid(pb1_free_valid), .pb1_free_block(pb1_free_block),
         .blocks_in_use(blocks_in_use), .ev_malformed(ev_malformed), .ev_block_wait(ev_block_wait));
 
+    // Every stream between a slice and a middle-band unit crosses in two
+    // buffers, one beside each end, so that valid, data and ready all leave
+    // and land on flip-flops. The near buffers live outside the slice[k]
+    // names to keep them out of the slices' floorplan regions.
+    wire [3:0]   send_arr_valid, send_arr_ready;
+    wire [159:0] send_arr_data [0:3];
+    wire [3:0]   send_post_valid, send_post_ready;
+    wire [143:0] send_post_data [0:3];
+
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : to_slice
+            stream_buffer #(.WIDTH(160)) arrival (
+                .clk(core_clk), .rst(classify_rst),
+                .in_valid(arr_valid[s]), .in_ready(arr_ready[s]),
+                .in_data({arr_seq[16*s +: 16], arr_match[64*s +: 64], arr_handle[32*s +: 32],
+                          arr_length[32*s +: 32], arr_rendezvous[s], arr_bytes[9*s +: 9], arr_block[6*s +: 6]}),
+                .out_valid(send_arr_valid[s]), .out_ready(send_arr_ready[s]), .out_data(send_arr_data[s]));
+
+            stream_buffer #(.WIDTH(144)) post (
+                .clk(core_clk), .rst(classify_rst),
+                .in_valid(post_valid[s]), .in_ready(post_ready[s]),
+                .in_data({post_seq[16*s +: 16], post_match[64*s +: 64], post_handle[32*s +: 32],
+                          post_length[32*s +: 32]}),
+                .out_valid(send_post_valid[s]), .out_ready(send_post_ready[s]), .out_data(send_post_data[s]));
+        end
+    endgenerate
+
     // match slices
     wire [3:0]   cmp_valid, cmp_ready, cmp_unexpected, cmp_rendezvous;
     wire [15:0]  cmp_status;
@@ -274,16 +311,16 @@ module tm_top (
     wire [3:0]   ecc_inject_valid;
     wire [6:0]   ecc_inject_bit;
 
-    genvar s;
+    wire [3:0]   slice_cmp_valid, slice_cmp_ready;
+    wire [210:0] slice_cmp_data [0:3];
+
     generate
         for (s = 0; s < 4; s = s + 1) begin : slice
             wire slice_rst;
 
             reset_stage reset (.clk(core_clk), .arst(core_rst), .rst(slice_rst));
 
-            // both operation streams enter the slice through a register,
-            // because the classifier sits in the middle band; the slice
-            // orders its two streams by sequence number, not by arrival
+            // the slice orders its two streams by sequence number, not by arrival
             wire         in_arr_valid, in_arr_ready, in_arr_rendezvous;
             wire [15:0]  in_arr_seq;
             wire [63:0]  in_arr_match;
@@ -295,22 +332,28 @@ module tm_top (
             wire [63:0]  in_post_match;
             wire [31:0]  in_post_handle, in_post_length;
 
-            stream_register #(.WIDTH(160)) arrival_in (
+            stream_buffer #(.WIDTH(160)) arrival_in (
                 .clk(core_clk), .rst(slice_rst),
-                .in_valid(arr_valid[s]), .in_ready(arr_ready[s]),
-                .in_data({arr_seq[16*s +: 16], arr_match[64*s +: 64], arr_handle[32*s +: 32],
-                          arr_length[32*s +: 32], arr_rendezvous[s], arr_bytes[9*s +: 9], arr_block[6*s +: 6]}),
+                .in_valid(send_arr_valid[s]), .in_ready(send_arr_ready[s]), .in_data(send_arr_data[s]),
                 .out_valid(in_arr_valid), .out_ready(in_arr_ready),
                 .out_data({in_arr_seq, in_arr_match, in_arr_handle, in_arr_length, in_arr_rendezvous,
                            in_arr_bytes, in_arr_block}));
 
-            stream_register #(.WIDTH(144)) post_in (
+            stream_buffer #(.WIDTH(144)) post_in (
                 .clk(core_clk), .rst(slice_rst),
-                .in_valid(post_valid[s]), .in_ready(post_ready[s]),
-                .in_data({post_seq[16*s +: 16], post_match[64*s +: 64], post_handle[32*s +: 32],
-                          post_length[32*s +: 32]}),
+                .in_valid(send_post_valid[s]), .in_ready(send_post_ready[s]), .in_data(send_post_data[s]),
                 .out_valid(in_post_valid), .out_ready(in_post_ready),
                 .out_data({in_post_seq, in_post_match, in_post_handle, in_post_length}));
+
+            wire         out_cmp_valid, out_cmp_ready, out_cmp_unexpected, out_cmp_rendezvous;
+            wire [3:0]   out_cmp_status;
+            wire [31:0]  out_cmp_handle, out_cmp_msgid, out_cmp_length;
+            wire [63:0]  out_cmp_match;
+            wire [15:0]  out_cmp_seq;
+            wire [8:0]   out_cmp_bytes;
+            wire [1:0]   out_cmp_source;
+            wire [5:0]   out_cmp_block;
+            wire [11:0]  out_cmp_slot;
 
             match_slice #(.SLICE_ID(s)) engine (
                 .clk(core_clk), .rst(slice_rst),
@@ -322,13 +365,13 @@ module tm_top (
                 .post_match(in_post_match), .post_handle(in_post_handle),
                 .post_length(in_post_length), .post_rendezvous(post_rendezvous[s]),
                 .post_bytes(post_bytes[9*s +: 9]), .post_block(post_block[6*s +: 6]),
-                .cmp_valid(cmp_valid[s]), .cmp_ready(cmp_ready[s]), .cmp_status(cmp_status[4*s +: 4]),
-                .cmp_unexpected(cmp_unexpected[s]), .cmp_rendezvous(cmp_rendezvous[s]),
-                .cmp_handle(cmp_handle[32*s +: 32]), .cmp_msgid(cmp_msgid[32*s +: 32]),
-                .cmp_match(cmp_match[64*s +: 64]), .cmp_length(cmp_length[32*s +: 32]),
-                .cmp_seq(cmp_seq[16*s +: 16]), .cmp_bytes(cmp_bytes[9*s +: 9]),
-                .cmp_source(cmp_source[2*s +: 2]), .cmp_block(cmp_block[6*s +: 6]),
-                .cmp_slot(cmp_slot[12*s +: 12]),
+                .cmp_valid(out_cmp_valid), .cmp_ready(out_cmp_ready), .cmp_status(out_cmp_status),
+                .cmp_unexpected(out_cmp_unexpected), .cmp_rendezvous(out_cmp_rendezvous),
+                .cmp_handle(out_cmp_handle), .cmp_msgid(out_cmp_msgid),
+                .cmp_match(out_cmp_match), .cmp_length(out_cmp_length),
+                .cmp_seq(out_cmp_seq), .cmp_bytes(out_cmp_bytes),
+                .cmp_source(out_cmp_source), .cmp_block(out_cmp_block),
+                .cmp_slot(out_cmp_slot),
                 .pw_valid(pw_valid[s]), .pw_ready(pw_ready[s]), .pw_block(pw_block[6*s +: 6]),
                 .pw_slot(pw_slot[12*s +: 12]), .pw_bytes(pw_bytes[9*s +: 9]),
                 .slot_free_valid(slot_free_valid[s]), .slot_free_slot(slot_free_slot),
@@ -344,6 +387,14 @@ module tm_top (
                 .err_valid(slice_err_valid[s]), .err_code(slice_err_code[8*s +: 8]),
                 .err_info(slice_err_info[32*s +: 32]));
 
+            stream_buffer #(.WIDTH(211)) completion_out (
+                .clk(core_clk), .rst(slice_rst),
+                .in_valid(out_cmp_valid), .in_ready(out_cmp_ready),
+                .in_data({out_cmp_status, out_cmp_unexpected, out_cmp_rendezvous, out_cmp_handle, out_cmp_msgid,
+                          out_cmp_match, out_cmp_length, out_cmp_seq, out_cmp_bytes, out_cmp_source,
+                          out_cmp_block, out_cmp_slot}),
+                .out_valid(slice_cmp_valid[s]), .out_ready(slice_cmp_ready[s]), .out_data(slice_cmp_data[s]));
+
             // payload writes cross to the payload store in registers, because
             // the slices sit in the quadrants and the store in the middle band
             handshake_register #(.WIDTH(27)) payload_write (
@@ -352,6 +403,20 @@ module tm_top (
                 .in_data({pw_block[6*s +: 6], pw_slot[12*s +: 12], pw_bytes[9*s +: 9]}),
                 .out_valid(store_pw_valid[s]), .out_ready(store_pw_ready[s]),
                 .out_data({store_pw_block[6*s +: 6], store_pw_slot[12*s +: 12], store_pw_bytes[9*s +: 9]}));
+        end
+    endgenerate
+
+    // far ends of the completion streams, beside the completion builder
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : from_slice
+            stream_buffer #(.WIDTH(211)) completion (
+                .clk(core_clk), .rst(completions_rst),
+                .in_valid(slice_cmp_valid[s]), .in_ready(slice_cmp_ready[s]), .in_data(slice_cmp_data[s]),
+                .out_valid(cmp_valid[s]), .out_ready(cmp_ready[s]),
+                .out_data({cmp_status[4*s +: 4], cmp_unexpected[s], cmp_rendezvous[s], cmp_handle[32*s +: 32],
+                           cmp_msgid[32*s +: 32], cmp_match[64*s +: 64], cmp_length[32*s +: 32],
+                           cmp_seq[16*s +: 16], cmp_bytes[9*s +: 9], cmp_source[2*s +: 2],
+                           cmp_block[6*s +: 6], cmp_slot[12*s +: 12]}));
         end
     endgenerate
 
