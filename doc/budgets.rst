@@ -201,6 +201,12 @@ eager with 64 bytes of payload, which gives the largest MSG_END frame
      - 16
      -
      - slice rule
+   * - stream buffers between the middle band and the slice, two on the
+       arrival stream and two on the completion stream
+     -
+     - 4
+     -
+     - buffer structure
    * - completion builder
      -
      - 2
@@ -223,14 +229,14 @@ eager with 64 bytes of payload, which gives the largest MSG_END frame
      - assumed allowance
    * - total cycles
      - 8
-     - 43
+     - 47
      - 7
      -
    * - total time
      - 53.3 ns
-     - 477.8 ns
+     - 522.2 ns
      - 46.7 ns
-     - 577.8 ns
+     - 622.2 ns
 
 Queueing at rated load
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -266,24 +272,23 @@ that are stored. Under this traffic:
    * - Part
      - Time
    * - path through idle units
-     - 577.8 ns
+     - 622.2 ns
    * - inbound and slice queueing
      - 0
    * - outbound queueing
      - 206.7 ns
    * - expected hit at depth 64
-     - 784.4 ns
+     - 828.9 ns
    * - budget
      - 1,000 ns
    * - margin
-     - 215.6 ns
+     - 171.1 ns
 
-The margin covers one older arrival of the same slice in the arrival pipe
-(177.8 ns) or two more CMPL frames ahead on the wire (133.3 ns), but not
-both. Traffic that stacks every queue at once (an older arrival of the same
+The margin covers two more CMPL frames ahead on the wire (133.3 ns), but
+not one older arrival of the same slice in the arrival pipe (177.8 ns). Traffic that stacks every queue at once (an older arrival of the same
 slice 16 cycles ahead, the completions of all three other slices and one of
 its own slice ahead, a committed PAYLOAD frame and a LINK frame) gives
-577.8 + 177.8 + 406.7 = 1,162 ns, which exceeds the budget. Such bursts are
+622.2 + 177.8 + 406.7 = 1,207 ns, which exceeds the budget. Such bursts are
 not rated traffic, and the bound is claimed for rated traffic only. A link
 replay delays the frames behind it by the replay time and is outside the
 bound. The depth-256 runs report their latency distribution without a

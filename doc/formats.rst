@@ -910,12 +910,19 @@ slice *s* in bits ``[s]`` of ``pw_valid`` and ``pw_ready``, ``[6s+5:6s]`` of
 ``pw_bytes``, and serves them round robin together with the completion
 builder's read port. At most one request is accepted every other cycle.
 
-At the top level both operation streams enter each slice through a
-``stream_register`` (a skid register whose ready comes from a flip-flop),
-and the message stream enters the classifier through another, because the
-classifier sits in the middle band and the slices in the quadrants. The
-slice orders its two streams by their sequence numbers, so the extra stage
-changes no outcome. Each slice's payload write request crosses to the
+At the top level every operation stream from the classifier to a slice and
+every completion stream from a slice to the completion builder crosses in
+two ``stream_buffer`` stages, one placed beside each end, because the
+classifier and the builder sit in the middle band and the slices in the
+quadrants. A stage holds two words. Its ``in_ready`` and ``out_valid`` are
+flip-flops, and the receiver's ready only steps its read pointer, so no
+combinational path runs between units. A stage adds one cycle to a word
+that finds the stream idle and never costs a cycle at one word a cycle.
+``in_ready`` is low while the stage is in reset and in the first cycle
+after it. The slice orders its two streams by their sequence numbers, so
+the extra stages change no outcome. The message stream enters the classifier
+through a ``stream_register`` (a skid register whose ready comes from a
+flip-flop). Each slice's payload write request crosses to the
 payload store in a handshake register (``handshake_register``), because the slices sit in the
 quadrants and the store in the middle band. The register takes the request
 into a flip-flop, offers it to the store, and raises the slice's
