@@ -219,6 +219,12 @@ eager with 64 bytes of payload, which gives the largest MSG_END frame
      - 16
      -
      - slice rule
+   * - stream buffers between the middle band and the slice, two on the
+       arrival stream and two on the completion stream
+     -
+     - 4
+     -
+     - buffer structure
    * - completion builder, ``cmp_valid`` to the first beat on ``ob``
      -
      - 3
@@ -243,14 +249,14 @@ eager with 64 bytes of payload, which gives the largest MSG_END frame
      - RTL, link bench
    * - total cycles
      - 8
-     - 43
+     - 47
      - 8
      -
    * - total time
      - 53.3 ns
-     - 477.8 ns
+     - 522.2 ns
      - 53.3 ns
-     - 584.4 ns
+     - 628.8 ns
 
 Queueing at rated load
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -286,24 +292,23 @@ that are stored. Under this traffic:
    * - Part
      - Time
    * - path through idle units
-     - 584.4 ns
+     - 628.8 ns
    * - inbound and slice queueing
      - 0
    * - outbound queueing
      - 206.7 ns
    * - expected hit at depth 64
-     - 791.1 ns
+     - 835.5 ns
    * - budget
      - 1,000 ns
    * - margin
-     - 208.9 ns
+     - 164.5 ns
 
-The margin covers one older arrival of the same slice in the arrival pipe
-(177.8 ns) or two more CMPL frames ahead on the wire (133.3 ns), but not
-both. Traffic that stacks every queue at once (an older arrival of the same
+The margin covers two more CMPL frames ahead on the wire (133.3 ns), but
+not one older arrival of the same slice in the arrival pipe (177.8 ns). Traffic that stacks every queue at once (an older arrival of the same
 slice 16 cycles ahead, the completions of all three other slices and one of
 its own slice ahead, a committed PAYLOAD frame and a LINK frame) gives
-584.4 + 177.8 + 406.7 = 1,169 ns, which exceeds the budget. Such bursts are
+628.8 + 177.8 + 406.7 = 1,213 ns, which exceeds the budget. Such bursts are
 not rated traffic, and the bound is claimed for rated traffic only. A link
 replay delays the frames behind it by the replay time and is outside the
 bound. The depth-256 runs report their latency distribution without a
