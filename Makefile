@@ -15,12 +15,12 @@ UNIT_TESTS := test-slice test-link test-linklayer test-payload test-classifier t
 
 export TMPDIR ?= /tmp
 
-.PHONY: test-fifo $(UNIT_TESTS) all test lint test-model test-unit test-top test-flash synth pincheck pack mutation model pnr seeds release clean flash-image
+.PHONY: test-fifo $(UNIT_TESTS) all test lint test-model test-unit test-top test-flash synth pincheck pack mutation crossings-selftest model pnr seeds release clean flash-image
 
 all: test
 
 # every check runs and records its result; the closing line counts them
-CHECKS := lint test-model test-fifo $(UNIT_TESTS) test-flash synth pincheck pack test-top mutation
+CHECKS := lint test-model test-fifo $(UNIT_TESTS) test-flash synth pincheck pack test-top mutation crossings-selftest
 
 test:
 	@mkdir -p $(BUILD)
@@ -124,7 +124,8 @@ pnr-seed%: synth
 	python3 flow/placement_png.py $(BUILD)/pnr/seed$*/placed.svg $(BUILD)/pnr/seed$*/placement.png
 	python3 flow/placement_units.py $(BUILD)/pnr/seed$*/placed.json $(BUILD)/pnr/seed$*/units.png
 	python3 flow/timing.py $(BUILD)/pnr/seed$*/pnr.log
-	python3 flow/crossings.py $(BUILD)/pnr/seed$*/pnr.log
+	python3 flow/crossings.py $(BUILD)/pnr/seed$*/pnr.log --dump \
+	    $$(ls $(BUILD)/pnr/seed$*/routed.json $(BUILD)/pnr/seed$*/placed.json 2>/dev/null | head -1)
 	test "$$(cat $(BUILD)/pnr/seed$*/exit_code)" = 0
 
 bitstream: pnr
@@ -144,6 +145,10 @@ test-flash:
 # whole chip, short CI case against the reference model
 test-top:
 	sh tests/top/run_case.sh smoke
+
+# the crossing and timing checks on a small doctored run
+crossings-selftest:
+	sh flow/crossings_selftest.sh $(BUILD)/crossings_selftest
 
 # planted faults of tests/cases/mutations.tsv, each must be caught by its check
 mutation:

@@ -222,12 +222,7 @@ Crossings
 Every signal that leaves its domain does so through one of the instances
 below. A routed-delay check bounds each of them (the data path of a FIFO
 crossing to one period of the faster clock, synchronizer inputs to one
-period of the destination clock). Paths from the reference clock domain are
-not bounded: the only logic there is the power-on hold and the board reset
-synchronizer of ``tm_resets``, whose output reaches other domains only at the
-asynchronous set of their reset synchronizers and stages. Its assertion is
-asynchronous by design, and its release is taken again on each domain's own
-clock through ``reset_sync``, so the length of that path decides nothing.
+period of the destination clock).
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +304,40 @@ A gray-coded pointer moves by one per clock, so the inbound FIFO publishes a
 committed frame one beat per rx cycle. Because the reader takes one beat per
 core cycle, which is the slower of the two, this adds no time to a frame's
 crossing.
+
+Exempted crossings
+~~~~~~~~~~~~~~~~~~
+
+Only the paths of the exemption list below are left out of the routed-delay
+bound. Each one names a source clock, a destination clock and the nets that
+may carry the path into the asynchronous set or reset (LSR) of the
+destination's flip-flops. The list is kept in
+``constraints/crossing_exemptions.csv``, which the crossing check reads.
+
+.. csv-table::
+   :file: ../constraints/crossing_exemptions.csv
+   :header-rows: 1
+
+The only logic of the reference clock domain is the power-on hold, the board
+reset synchronizer and the start sequence of PLL C. Their outputs reach the
+other domains only through the chip reset and the domain reset roots, which
+set reset synchronizers and reset stages asynchronously. The assertion is
+asynchronous by design, and the release is taken again on each domain's own
+clock, so the length of the path decides nothing.
+
+The check (``flow/crossings.py``) takes every path of an exempted clock pair
+from the placed or routed dump of the run, because nextpnr reports only one
+maximum per pair. A path of such a pair is exempted only if it ends at LSR,
+on a listed net, of a flip-flop whose set or reset is asynchronous
+(``SRMODE`` ``ASYNC``). Every other path of the pair is bounded like any
+crossing, and a listed net that no path ends on fails the check as stale.
+The check is shown rejecting a synchronous reset on a listed net, an
+unlisted data path, a data pin in the list and stale entries on a small
+doctored run (``make crossings-selftest``, part of CI).
+
+Two ``sync_bit`` instances of ``tm_top`` (``soft_rx_sync`` and
+``tx_rst_sync``) take the chip reset as their asynchronous reset, so their
+release is not synchronized to core_clk. This is safe because the data input
+of each equals its reset value when the chip reset ends (the soft reset
+request is low, and the tx reset is still held by its own synchronizer).
+The list covers them through the chip reset net.

@@ -5,7 +5,7 @@
 import json
 import os
 
-kept_params = ("MODE", "REGMODE_A", "REGMODE_B")
+kept_params = ("MODE", "REGMODE_A", "REGMODE_B", "SRMODE")
 
 cells = {}
 for name, cell in ctx.cells:
