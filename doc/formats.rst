@@ -1093,9 +1093,5 @@ acknowledge handshake with the request held stable.
      - error log not empty, error-log entries lost (levels for ``alert_n``)
 
 An access is complete when ``creg_ack`` equals ``creg_req``. ``creg_addr``
-is bits 11:0 of the word address (0x100 to 0xFFF). The request, its held
-fields, ``creg_ack`` and ``creg_rdata`` are cleared only by the board reset,
-so a reset of either domain alone never repeats, cancels or fakes an access
-already handed over. After a core reset ``core_regs`` sets ``creg_ack`` to
-the request it sees and only then raises ``creg_ready``, so a request made
-during the reset is dropped and reported to the host as refused.
+is bits 11:0 of the word address (0x100 to 0xFFF). What a reset of either
+side does to an access is given in the Registers chapter (Core reset).

@@ -313,17 +313,17 @@ Core-domain registers
      -
      - 6:0 classifier payload blocks in use
    * - 0x0114 + *s*
-     - TOKENS_IN_USE_\ *s*
+     - TOKENS_IN_USE\_\ *s*
      - R
      -
      - 10:0 arrival tokens in use, slice *s*
    * - 0x0118 + *s*
-     - QUEUE_COUNT_\ *s*
+     - QUEUE_COUNT\_\ *s*
      - R
      -
      - 11:0 PRQ entries, 26:16 UMQ entries, slice *s*
    * - 0x011C + *s*
-     - FREE_ROWS_\ *s*
+     - FREE_ROWS\_\ *s*
      - R
      -
      - 8:0 free PRQ rows, 24:16 free UMQ rows, slice *s*
@@ -442,7 +442,9 @@ empties the log. ``core_regs`` raises ``creg_ready`` 8 core cycles after its
 reset ends, after setting its acknowledgement equal to the request, so a
 request that arrived during the reset is dropped, never executed late. The
 acknowledgement and the read data are cleared only by the board reset, so a
-core reset alone never shows the ctrl side a false acknowledgement.
+core reset alone never shows the ctrl side a false acknowledgement. The
+request and its held fields are likewise cleared only by the board reset, so
+a ctrl reset alone never repeats or cancels an access already handed over.
 
 Flash bridge
 ------------
