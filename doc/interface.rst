@@ -54,6 +54,42 @@ Pins
      - LVCMOS33
      - configuration flash after configuration (clock through USRMCLK)
 
+Pin states
+~~~~~~~~~~
+
+Every output is driven at all times, none is tri-stated except the SDRAM
+data pins, and ``board_rst_n`` has the pin's pull-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Pins
+     - While the domain that drives them is in reset
+     - Idle, out of reset
+   * - ``lnk_out_*``
+     - tx reset: IDLE at once, so a frame on the wire is aborted at the
+       partner. The forwarded clock keeps running once PLL C is locked and
+       its start sequence has ended.
+     - training blocks while the link is down, otherwise IDLE between
+       frames
+   * - ``sda_*``, ``sdb_*``
+     - NOP (CS# high, CKE high), DQ not driven, forwarded clock running
+     - NOP or auto refresh, DQ driven only during write bursts
+   * - ``spi_miso``
+     - low
+     - low except during the data bits of a read frame
+   * - ``alert_n``
+     - high (ctrl reset)
+     - low while any ALERT_CAUSE bit is set whose ALERT_MASK bit is clear
+   * - ``flash_cs_n``, ``flash_mosi``
+     - high and low, the flash is deselected at once
+     - high and low between bridge commands
+   * - ``flash_wp_n``, ``flash_hold_n``
+     - low (locked) and high
+     - the unlock state, and high
+
+
 Matching rules
 --------------
 
@@ -236,14 +272,58 @@ gives completions that satisfy the model rules above.
    * - completions of different slices on the outbound link
      - order free. A CMPL frame waits on the wire behind at most one
        PAYLOAD frame, besides other CMPL, LINK, NAK and SYNC frames.
-   * - register write against a counter update in the same cycle
-     - the write wins, and the event of that cycle is counted after it, so
-       the counter holds the written value plus one.
-   * - register write against an ECC or status update of the same field
-     - the write wins and the update of that cycle is applied after it,
-       as for counters
+   * - host write to a counter against its events
+     - the write takes effect at the next drain instant, at most 45 core
+       cycles after it. The events counted up to that instant are replaced
+       and the event of the instant's own cycle is added, so a counter
+       pulsed every cycle holds the written value plus one. The written
+       value is seen after the next snapshot (Registers, Counters).
+   * - SNAPSHOT write against counter events
+     - every shadow takes the exact count of one drain instant, at most 45
+       core cycles after the write. An event in the instant's own cycle is
+       in the next snapshot, not this one. Counters read between two
+       snapshots never mix instants.
+   * - host write to ERRLOG_LOST against a lost entry in the same cycle
+     - the written value plus the entries lost in that cycle
+   * - write of 1 to clear a sticky bit (STATUS 16 to 19, ALERT_CAUSE 2, 3
+       and 5, FLASH_STATUS 1 to 3) in the cycle that sets it again
+     - the bit stays set. The event is never lost.
+   * - ERRLOG_POP while the only entry is entering the log
+     - the pop finds the log empty (ERRLOG_CODE bit 31 reads 0) and the
+       entry stays for the next pop
+   * - error reports from several sources in the same cycle
+     - logged in source order, one a cycle, each with its own TIMESTAMP
+   * - SOFT_RESET write for a domain whose pulse is still running
+     - the pulse is extended to 64 ctrl cycles after the later write. One
+       reset is seen, not two.
    * - two SPI accesses
-     - executed one at a time in the order of their chip-select periods
+     - executed one at a time in the order of their chip-select periods.
+       A core access that finds an earlier one outstanding waits for it,
+       and a third is dropped (Registers, Frame outcomes).
+   * - flash program or erase at or above 0x400000 while the bridge is
+       locked
+     - refused. The flash is never selected, FLASH_STATUS.REFUSED and DONE
+       are set, and so is ALERT_CAUSE.FLASH_DONE. Only the start address
+       is checked, and no accepted erase reaches the golden region
+       (Registers, Flash layout and protection).
+   * - FLASH_COMMAND or buffer write while the bridge is busy
+     - dropped. FLASH_STATUS.COLLISION is set and the command in progress
+       is not disturbed.
+   * - payload requests of several slices and the completion builder in the
+       same cycle
+     - accepted one at a time, round robin over slices 0 to 3 and the
+       completion builder, at most one every other core cycle, into one
+       queue. Every payload is striped over both channels, and both
+       channels execute the queue in acceptance order, so no request
+       overtakes another on either channel. A write waits while a read of
+       its slot is queued.
+   * - retrain, or a loss of the link, with frames in flight
+     - inbound frames already committed to the inbound FIFO are delivered.
+       A frame cut by the retrain is never committed and is resent after
+       the SYNC exchange. An outbound frame in progress is finished before
+       training starts, and every unacknowledged outbound frame is resent
+       from the ASIC's next expected number, so no operation or
+       completion is lost or processed twice.
 
 Resets
 ------
