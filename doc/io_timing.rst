@@ -3,10 +3,10 @@
 I/O timing
 ==========
 
-The matcher has five external interfaces: the inbound and outbound LVDS
+The matcher has seven external interfaces: the inbound and outbound LVDS
 links at 600 Mb/s per lane, two SDR SDRAM channels at 125 MHz, the SPI host
-port and the configuration flash. This chapter gives the timing budget of
-each. Figures from a data sheet or technical note are cited by title and
+port, the configuration flash, and the board reset and alert pins. This
+chapter gives the timing budget of each. Figures from a data sheet or technical note are cited by title and
 section. Every other figure is marked *assumed*. No board exists, so board
 flight times, skews and the ASIC's figures are assumed targets for the
 layout and for the ASIC. The ECP5 data sheet delays of the SDR input and
@@ -27,6 +27,7 @@ delays (register to I/O cell).
    "SDRAM channels A and B", "125 MHz, forwarded from PLL B CLKOS at 180 degrees", "0.58 ns on each side of the read capture at READ_LATENCY 4, at least 1.0 ns on command and write data, with every pin register in its I/O cell"
    "SPI host port", "SCK up to 12.5 MHz, sampled at 50 MHz", "19.5 ns on the SCK level time and the MOSI hold, 10 ns on MISO setup at the host"
    "configuration flash", "12.5 MHz on CCLK through USRMCLK", "at least 12 ns on every flash and FPGA setup and hold"
+   "board reset and alert", "none, asynchronous levels", "a reset pulse of 100 ns or more is always seen, alert follows its cause within 3 control cycles"
 
 Inbound link
 ------------
@@ -349,3 +350,127 @@ The boot read at configuration is not part of this budget. The device reads
 its image at the ``MCCLK_FREQ`` of 62 MHz set in the LPF, so the flash must
 be rated for that clock with the read command the device issues, which a
 104 MHz class part is assumed to be.
+
+Board reset and alert
+---------------------
+
+``board_rst_n`` is an asynchronous level with the pin's pull-up. It is
+inverted in the fabric and taken by a two-flop synchronizer on the 25 MHz
+reference clock (40 ns), which runs before any PLL locks. A low pulse is
+always seen when it lasts longer than one reference period plus the
+aperture of the first flop, and the board should give at least 100 ns
+(*assumed* board reset supervisor, whose pulses are far longer). After the
+pin rises, the power-on hold keeps the chip reset for 128 reference cycles
+(5.12 us) and every domain then leaves reset on its own clock, as given in
+the clocks and resets chapter. Glitches shorter than one reference period
+may or may not reset the chip, so the board must keep the pin free of them.
+
+``alert_n`` is driven by a control-domain flip-flop in the fabric. It is a
+level for the host's interrupt input and has no timing relation to any host
+clock. It changes one control cycle after the ALERT_CAUSE or ALERT_MASK
+change that moves it, and a cause raised by a core-domain event (error log
+not empty, entries lost) is first taken by a two-flop synchronizer, so it
+follows the event within 3 control cycles (60 ns) plus the output delay of
+the pin (3 to 6 ns, *assumed* as for the flash pins).
+
+I/O registers
+-------------
+
+Which register sits at each pin was read from the synthesized netlist with
+``flow/io_registers.py`` (``build/synth/tm_top.json`` of 45ea0fa, from the
+clean-clone CI run of the CI record). Flip-flops marked ``syn_useioff`` are
+moved into the pin's IOLOGIC or SIOLOGIC cell by nextpnr's packer. The
+first place and route of the whole design packed 83 IOLOGIC and 46
+SIOLOGIC cells (runs/pnr/README.md, 5a15a54), one for every pin marked
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 38 32
+
+   * - Interface
+     - Pins
+     - Register at the pin
+     - Without an I/O register
+   * - inbound link
+     - 10
+     - DELAYF and IDDRX2F on each data and frame lane
+     - the clock pin drives ECLKSYNCB directly, as intended
+   * - outbound link
+     - 10
+     - ODDRX2F on every lane and on the clock
+     -
+   * - SDRAM channel A, B
+     - 56 each
+     - output, enable and input registers on the 32 DQ pins, output
+       registers on the 22 command, address and mask pins, ODDRX1F on the
+       clock
+     - CKE, tied high
+   * - SPI host port
+     - 4
+     - none
+     - SCK, MOSI and CS are taken by synchronizer flip-flops in the
+       fabric, and MISO leaves from a fabric flip-flop
+   * - configuration flash
+     - 5
+     - none
+     - CS, MOSI and WP leave from fabric flip-flops, MISO is taken by a
+       fabric flip-flop, HOLD is tied high
+   * - board reset and alert
+     - 2
+     - none
+     - the reset pin enters an inverter before its synchronizer, alert
+       leaves from a fabric flip-flop
+   * - reference clock
+     - 1
+     - none
+     - PLL A input and the clock of the power-on hold
+
+Where no I/O register is used the pin-to-register delay depends on the
+placement. For the SPI port this adds the routed skew between the SCK and
+MOSI paths to their first synchronizer flops to the 0.5 ns assumed above,
+and the routed delay of MISO to t\ :sub:`CO`. The 19.5 ns margins of the
+host port absorb several nanoseconds of skew, but the 10 ns MISO margin
+holds only while the routed MISO path stays within the 6 ns assumed. For
+the flash the fabric delays are already the assumed ranges of its figures
+table, and the routed figures replace them. The reset and alert pins carry
+asynchronous levels, so their routed delay decides nothing.
+
+Routed figures
+--------------
+
+The figures below come from the routed design and replace the assumed
+ones. They are written by ``make release`` for every seed
+(``flow/io_registers.py`` with the routed dump, and the timing report of
+nextpnr) and are to be filled from the release run of the final RTL. No
+routed run of the final RTL had finished when this chapter was written, so
+every row is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Assumed here
+     - Routed (run, commit, seed)
+   * - pins with an IOLOGIC or SIOLOGIC cell, per bus
+     - every pin marked in the table above
+     - open
+   * - sdram_clk and sdram_clk_shift insertion at the SDRAM I/O cells, and
+       their difference
+     - CLKOS against CLKOP within 0.3 ns
+     - open
+   * - SDRAM read capture: window at the input register against the capture
+       edge at READ_LATENCY 4
+     - 0.58 ns setup and hold at 180 degrees
+     - open
+   * - MISO path, fabric flip-flop to pin
+     - t\ :sub:`CO` 6 ns
+     - open
+   * - SCK and MOSI, pin to first synchronizer flip-flop, difference
+     - 0.5 ns
+     - open
+   * - flash CS and MOSI, fabric flip-flop to pin; MISO, pin to capture
+       flip-flop
+     - 3.0 to 6.0 ns; 0.8 to 3.5 ns
+     - open
