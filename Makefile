@@ -15,23 +15,37 @@ UNIT_TESTS := test-slice test-link test-linklayer test-payload test-classifier t
 
 export TMPDIR ?= /tmp
 
-.PHONY: test-fifo $(UNIT_TESTS) all test lint test-model test-unit test-top test-flash synth pincheck pack mutation crossings-selftest model pnr seeds release clean flash-image
+.PHONY: test-fifo $(UNIT_TESTS) all test lint test-model test-unit test-top test-flash synth pincheck pack mutation mutation-pins crossings-selftest model pnr seeds release clean flash-image bitstream
 
 all: test
 
-# every check runs and records its result; the closing line counts them
-CHECKS := lint test-model test-fifo $(UNIT_TESTS) test-flash synth pincheck pack test-top mutation crossings-selftest
+# every check runs and records its result and seconds; the closing table
+# lists them. Synthesis is the longest check, so it is started first and the
+# others run beside it. JOBS defaults to every core of the machine
+CHECKS := synth lint test-model test-fifo $(UNIT_TESTS) test-flash test-top pincheck pack mutation mutation-pins \
+    crossings-selftest
+JOBS ?= $(shell nproc)
 
 test:
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/results.txt
-	-@$(MAKE) --no-print-directory -k -j6 $(addprefix check-,$(CHECKS))
-	@python3 flow/summary.py $(BUILD)/results.txt $(CHECKS)
+	@date +%s > $(BUILD)/test_start
+	-@$(MAKE) --no-print-directory -k -j$(JOBS) PASSED=$(BUILD)/results.txt $(addprefix check-,$(CHECKS))
+	@python3 flow/summary.py $(BUILD)/results.txt $(CHECKS) --start $(BUILD)/test_start
+
+RESULTS ?= $(BUILD)/results.txt
 
 check-%:
-	@RESULTS=$(BUILD)/results.txt sh flow/check.sh $* -- $(MAKE) --no-print-directory $*
+	@RESULTS=$(RESULTS) sh flow/check.sh $* -- $(MAKE) --no-print-directory $*
 
-check-pincheck check-pack check-mutation: check-synth
+# the planted-fault table takes the passing unit checks of this run as its
+# runs on an unchanged copy, so it follows them. Its pin-plan rows need the
+# netlist and run apart, so the others run beside synthesis
+MUTATION_CHECKS := $(sort $(shell awk -F'\t' '$$8 == "active" { print $$7 }' tests/cases/mutations.tsv))
+
+check-pincheck check-pack: check-synth
+check-mutation: $(addprefix check-,$(filter-out pincheck,$(MUTATION_CHECKS)))
+check-mutation-pins: check-synth check-pincheck
 
 # unused status bits and pin-connect style are allowed; width, driver and
 # process warnings are not
@@ -150,9 +164,14 @@ test-top:
 crossings-selftest:
 	sh flow/crossings_selftest.sh $(BUILD)/crossings_selftest
 
-# planted faults of tests/cases/mutations.tsv, each must be caught by its check
+# planted faults of tests/cases/mutations.tsv, each must be caught by its check;
+# within make test, PASSED names the results of the checks already run
 mutation:
-	python3 flow/mutate.py run
+	python3 flow/mutate.py run --checks $(filter-out pincheck,$(MUTATION_CHECKS)) --jobs $(JOBS) \
+	    $(if $(PASSED),--passed $(PASSED))
+
+mutation-pins:
+	python3 flow/mutate.py run --checks pincheck --jobs $(JOBS) $(if $(PASSED),--passed $(PASSED))
 
 # Murphi models of the link protocol and the slice pipeline, outside CI; each
 # must finish within five minutes

@@ -2,6 +2,7 @@
 """Planted-fault check: draws lines, applies a fault from a fixed operator list, and runs the check that must catch it."""
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -137,28 +138,61 @@ def run_check(root, check, timeout):
     return result.returncode
 
 
+def passed_unchanged(results, files):
+    """Checks recorded as passing on this same tree, which stand for a run on an unchanged copy."""
+    if not results or not os.path.exists(results):
+        return set()
+    # a copy holds the tracked files only, so the tree stands for it only
+    # when nothing untracked lies outside the build folder
+    untracked = subprocess.run(["git", "ls-files", "--others", "--exclude-standard"],
+                               capture_output=True, text=True, check=True).stdout.split()
+    if [path for path in untracked if not path.startswith("build/")]:
+        return set()
+    return {l.split()[1] for l in open(results) if l.startswith("PASS ")}
+
+
+def run_copy(files, root, check, timeout, change=None):
+    copy_tree(files, root)
+    if change:
+        path, text = change
+        with open(os.path.join(root, path), "w") as f:
+            f.write(text)
+    code = run_check(root, check, timeout)
+    shutil.rmtree(root, ignore_errors=True)
+    return code
+
+
 def run(args):
     rows = [r for r in load() if r["status"] == "active"]
     if args.only:
         rows = [r for r in rows if r["id"] in args.only]
+    if args.checks:
+        rows = [r for r in rows if r["check"] in args.checks]
     if not rows:
-        print("mutate: FAIL: no active rows in the table")
+        print("mutate: FAIL: no active rows in the table for this selection")
         return 1
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     failures = 0
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
 
     # each check must pass on an unchanged copy, or a caught fault means nothing
-    for check in sorted({r["check"] for r in rows}):
-        root = os.path.abspath(os.path.join(args.work, "baseline"))
-        copy_tree(files, root)
-        code = run_check(root, check, args.timeout)
+    checks = sorted({r["check"] for r in rows})
+    reused = passed_unchanged(args.passed, files) & set(checks)
+    for check in sorted(reused):
+        print(f"mutate: {check} passed on this tree in {args.passed}, taken as its unchanged run")
+    baseline = {check: pool.submit(run_copy, files, os.path.abspath(os.path.join(args.work, f"baseline-{check}")),
+                                   check, args.timeout)
+                for check in checks if check not in reused}
+    for check, future in baseline.items():
+        code = future.result()
         if code != 0:
             print(f"mutate: FAIL: {check} does not pass on an unchanged copy (exit {code})")
             failures += 1
-        shutil.rmtree(root, ignore_errors=True)
     if failures:
+        pool.shutdown()
         return 1
 
+    planted = []
     for row in rows:
         lines = open(row["file"]).read().splitlines()
         number = int(row["line"])
@@ -171,18 +205,18 @@ def run(args):
                 failures += 1
                 continue
             number = found[0]
-        root = os.path.abspath(os.path.join(args.work, f"mutant{row['id']}"))
-        copy_tree(files, root)
         lines[number - 1] = row["mutant"]
-        with open(os.path.join(root, row["file"]), "w") as f:
-            f.write("\n".join(lines) + "\n")
-        code = run_check(root, row["check"], args.timeout)
+        root = os.path.abspath(os.path.join(args.work, f"mutant{row['id']}"))
+        change = (row["file"], "\n".join(lines) + "\n")
+        planted.append((row, number, pool.submit(run_copy, files, root, row["check"], args.timeout, change)))
+    for row, number, future in planted:
+        code = future.result()
         caught = code is not None and code != 0
         print(f"mutate: {row['id']}: {row['file']}:{number} {row['operator']} by {row['check']}: "
               f"{'caught' if caught else 'SURVIVED'}")
         if not caught:
             failures += 1
-        shutil.rmtree(root, ignore_errors=True)
+    pool.shutdown()
     print(f"mutate: {len(rows) - failures} caught, {failures} not caught")
     return 1 if failures else 0
 
@@ -198,6 +232,10 @@ def main():
     r.add_argument("--work", default="build/mutants")
     r.add_argument("--timeout", type=int, default=900)
     r.add_argument("--only", nargs="*")
+    r.add_argument("--checks", nargs="*", help="run only the rows caught by these checks")
+    r.add_argument("--jobs", type=int, default=os.cpu_count() or 1, help="copies run side by side")
+    r.add_argument("--passed", help="results file of this tree's own checks; a check it records as passing "
+                   "is not run again on an unchanged copy")
     args = parser.parse_args()
     return draw(args) if args.verb == "draw" else run(args)
 
