@@ -137,9 +137,13 @@ pnr-seed%: synth
 	    python3 flow/placed_paths.py $(BUILD)/pnr/seed$*/routed.json --lpf $(LPF) > $(BUILD)/pnr/seed$*/routed_paths.txt
 	python3 flow/placement_png.py $(BUILD)/pnr/seed$*/placed.svg $(BUILD)/pnr/seed$*/placement.png
 	python3 flow/placement_units.py $(BUILD)/pnr/seed$*/placed.json $(BUILD)/pnr/seed$*/units.png
-	python3 flow/timing.py $(BUILD)/pnr/seed$*/pnr.log
-	python3 flow/crossings.py $(BUILD)/pnr/seed$*/pnr.log --dump \
-	    $$(ls $(BUILD)/pnr/seed$*/routed.json $(BUILD)/pnr/seed$*/placed.json 2>/dev/null | head -1)
+	python3 flow/timing.py $(BUILD)/pnr/seed$*/pnr.log > $(BUILD)/pnr/seed$*/timing.txt; \
+	    timing=$$?; cat $(BUILD)/pnr/seed$*/timing.txt; \
+	    python3 flow/crossings.py $(BUILD)/pnr/seed$*/pnr.log --dump \
+	        $$(ls $(BUILD)/pnr/seed$*/routed.json $(BUILD)/pnr/seed$*/placed.json 2>/dev/null | head -1) \
+	        > $(BUILD)/pnr/seed$*/crossings.txt; \
+	    crossings=$$?; cat $(BUILD)/pnr/seed$*/crossings.txt; \
+	    test $$timing = 0 && test $$crossings = 0
 	test "$$(cat $(BUILD)/pnr/seed$*/exit_code)" = 0
 
 bitstream: pnr
@@ -185,10 +189,79 @@ model-%: formal/%.m
 	cc -O2 -mcx16 -o $(BUILD)/formal/$* $(BUILD)/formal/$*.c -lpthread
 	timeout 300 $(BUILD)/formal/$* > $(BUILD)/formal/$*.log 2>&1; status=$$?; tail -n 12 $(BUILD)/formal/$*.log; exit $$status
 
-# release runs outside CI: rates and latency, coverage, netlist smoke,
-# four-state run, place and route on four seeds and both Murphi models
-release: model seeds
-	sh tests/release/run_rates.sh
-	sh tests/release/coverage.sh
-	sh tests/release/netlist_smoke.sh
-	sh tests/release/four_state.sh
+# every full-size run of a release, from a clean checkout, each part a check
+# of its own with a closing table like make test's; the records are written to
+# build/release/records for runs/. Each part is a stage, so a rerun repeats only
+# the parts whose inputs changed. The stress target comes from the whole-chip
+# bench and must exist
+RELEASE := $(BUILD)/release
+RECORDS := $(RELEASE)/records
+RELEASE_PARTS := release-seeds release-rates release-coverage release-netlist release-four-state \
+    release-model release-stress release-image
+.PHONY: $(RELEASE_PARTS)
+SIM_INPUTS := rtl/*/*.v rtl/include/*.vh sim/*/*.v sim/*/*.sv tests/top/*.sv tests/top/*.sh tests/top/*.py \
+    tests/unit/control/spi_flash_model.sv model/*.py tests/cases/*.case tests/cases/*.expect
+
+release:
+	@test -z "$$(git status --porcelain)" || \
+	    { git status --short; echo "release: FAIL, the work tree has changes; a release runs on a clean checkout"; exit 1; }
+	@mkdir -p $(RECORDS)
+	@rm -f $(RELEASE)/results.txt
+	@date +%s > $(RELEASE)/start
+	@git rev-parse HEAD > $(RECORDS)/commit.txt
+	-@$(MAKE) --no-print-directory -k -j$(JOBS) $(addprefix check-,$(RELEASE_PARTS)) RESULTS=$(RELEASE)/results.txt
+	@python3 flow/summary.py $(RELEASE)/results.txt $(RELEASE_PARTS) --start $(RELEASE)/start > $(RECORDS)/summary.txt; \
+	    status=$$?; cat $(RECORDS)/summary.txt; exit $$status
+
+release-seeds:
+	@mkdir -p $(RECORDS)/pnr
+	$(MAKE) --no-print-directory -k seeds; status=$$?; \
+	for seed in $(PNR_SEEDS); do \
+	    for file in timing.txt crossings.txt placed_paths.txt routed_paths.txt report.json units.png; do \
+	        test ! -f $(BUILD)/pnr/seed$$seed/$$file || cp $(BUILD)/pnr/seed$$seed/$$file $(RECORDS)/pnr/seed$${seed}_$$file; \
+	    done; \
+	    grep -E "^Info: (Program finished|Max frequency|Max delay)|^ERROR" $(BUILD)/pnr/seed$$seed/pnr.log \
+	        > $(RECORDS)/pnr/seed$${seed}_pnr_summary.txt || status=1; \
+	    python3 flow/io_registers.py $(BUILD)/synth/$(TOP).json --dump \
+	        $$(ls $(BUILD)/pnr/seed$$seed/routed.json $(BUILD)/pnr/seed$$seed/placed.json 2>/dev/null | head -1) \
+	        > $(RECORDS)/pnr/seed$${seed}_io_registers.txt || status=1; \
+	done; \
+	exit $$status
+
+release-rates:
+	$(STAGE) release-rates --inputs $(SIM_INPUTS) tests/release/run_rates.sh tests/release/measure.py \
+	    tests/release/rates_report.py --outputs $(RECORDS)/rates.md -- \
+	    env RECORD=$(RECORDS)/rates.md sh tests/release/run_rates.sh
+
+release-coverage:
+	$(STAGE) release-coverage --inputs $(SIM_INPUTS) tests/release/coverage.sh tests/release/coverage_report.py \
+	    --outputs $(RECORDS)/coverage.md -- env RECORD=$(RECORDS)/coverage.md sh tests/release/coverage.sh
+
+release-netlist:
+	$(STAGE) release-netlist --inputs $(SIM_INPUTS) tests/release/netlist_smoke.sh tests/release/netlist_*.py \
+	    tests/release/dp16kd_*.v tests/release/dp16kd_check.sv --outputs $(RECORDS)/netlist.md -- \
+	    env RECORD=$(RECORDS)/netlist.md sh tests/release/netlist_smoke.sh
+
+release-four-state:
+	$(STAGE) release-four-state --inputs $(SIM_INPUTS) tests/release/four_state.sh tests/release/four_state_report.py \
+	    --outputs $(RECORDS)/four_state.md -- env RECORD=$(RECORDS)/four_state.md sh tests/release/four_state.sh
+
+release-model:
+	$(STAGE) release-model --inputs formal/*.m --outputs $(addprefix $(BUILD)/formal/,$(addsuffix .log,$(MODELS))) -- \
+	    $(MAKE) --no-print-directory model
+	@mkdir -p $(RECORDS)/model
+	cp $(addprefix $(BUILD)/formal/,$(addsuffix .log,$(MODELS))) $(RECORDS)/model/
+
+release-stress:
+	@grep -q '^stress:' $(MAKEFILE_LIST) || \
+	    { echo "release: FAIL, no stress target on this branch, so the timing-shift stress cannot run"; exit 1; }
+	$(MAKE) --no-print-directory stress
+
+# the bitstream and flash image of the chosen seed (SEED), recorded by their
+# digests; the files themselves stay in the build folder. It follows the seeds
+# so that no seed is placed twice at once
+check-release-image: check-release-seeds
+
+release-image: flash-image
+	cd $(BUILD)/pnr/seed$(SEED) && sha256sum $(TOP).bit $(TOP)_flash.bin > $(abspath $(RECORDS))/image_seed$(SEED).sha256
+	python3 flow/flash_image.py check $(BUILD)/pnr/seed$(SEED)/$(TOP)_flash.bin > $(RECORDS)/flash_image_check.txt

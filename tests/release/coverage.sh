@@ -1,7 +1,8 @@
 #!/bin/sh
 # Line coverage of rtl/ over a set of chip cases in Verilator, merged with
-# verilator_coverage; writes runs/release/coverage.md and exits non-zero when
-# a case fails, a coverage file is missing or the total is below 90 %.
+# verilator_coverage; writes runs/release/coverage.md (RECORD moves it) and
+# exits non-zero when a case fails, a coverage file is missing or the total is
+# below 90 %.
 #   tests/release/coverage.sh [case ...]
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,6 +10,7 @@ cd "$ROOT"
 BUILD=$ROOT/build/release/coverage
 TIMEOUT=${TIMEOUT:-3600}
 JOBS=${JOBS:-8}
+RECORD=${RECORD:-runs/release/coverage.md}
 CASES=${*:-"smoke collide_apa collide_pap wildcards ecc_append_single ecc_double_abort \
     ecc_stuck_bit link_drop_mid_message sdram_reset_write_burst sdram_reset_read_burst \
     core_reset_sync credit_replay refresh_stall burst_r5_outbound_drop umq_full_rendezvous \
@@ -57,5 +59,5 @@ verilator_coverage --write "$BUILD/merged.dat" $dats &&
     { echo "coverage: FAIL, verilator_coverage"; exit 1; }
 
 python3 -m tests.release.coverage_report --info "$BUILD/merged.info" --build "$BUILD" \
-    --out runs/release/coverage.md $CASES || status=1
+    --out "$RECORD" $CASES || status=1
 exit $status
