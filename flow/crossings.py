@@ -201,7 +201,7 @@ def main():
                         if mode != "ASYNC" and any("SRMODE" in c["params"] for c in flops):
                             errors.append(f"{source} -> {destination}: exemption of line {row['line']} covers "
                                           f"{cell} {pin} on {net}, whose set or reset is "
-                                          f"{'synchronous' if mode else 'of unknown mode'}")
+                                          f"synchronous ({mode or 'no SRMODE, the default LSR_OVER_CE'})")
                         row["seen"].add(net)
                         exempt += 1
                         continue
