@@ -35,8 +35,10 @@ test:
 
 RESULTS ?= $(BUILD)/results.txt
 
+# every check but synthesis runs at a lower priority, so that the longest
+# check keeps a whole core however many others run beside it
 check-%:
-	@RESULTS=$(RESULTS) sh flow/check.sh $* -- $(MAKE) --no-print-directory $*
+	@RESULTS=$(RESULTS) $(if $(filter synth,$*),,nice -n 10) sh flow/check.sh $* -- $(MAKE) --no-print-directory $*
 
 # the planted-fault table takes the passing unit checks of this run as its
 # runs on an unchanged copy, so it follows them. Its pin-plan rows need the
