@@ -6,10 +6,19 @@ out=${BUILD:-build/linklayer}
 mkdir -p "$out"
 iverilog -g2012 -Irtl/include -o "$out/tb_link_layer.vvp" \
     tests/unit/linklayer/tb_link_layer.sv rtl/linklayer/*.v
+cases="basic loss duplicates credit_exhaustion r5_burst retrain_mid_frame \
+       reset_sync_lost reset_with_outstanding watermark ack_range"
+
+# the cases run side by side, each into its own result file
+for c in $cases; do
+    rm -f "$out/$c.result"
+    (timeout 600 vvp -n "$out/tb_link_layer.vvp" +case=$c | grep -E "^(PASS|FAIL)" | tail -1 > "$out/$c.result") &
+done
+wait
+
 status=0
-for c in basic loss duplicates credit_exhaustion r5_burst retrain_mid_frame \
-         reset_sync_lost reset_with_outstanding watermark ack_range; do
-    line=$(timeout 600 vvp -n "$out/tb_link_layer.vvp" +case=$c | grep -E "^(PASS|FAIL)" | tail -1)
+for c in $cases; do
+    line=$(cat "$out/$c.result" 2>/dev/null)
     echo "${line:-FAIL $c: no result}"
     case "$line" in PASS*) ;; *) status=1 ;; esac
 done
