@@ -212,8 +212,8 @@ def run(args):
     for row, number, future in planted:
         code = future.result()
         caught = code is not None and code != 0
-        print(f"mutate: {row['id']}: {row['file']}:{number} {row['operator']} by {row['check']}: "
-              f"{'caught' if caught else 'SURVIVED'}")
+        verdict = "caught" if caught else "SURVIVED" if code is not None else f"TIMED OUT after {args.timeout} s"
+        print(f"mutate: {row['id']}: {row['file']}:{number} {row['operator']} by {row['check']}: {verdict}")
         if not caught:
             failures += 1
     pool.shutdown()
