@@ -41,12 +41,12 @@ check-%:
 	@RESULTS=$(RESULTS) $(if $(filter synth,$*),,nice -n 10) sh flow/check.sh $* -- $(MAKE) --no-print-directory $*
 
 # the planted-fault table takes the passing unit checks of this run as its
-# runs on an unchanged copy, so it follows them. Its pin-plan rows need the
-# netlist and run apart, so the others run beside synthesis
+# runs on an unchanged copy, and waits for their results while its copies
+# run. Its pin-plan rows need the netlist and run apart, so the others run
+# beside synthesis
 MUTATION_CHECKS := $(sort $(shell awk -F'\t' '$$8 == "active" { print $$7 }' tests/cases/mutations.tsv))
 
 check-pincheck check-pack: check-synth
-check-mutation: $(addprefix check-,$(filter-out pincheck,$(MUTATION_CHECKS)))
 check-mutation-pins: check-synth check-pincheck
 
 # unused status bits and pin-connect style are allowed; width, driver and

@@ -10,6 +10,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 TABLE = "tests/cases/mutations.tsv"
 FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check", "status", "note"]
@@ -138,9 +139,10 @@ def run_check(root, check, timeout):
     return result.returncode
 
 
-def passed_unchanged(results, files):
-    """Checks recorded as passing on this same tree, which stand for a run on an unchanged copy."""
-    if not results or not os.path.exists(results):
+def passed_unchanged(results, checks, limit):
+    """Checks recorded as passing on this same tree, which stand for a run on an unchanged copy. The checks
+    may still be running beside this one, so their lines are awaited for up to limit seconds."""
+    if not results:
         return set()
     # a copy holds the tracked files only, so the tree stands for it only
     # when nothing untracked lies outside the build folder
@@ -148,7 +150,13 @@ def passed_unchanged(results, files):
                                capture_output=True, text=True, check=True).stdout.split()
     if [path for path in untracked if not path.startswith("build/")]:
         return set()
-    return {l.split()[1] for l in open(results) if l.startswith("PASS ")}
+    deadline = time.time() + limit
+    while True:
+        lines = [l.split() for l in open(results)] if os.path.exists(results) else []
+        recorded = {l[1]: l[0] for l in lines if len(l) > 1}
+        if set(checks) <= set(recorded) or time.time() > deadline:
+            return {check for check in checks if recorded.get(check) == "PASS"}
+        time.sleep(5)
 
 
 def run_copy(files, root, check, timeout, change=None):
@@ -172,25 +180,8 @@ def run(args):
         print("mutate: FAIL: no active rows in the table for this selection")
         return 1
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    failures = 0
+    failures = caught_count = 0
     pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
-
-    # each check must pass on an unchanged copy, or a caught fault means nothing
-    checks = sorted({r["check"] for r in rows})
-    reused = passed_unchanged(args.passed, files) & set(checks)
-    for check in sorted(reused):
-        print(f"mutate: {check} passed on this tree in {args.passed}, taken as its unchanged run")
-    baseline = {check: pool.submit(run_copy, files, os.path.abspath(os.path.join(args.work, f"baseline-{check}")),
-                                   check, args.timeout)
-                for check in checks if check not in reused}
-    for check, future in baseline.items():
-        code = future.result()
-        if code != 0:
-            print(f"mutate: FAIL: {check} does not pass on an unchanged copy (exit {code})")
-            failures += 1
-    if failures:
-        pool.shutdown()
-        return 1
 
     planted = []
     for row in rows:
@@ -209,15 +200,32 @@ def run(args):
         root = os.path.abspath(os.path.join(args.work, f"mutant{row['id']}"))
         change = (row["file"], "\n".join(lines) + "\n")
         planted.append((row, number, pool.submit(run_copy, files, root, row["check"], args.timeout, change)))
+
+    # each check must pass on an unchanged copy, or a caught fault means
+    # nothing; the copies above run meanwhile
+    checks = sorted({r["check"] for r in rows})
+    reused = passed_unchanged(args.passed, checks, args.timeout)
+    for check in sorted(reused):
+        print(f"mutate: {check} passed on this tree in {args.passed}, taken as its unchanged run")
+    baseline = {check: pool.submit(run_copy, files, os.path.abspath(os.path.join(args.work, f"baseline-{check}")),
+                                   check, args.timeout)
+                for check in checks if check not in reused}
+    for check, future in baseline.items():
+        code = future.result()
+        if code != 0:
+            print(f"mutate: FAIL: {check} does not pass on an unchanged copy (exit {code})")
+            failures += 1
+
     for row, number, future in planted:
         code = future.result()
         caught = code is not None and code != 0
         verdict = "caught" if caught else "SURVIVED" if code is not None else f"TIMED OUT after {args.timeout} s"
         print(f"mutate: {row['id']}: {row['file']}:{number} {row['operator']} by {row['check']}: {verdict}")
+        caught_count += caught
         if not caught:
             failures += 1
     pool.shutdown()
-    print(f"mutate: {len(rows) - failures} caught, {failures} not caught")
+    print(f"mutate: {caught_count} of {len(rows)} caught")
     return 1 if failures else 0
 
 
@@ -234,8 +242,8 @@ def main():
     r.add_argument("--only", nargs="*")
     r.add_argument("--checks", nargs="*", help="run only the rows caught by these checks")
     r.add_argument("--jobs", type=int, default=os.cpu_count() or 1, help="copies run side by side")
-    r.add_argument("--passed", help="results file of this tree's own checks; a check it records as passing "
-                   "is not run again on an unchanged copy")
+    r.add_argument("--passed", help="results file of this tree's own checks, which may still be running; a "
+                   "check it records as passing is not run again on an unchanged copy")
     args = parser.parse_args()
     return draw(args) if args.verb == "draw" else run(args)
 
