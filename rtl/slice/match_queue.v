@@ -544,6 +544,7 @@ module match_queue #(
     reg [7:0]           walk_row, walk_row2;
     reg                 walk_valid, walk_valid2;
     reg                 walk_guard;
+    reg                 walk_was_tail;
     reg [3:0]           c_rows;
     reg [7:0]           c_link;
 
@@ -1356,7 +1357,10 @@ module match_queue #(
                     walk_valid  <= 1'b1;
                     walk_row2   <= walk_row;
                     walk_valid2 <= walk_valid;
-                    walk_guard  <= is_protected(walk_row);
+                    // a row that was the tail when its pointer was read may
+                    // have gained a new tail since, so the walk stops there
+                    walk_was_tail <= c_find == tail;
+                    walk_guard  <= is_protected(walk_row) || walk_was_tail;
                     if (walk_valid2) begin
                         if (walk_guard) begin
                             state           <= O_IDLE;

@@ -637,9 +637,10 @@ module match_slice #(
                                 cur_state <= C_NONE;
                             a_state <= A_IDLE;
                         end else if (!a_park && park_state != P_NONE) begin
+                            // blocked on its own hit, so it resumes there
                             cur_state  <= C_BLOCKED;
-                            resume_row <= park_row;
-                            resume_n   <= park_n;
+                            resume_row <= prq_result_row;
+                            resume_n   <= {1'b0, prq_result_slot};
                             a_state    <= A_IDLE;
                         end
                     end else if (prq_hit) begin
