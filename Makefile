@@ -121,6 +121,7 @@ clean:
 
 # place and route of the whole design, one seed per target so seeds run side by side
 PNR_SEEDS := 1 2 3 4
+ROUTER    ?= router1
 
 pnr: pnr-seed$(SEED)
 
@@ -132,7 +133,7 @@ pnr-seed%: synth
 	    --outputs $(BUILD)/pnr/seed$*/pnr.log -- \
 	    sh -c 'FLOORPLAN=$(FLOORPLAN) PLACED_DUMP=$(BUILD)/pnr/seed$*/placed.json ROUTED_DUMP=$(BUILD)/pnr/seed$*/routed.json \
 	        nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/synth/$(TOP).json \
-	        --lpf $(LPF) --placer static --seed $* --report $(BUILD)/pnr/seed$*/report.json \
+	        --lpf $(LPF) --placer static --router $(ROUTER) --seed $* --report $(BUILD)/pnr/seed$*/report.json \
 	        --pre-place flow/floorplan.py --pre-route flow/placed_dump.py --post-route flow/placed_dump.py \
 	        --placed-svg $(BUILD)/pnr/seed$*/placed.svg --textcfg $(BUILD)/pnr/seed$*/$(TOP).config \
 	        --log $(BUILD)/pnr/seed$*/pnr.log.tmp > $(BUILD)/pnr/seed$*/nextpnr.out 2>&1; \
