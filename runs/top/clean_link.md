@@ -77,8 +77,10 @@ link statistics of the ASIC model:
 
 The wildcards failure is not a link fault; it follows the PAYLOAD admission
 of 5e54665 and is described in the outbound priority record. No clean case
-replays or times out any more. The release runs (latency64, stripe_mix)
-were not repeated.
+replays or times out any more. The release runs latency64 and stripe_mix at
+06ac9f9 (outbound priority record) report 0 replayed frames each, against
+78 each at bdff0fc (runs/release/rates.md). rate4 and rate1 were not
+repeated.
 
 ## Clean-link check
 

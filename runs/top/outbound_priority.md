@@ -99,10 +99,29 @@ All 22 cases were run at ab284d7 (seed 1; the last eight on a build of
 adcf1fd, whose RTL differs by a blank line). 21 pass, every one with no
 replay time-out; wildcards fails as above.
 
+## Release latency run
+
+`tests/release/run_rates.sh latency64 stripe_mix` was run at 06ac9f9 (the
+RTL of ab284d7) into the build folder, so runs/release/rates.md still holds
+the bdff0fc figures it is compared with here. Both runs pass model.check.
+
+| latency64, ns (min / median / p99 / max) | bdff0fc | 06ac9f9 |
+|---|---|---|
+| pins to message end | 236 / 414 / 1342 / 3460 | 236 / 415 / 1811 / 3280 |
+| message end to CMPL entry into the outbound FIFO | 422 / 556 / 744 / 9144 | 344 / 556 / 722 / 9200 |
+| CMPL entry to the outbound pins | 131 / 195 / 304 / 375 | 131 / 186 / 202 / 219 |
+| expected hit, pins to pins | 789 / 1148 / 2106 / 12864 | 716 / 1146 / 2624 / 12650 |
+| hits above 1,000 ns | 8,343 of 10,000 | 8,663 of 10,000 |
+
+The idle path gained 78 ns at the minimum and the wire queueing behind
+PAYLOAD frames dropped (p99 304 to 202 ns), but the median stays at the
+slice's share, and the inbound p99 grew by 469 ns, which was not traced.
+The 1 us bound is still missed. stripe_mix keeps its rate (3.571 M/s) and
+SDRAM load (228.6 MB/s per channel).
+
 ## Not run
 
-The release latency run (latency64) was not repeated, so the effect on the
-expected-hit latency at the pins is not measured. The outbound FIFO in
+The outbound FIFO in
 `link_tx` is filled whenever it has room, and the link layer cannot see how
 many beats wait there, so a CMPL can still wait behind a PAYLOAD frame
 already in that FIFO as well as the ones above.
