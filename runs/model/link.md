@@ -8,7 +8,7 @@ cc -O2 -mcx16 -o build/linklayer/link build/linklayer/link.c -lpthread
 build/linklayer/link
 ```
 
-Final run (`make model-link`, after the held flag): no error found,
+Final run (`make model-link` on the model of 89d77dc): no error found,
 7,791,280 states, 72,057,077 rules fired in 275 s, on a machine loaded to
 about 45 by other jobs. Run 5 below needed 154 s on a quiet machine, so the
 margin to the five-minute limit is smaller than it looks here.
@@ -25,9 +25,11 @@ margin to the five-minute limit is smaller than it looks here.
 | 6 | running flag in SYNC frames, a running side answers only a SYNC without it | 4.19 M states, 166 s, no error |
 | 7 | held flag in the matcher's LINK frames, the ASIC's replay timer held while it is set | 7.79 M states, 275 s, no error |
 
-Run 6 has fewer states than run 5 because two running sides no longer
-answer each other's SYNC frames. Run 7 adds a flag to every LINK frame in
-flight and one to the ASIC's state.
+Runs 6 and 7 and the copy without answers below were made on the model of
+89d77dc, run 6 before the held flag was added. Run 6 has fewer states than
+run 5 because two running sides no longer answer each other's SYNC frames.
+Run 7 adds a flag to every LINK frame in flight and one to the ASIC's
+state.
 
 Run 1 found the credit fault: after the matcher's reset the ASIC resent its
 renumbered frames before it had any credit. Every ASIC transmission is now
