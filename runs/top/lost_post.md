@@ -73,8 +73,10 @@ Whole-chip cases, Verilator 5.046, `tests/top/run_case.sh`:
 b353d53 brings back the register of 15b955d (`git revert bdff0fc`, which
 restores its `rtl/payload/sdram_ctrl.v`, the flush input of
 `rtl/common/stream_register.v`, the three `.flush(1'b0)` ports in
-`rtl/top/tm_top.v` and the payload unit scripts exactly). The payload unit
-benches and the SDRAM controller's out-of-context run were not repeated here.
+`rtl/top/tm_top.v` and the payload unit scripts exactly). `make
+test-payload` passes with it at e8eee8f (`PASS payload store, 2422 reads
+checked`, `PASS sdram controller`), whose payload RTL is that of b353d53.
+The SDRAM controller's out-of-context run was not repeated here.
 
 ## Not run
 
