@@ -173,6 +173,19 @@ takes from the first beat, to be known before the cut, so it was not tried.
 The trial was not kept, because the gain is small and it would change the
 sender rule of the formats chapter.
 
+Comparing the synchronized gray write pointer with a gray copy of the read
+pointer in the outbound FIFO, a cycle ahead of the decoded pointer (on
+5249f56, short run, five lines of the common FIFO for FIFOs without commit).
+The CMPL entry to the pins went from 68 / 91 / 206 to 62 / 84 / 199 ns, the
+median hit from 1,026 to 1,020 ns and the hits above 1 us from 736 to 686,
+and the link bench's idle figure from 64.5 to 71.0 ns to 58.0 to 64.2 ns. The
+transmitter then met 194.6, 195.6 and 193.5 MHz out of context on seeds 1
+to 3 against the 200 MHz aim, on paths from the beat flags through the
+serializer's step into the control word register, which the FIFO does not
+touch. A trial that read the beat in use through one register in place of
+two failed worse (167 to 180 MHz), because Yosys moved the step in front of
+the ring's read address. The FIFO change was not kept.
+
 ## Out of context
 
 | Unit | Before, seeds 1 to 3 | After, seeds 1 to 3 | Commit |
@@ -183,17 +196,24 @@ sender rule of the formats chapter.
 The completion builder is unchanged. The unit records (`runs/ooc/`) give the
 steps, including the transmitter at b188fe8 (118.9 to 122.9 MHz).
 
-## Not run
+## Checks
+
+At 5249f56 the unit benches of the classifier, the completion builder and
+the link (`make test-classifier test-completion test-link`) pass, all 22
+whole-chip cases pass (`tests/top/run_cases.sh` after `smoke`), and the
+classifier's ten planted faults are caught. The whole-chip cases also passed
+at db6ae3a up to `refresh_stall` (18 of 22) before that run was stopped for
+the next change.
 
 The rate runs (`rate4`, `rate1`, `stripe_mix`), coverage, the netlist and
 four-state runs and the whole-chip place and route were not run with these
-changes. The in-context link timing (`ooc.sh echo`) was not repeated. The
-DP16KD output registers were not used: the payload buffer, body memory and
-queue reads still feed a multiplexer before their registers, the units meet
-120 MHz out of context, and the paths from the classifier's payload buffer
-into the builder are not timed here. The change of the common FIFO was
-checked with `tests/top/fifo_solo_reset/run.sh` (10 seeds pass, the planted
-copy is caught) and the whole-chip cases, not with the payload unit bench.
+changes. The DP16KD output registers were not used: the payload buffer, body
+memory and queue reads still feed a multiplexer before their registers, the
+units meet 120 MHz out of context, and the paths from the classifier's
+payload buffer into the builder are not timed here. The change of the common
+FIFO was checked with `tests/top/fifo_solo_reset/run.sh` (10 seeds pass, the
+planted copy is caught) and the whole-chip cases, not with the payload unit
+bench.
 
 ## Queue bypass and early offer (0a6181d)
 
