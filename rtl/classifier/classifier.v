@@ -197,7 +197,7 @@ module classifier (
     // The buffer is kept twice, one copy per read port, so that every write
     // has a port of its own and the intake never waits for a read. A write
     // lands in the cycle after its beat is taken, well before the slice can
-    // hand out the block, so the header no longer waits for it.
+    // hand out the block, so the header does not wait for it.
     (* no_rw_check *) reg [63:0] buffer_read0 [0:2047];
     (* no_rw_check *) reg [63:0] buffer_read1 [0:2047];
 
