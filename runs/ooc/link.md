@@ -188,8 +188,10 @@ of `tests/unit/link/ooc.sh tx`.
 | b188fe8 | | 122.9 | 118.9 | 120.4 | 220.2 |
 | db6ae3a | 1,502 | 205.3 | 200.6 | 201.3 | 221.8 |
 
-Fmax is in MHz, tx_sclk at 200 MHz. The in-context run of `ooc.sh echo` was
-not repeated for these commits.
+Fmax is in MHz, tx_sclk at 200 MHz. In context (`ooc.sh echo`, at 0b8d86e,
+whose link RTL is that of db6ae3a) tx_sclk met 205.0, 214.0 and 210.4 MHz,
+rx_sclk 190.7, 175.7 and 177.4 MHz and core_clk 162.9, 179.6 and 160.6 MHz on
+seeds 1 to 3.
 
 ## Not checked
 

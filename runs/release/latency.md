@@ -212,8 +212,8 @@ memory and queue reads still feed a multiplexer before their registers, the
 units meet 120 MHz out of context, and the paths from the classifier's
 payload buffer into the builder are not timed here. The change of the common
 FIFO was checked with `tests/top/fifo_solo_reset/run.sh` (10 seeds pass, the
-planted copy is caught) and the whole-chip cases, not with the payload unit
-bench.
+planted copy is caught), the payload unit bench (`make test-payload`, pass)
+and the whole-chip cases. The link timing in context is in the link record.
 
 ## Queue bypass and early offer (0a6181d)
 
