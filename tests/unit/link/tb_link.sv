@@ -201,6 +201,11 @@ module tb_link;
                 put_beat({(i + 1 <= body) ? w[i + 1] : 32'd0, w[i]}, i + 2 > body, i + 1 > body);
                 if (i == 0)
                     first_take = $realtime;
+                if (i == pause_at) begin
+                    @(negedge core_clk);
+                    txf_valid = 1'b0;
+                    repeat (40) @(posedge core_clk);
+                end
             end
             @(negedge core_clk);
             txf_valid = 1'b0;
@@ -214,6 +219,7 @@ module tb_link;
     // idle latency from the first beat taken to SOF in the output register,
     // and frames that ran dry in the transmitter
     realtime first_take = 0.0;
+    integer  pause_at = -1;
     reg      measure_idle = 1'b0;
     realtime idle_min = 1.0e9, idle_max = 0.0;
     integer  dry_frames = 0;
@@ -579,6 +585,18 @@ module tb_link;
         check(idle_min >= 8 * 6660 + 11111, "frame started before its second beat could be in the ring");
         check(dry_frames == 0, "a frame ran dry in the transmitter");
         check(thin_starts == 0, "a frame started with one of several beats in the ring");
+
+        // a writer that pauses inside a frame breaks the link layer's rule;
+        // the frame runs dry and must be aborted on the wire, not sent
+        pause_at = 2;
+        skip_next = 1'b1;
+        abort_injected = abort_injected + 1;
+        send_frame(4'h2, 20, body_word(sent, 1));
+        pause_at = -1;
+        for (i = 0; i < 4; i = i + 1)
+            send_frame(`FT_CMPL, 8, body_word(sent, 1));
+        settle_core(200);
+        check(dry_frames == 1, "a frame paused by its writer did not run dry once");
 
         // retrain on request
         @(negedge core_clk);
