@@ -64,7 +64,11 @@ versions with the compare cut to 6 bits in the older one showed no
 difference in 60,065 tx cycles of random frames. The link bench checks the
 idle figure from both sides (8 to 9 tx cycles and one core cycle, 64.5 to
 71.0 ns) over 64 frames that start at every ring position, and b188fe8 fails
-it at 59.4 ns.
+it at 59.4 ns. It also pauses a writer for 40 core cycles inside a frame
+(60d211c): the frame runs dry once, is aborted on the wire and counted as an
+abort, and a copy of the transmitter without the dry test sends stale ring
+words as a valid frame and fails. No other bench or case drives a frame dry,
+and the cut mark is reached once, in the link bench's core reset.
 
 The classifier decodes the header in the cycle its `msg_end` beat is taken,
 from its delay line, rather than a cycle later from the header registers
