@@ -67,8 +67,9 @@ idle figure from both sides (8 to 9 tx cycles and one core cycle, 64.5 to
 it at 59.4 ns. It also pauses a writer for 40 core cycles inside a frame
 (60d211c): the frame runs dry once, is aborted on the wire and counted as an
 abort, and a copy of the transmitter without the dry test sends stale ring
-words as a valid frame and fails. No other bench or case drives a frame dry,
-and the cut mark is reached once, in the link bench's core reset.
+words as a valid frame and fails. In the link bench the cut mark is reached
+once, in its core reset phase. Whether a whole-chip case reaches either path
+was not checked.
 
 The classifier decodes the header in the cycle its `msg_end` beat is taken,
 from its delay line, rather than a cycle later from the header registers
