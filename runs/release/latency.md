@@ -68,8 +68,10 @@ it at 59.4 ns. It also pauses a writer for 40 core cycles inside a frame
 (60d211c): the frame runs dry once, is aborted on the wire and counted as an
 abort, and a copy of the transmitter without the dry test sends stale ring
 words as a valid frame and fails. In the link bench the cut mark is reached
-once, in its core reset phase. Whether a whole-chip case reaches either path
-was not checked.
+once, in its core reset phase. A probe bound into `link_tx` saw neither a cut
+nor a frame run dry in four whole-chip cases (`core_reset_sync`,
+`link_drop_mid_message`, `credit_replay`, `burst_r5_outbound_drop`); the
+other cases were not probed.
 
 The classifier decodes the header in the cycle its `msg_end` beat is taken,
 from its delay line, rather than a cycle later from the header registers
