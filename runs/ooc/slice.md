@@ -314,7 +314,51 @@ line-gone. The Murphi model (`formal/slice.m`) was neither changed nor run,
 because its write-back may happen in any step and its compaction starts at
 the first row with a hole, which the new timing and the walk hint refine.
 
+## Rate and latency changes (91a3c93 to 5f18d5a)
+
+Three changes touch the slice's cycles and one its slot accounting. The
+compaction walk hint is set at the end of every pass (91a3c93). A slice
+that lost a descriptor rebuilds its payload slot free list once it holds no
+other slot, and the scrub count restarts at 4 (d945d84). A clean hit reads
+its descriptor in the cycle in which its slot is selected (5f18d5a). Each
+netlist was placed with seeds 1 to 3 side by side, with the commands above.
+
+| Run | RTL | Fmax, seeds 1, 2, 3 | TRELLIS_COMB | Critical path (seed 1) |
+|---|---|---|---|---|
+| 9.1 | 91a3c93 and the slot rebuild of d945d84 | 129.3, 132.5, 128.2 MHz | 12,654 | UMQ owner state into the clock enables of the arrival stream's registers, 7.74 ns |
+| 9.2 | 5f18d5a | 121.8, 126.3, 126.2 MHz | 12,767 | UMQ compaction state (`c_advanced`) through the valid table's write address into its write enable, 8.21 ns |
+
+```
+Info: 	          TRELLIS_FF:    6819/  83640     8%
+Info: 	        TRELLIS_COMB:   12767/  83640    15%
+Info: 	              routing  1.23  7.53 Net umq.v_addr_LUT4_Z_1_C_..._D[1]
+Info: 	                setup  0.27  8.21 Source umq.valid_scan_ram.0.3$DPRAM_COMB3.WRE
+Info: Max frequency for clock 'clk': 121.80 MHz (PASS at 120.00 MHz)
+```
+
+The seed 2 placement of run 9.2 was made twice. The first process ended
+during global placement without a report, and its log stops there. The
+figure above is the second, which finished normally.
+
+DP16KD stays at 25 and TRELLIS_FF goes from 6,804 to 6,819. The
+descriptor read of a clean hit adds one state and a term to the owner's
+read enable. The slot rebuild adds two counters and a flag to the slice.
+
+| `sh tests/unit/slice/run.sh --full` | fcc18eb | 5f18d5a |
+|---|---|---|
+| rate_depth256, cycles per pair | 82.5 | 81.5 |
+| rate_chip_order, cycles per pair | 103.2 | 86.5 |
+| rate_random_position, cycles per pair | not run | 198.7 |
+| idle_hit64, accept to completion offered | 22 | 20 |
+
+The fcc18eb figures of the two newer cases come from the bench of 5f18d5a
+run on the RTL of 45ea0fa, which equals that of fcc18eb in rtl/slice.
+All 36 cases pass at 5f18d5a, and `planted_faults.sh` catches 11 of 11.
+
 ## Not done
+
+At 5f18d5a the margin on seed 1 is 1.5 %, on the UMQ owner's write
+enables again. The netlist of run 9.2 was not run under the unit bench.
 
 The slice has not been placed in the full design, where each slice is to
 sit in one quadrant with its 25 block RAMs in one row. Out of context the
