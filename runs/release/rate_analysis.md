@@ -94,8 +94,20 @@ slice on this order is about 90 MHz / 86.5 cycles, 1.04 M pairs a second,
 from the unit bench.
 
 The same runs at testbench seed 2 and generator seed 2 (`SEED=2
-CASE_SEED=2 sh tests/release/run_rates.sh rate4 rate1`, clean clone of
-552053c) had not finished when this record was written.
+CASE_SEED=2 JOBS=1 sh tests/release/run_rates.sh rate4 rate1`, clean clone
+of 552053c, record in its own build folder) meet every target as well:
+
+```
+rate4 | posts, four slices, at least 3.5 M/s | 3.779 M/s | pass
+rate4 | slice 3 posts and arrivals, at least 0.875 M/s each | 0.947 / 0.947 M/s | pass
+rate1 | slice 0 posts, at least 0.8 M/s | 0.816 M/s | pass
+Overall: every target met.
+```
+
+| Seed 2 at 552053c | Posts and arrivals, M/s | Per slice, M/s | Lag at the window end |
+|---|---|---|---|
+| `rate4` | 3.779 | 0.944 to 0.947 | 0.0 us |
+| `rate1` | 0.816 | 0.816 | 0.0 us |
 
 `rate1` stays at 0.816 M/s (0.8 M/s required), and `latency64` went from a
 median of 1,148 ns with 8,343 of 10,000 hits over 1 us at bdff0fc to 1,127
@@ -135,6 +147,16 @@ fallback, would halve the UMQ rows to walk and move but not the moves per
 entry, so the figures do not point to it as a cure. Compaction that moves
 several entries a cycle, or a store that tolerates holes in scans, would be
 an architecture change. Neither was tried.
+
+## Whole-chip cases
+
+All 22 committed cases pass at 552053c (`sh tests/top/run_case.sh smoke`,
+then `sh tests/top/run_cases.sh`, in the clean clone, Verilator, seed 1).
+`ecc_double_abort` passes, but it does not reach the slot rebuild, because
+the chip's ECC_INJECT register can only flip match-word bits
+(`ecc_inject_word` is tied low in `tm_top`). A descriptor lost with its
+payload slot is covered by the slice unit bench alone (`ecc_double`,
+`ecc_desc_slots`).
 
 ## Checks seen failing
 
