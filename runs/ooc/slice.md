@@ -353,7 +353,9 @@ read enable. The slot rebuild adds two counters and a flag to the slice.
 
 The fcc18eb figures of the two newer cases come from the bench of 5f18d5a
 run on the RTL of 45ea0fa, which equals that of fcc18eb in rtl/slice.
-All 36 cases pass at 5f18d5a, and `planted_faults.sh` catches 11 of 11.
+All 36 cases pass at 5f18d5a under Verilator, the 32 of the subset pass
+under Icarus (`run_slice.py --simulator icarus`), and `planted_faults.sh`
+catches 11 of 11.
 
 ## Not done
 
