@@ -38,17 +38,18 @@ head, about 66 rows, before it reached the first row with a hole. In the
 rate runs that row stays the same (its one hole is never filled), so the
 walk was repeated for every pass.
 
-The extra cycle of every scan hit (141e544) is 0.5 cycles a pair in both
-orders (82.0 to 82.5 on `rate_depth256`), and matches the difference
-between 1f47196 (0.876 M/s, 102.7 cycles) and bdff0fc (0.872 M/s, 103.2
-cycles).
+The extra cycle of every scan hit (141e544) cost 0.5 cycles a pair on
+`rate_depth256` (82.0 to 82.5, as recorded in the slice's out-of-context
+record), which is the difference between 1f47196 (0.876 M/s, 102.7 cycles)
+and bdff0fc (0.872 M/s, 103.2 cycles). It was not measured in the chip's
+order.
 
 ## Fix
 
 A pass now ends by setting the hint to its last target row (or to the
 next source when it freed that target), because every row before it is
-full at that point (91a3c93). The walk of the next pass then starts there
-and takes a cycle or two. A clean hit also reads its descriptor in the
+full at that point (91a3c93). The walk of the next pass then starts there,
+and the UMQ walk falls from 32,868 to 1,557 cycles over the run. A clean hit also reads its descriptor in the
 cycle in which its slot is selected (5f18d5a), which takes two cycles off
 every hit.
 
@@ -59,10 +60,11 @@ every hit.
 
 At 5f18d5a the post pipe spends 12,466 cycles idle with a post offered and
 6,291 waiting to re-scan over the 2,000 pairs, and the UMQ owner 12,264 in
-compaction (6.1 a pair), 1,557 of them walking. About half of the passes still start while the
-post that waits to re-scan protects the row to be freed (its bound row), so
-the pass reads the first row with a hole, stops at the protected row and
-frees nothing, and the next pass reads the same row again. That costs about
+compaction (6.1 a pair), 1,557 of them walking. About half of the passes
+still start while the post that waits to re-scan protects the row to be
+freed (its bound row), so the pass reads the first row with a hole, stops
+at the protected row and frees nothing, and the next pass reads the same
+row again. That costs about
 2 cycles a pair and was left as it is.
 
 ## Whole chip
@@ -71,8 +73,10 @@ The release runs were repeated from a clean clone of 552053c, whose RTL is
 that of 5f18d5a, with `JOBS=3 sh tests/release/run_rates.sh` (testbench
 seed 1, each case's own generator seed). `runs/release/rates.md` is that
 record. The before column is the same script on 45ea0fa, whose RTL equals
-bdff0fc's, in its own build folder, and it repeats the bdff0fc record
-figure for figure.
+bdff0fc's, run in this work tree with its own build folder, and it repeats
+the bdff0fc record figure for figure. The a0c3d52 column has the walk hint,
+the slot rebuild and the scrub count but not the descriptor read of
+5f18d5a.
 
 | `rate4` | 45ea0fa | a0c3d52 | 552053c |
 |---|---|---|---|
