@@ -94,6 +94,17 @@ timing of flushes and stalls is not the same cycle for cycle.
   cycle of their state, so their enables do not wait for the start
   decision (d170d6e).
 
+The placement of the whole-chip run at 45ea0fa (seed 4, before routing,
+`flow/placed_paths.py`) estimates sdram_clk at 106.7 MHz with 85 failing
+endpoints, all from the request queues into the controllers. Its two worst
+paths are the ones the steps above remove: the queue's read-side reset
+synchronizer through the flush into the start decision and the address
+enables (9.37 ns), and the queue's block RAM in row 46 into the
+controller's decoding in row 19 (9.14 ns, 2.73 ns of it one wire). None of
+the twelve core-clock unit pairs with the most failing endpoints involves
+the payload store there. The routing of that run had not finished when
+this was written, so no routed figure of these commits exists.
+
 Every whole-chip case passes at dc1b298 (`tests/top/run_case.sh`, seed 1,
 Verilator, three at a time after the smoke build), each with the same
 completion and payload-check counts as the run of all cases at bdff0fc.
