@@ -134,13 +134,22 @@ The 167 MHz aim is not met: the best commit passes on two seeds of three,
 and the last one on none. From 4308705 on, the worst paths lie inside the
 controller's command state machine, seven LUT levels with 4.2 to 4.4 ns of
 routing, and the same logic moves by up to 8 MHz from one netlist to the
-next (b732079 changed only the FIFO's read pointer). The next step is a
-one-hot command state with the idle decision taken into a register, which
-was not tried. The core side meets 120 MHz on every seed except seed 1 of
+next (b732079 changed only the FIFO's read pointer). Yosys already
+recodes that state machine as one-hot. Taking the idle decision into a
+register would shorten it, but it moves every request start by a cycle
+when the controller waits for work, and it was not tried. The core side meets 120 MHz on every seed except seed 1 of
 b732079, whose path ran from the channel's reset stage through its running
-flag and `down_event` into the return FIFO's take (8.95 ns). The
-controller's own out-of-context run (`make ooc`) and the pin check
-(`make iocheck`) were not repeated on these commits.
+flag and `down_event` into the return FIFO's take (8.95 ns).
+
+The older runs were repeated on the RTL of dc1b298. `make ooc` (seed 1,
+default placer) gives 215.7 MHz for a controller alone and, for the store
+alone, 125.6 MHz on the core clock and 163.1 MHz on sdram_clk, where the
+request queue's block RAM (4.26 ns) feeds the output queue's select into
+`rd_data` (6.13 ns). nextpnr then stops with its timing error, so the
+target fails. A block RAM instantiated with its output register would take
+that path off the fabric. `make iocheck` finds all 112 pins in their I/O cells and the
+copy without `syn_useioff` fails with 108 of 112, as it must. `make
+mutants` catches all 13 planted faults and passes the unchanged copy.
 
 ## Core-side closure
 
