@@ -113,7 +113,9 @@ module sdram_ctrl #(
 
     // executor
     reg  [3:0]  state;
-    reg  [13:0] wait_count;
+    reg  [13:0] powerup_count;
+    reg         powerup_done;
+    reg  [3:0]  wait_count;
     reg         wait_done;
     reg  [2:0]  ras_count;
     reg         init_refresh_second;
@@ -261,8 +263,10 @@ module sdram_ctrl #(
             exec_slot           <= 1'b0;
             busy                <= 1'b0;
             state               <= S_POWERUP;
-            wait_count          <= INIT_CYCLES - 1;
-            wait_done           <= INIT_CYCLES == 1;
+            powerup_count       <= INIT_CYCLES - 1;
+            powerup_done        <= INIT_CYCLES == 1;
+            wait_count          <= 4'd0;
+            wait_done           <= 1'b1;
             ras_count           <= 3'd0;
             init_refresh_second <= 1'b0;
             live                <= 1'b0;
@@ -288,12 +292,17 @@ module sdram_ctrl #(
             elem_last     <= 1'b0;
             refresh_issue <= 1'b0;
 
-            // wait_done is high exactly while wait_count is zero and is
-            // taken a cycle ahead, because every state decides on it. Every
-            // reload below is at least one, so each reload clears it.
+            // The done flags are high exactly while their count is zero and
+            // are taken a cycle ahead, because every state decides on them.
+            // Every reload below is at least one, so each reload clears
+            // wait_done. The long power-up wait has a count of its own, so
+            // the decisions reload only four bits.
+            if (powerup_count != 0)
+                powerup_count <= powerup_count - 1'b1;
+            powerup_done <= powerup_count <= 14'd1;
             if (wait_count != 0)
                 wait_count <= wait_count - 1'b1;
-            wait_done <= wait_count <= 14'd1;
+            wait_done <= wait_count <= 4'd1;
             if (ras_count != 0)
                 ras_count <= ras_count - 1'b1;
 
@@ -359,7 +368,7 @@ module sdram_ctrl #(
 
             case (state)
                 S_POWERUP:
-                    if (wait_done) begin
+                    if (powerup_done) begin
                         cmd          <= CMD_PRECHARGE;
                         wait_count   <= T_RP - 1;
                         wait_done    <= 1'b0;
