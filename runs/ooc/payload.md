@@ -92,7 +92,8 @@ timing of flushes and stalls is not the same cycle for cycle.
 * The read pointer is updated in a block of its own (b732079), and the
   command address, bank and the request under way are loaded in every
   cycle of their state, so their enables do not wait for the start
-  decision (d170d6e).
+  decision (d170d6e). The power-up wait has a count of its own, so the
+  decisions reload four bits of wait instead of fourteen (8113161).
 
 The placement of the whole-chip run at 45ea0fa (seed 4, before routing,
 `flow/placed_paths.py`) estimates sdram_clk at 106.7 MHz with 85 failing
@@ -105,9 +106,10 @@ the twelve core-clock unit pairs with the most failing endpoints involves
 the payload store there. The routing of that run had not finished when
 this was written, so no routed figure of these commits exists.
 
-Every whole-chip case passes at dc1b298 (`tests/top/run_case.sh`, seed 1,
-Verilator, three at a time after the smoke build), each with the same
-completion and payload-check counts as the run of all cases at bdff0fc.
+Every whole-chip case passes at dc1b298 and again at 8113161
+(`tests/top/run_case.sh`, seed 1, Verilator, three at a time after the
+smoke build), each with the same completion counts as the run of all cases
+at bdff0fc.
 burst_r5_outbound_drop, which lost a post with the skid register, gives 200
 of 200 completions.
 
@@ -121,6 +123,7 @@ of 200 completions.
 | start not held by a flush (4308705) | 129.9 | 127.6 | 127.0 | 165.3 | 167.7 | 168.2 | command state (1), queue read data into the output queue (2) |
 | read pointer block (b732079) | 111.7 | 127.4 | 123.8 | 159.6 | 161.9 | 151.5 | command state into the address enables |
 | address loaded in every cycle of its state (d170d6e, also dc1b298) | 131.5 | 132.8 | 125.9 | 155.6 | 161.8 | 164.6 | command state next-state logic |
+| power-up wait with a count of its own (8113161) | 126.0 | 128.2 | 130.6 | 155.0 | 164.6 | 173.4 | refresh timer through the owed count into the command (1) |
 
 Fmax in MHz. The rows between commits are steps of the work tree that the
 named commit contains. Seed 2 of 4308705 ends at the block RAM itself:
@@ -130,8 +133,8 @@ Info:   clk-to-q  4.26  4.26 Source payload.cmd_fifo_a.mem.0.0.DOB13
 Info:      setup  0.00  5.96 Source payload.cmd_fifo_a.rd_data_TRELLIS_FF_Q_30.DI
 ```
 
-The 167 MHz aim is not met: the best commit passes on two seeds of three,
-and the last one on none. From 4308705 on, the worst paths lie inside the
+The 167 MHz aim is not met: the best commits pass on one or two seeds of
+three. From 4308705 on, the worst paths lie inside the
 controller's command state machine, seven LUT levels with 4.2 to 4.4 ns of
 routing, and the same logic moves by up to 8 MHz from one netlist to the
 next (b732079 changed only the FIFO's read pointer). Yosys already
@@ -150,6 +153,8 @@ target fails. A block RAM instantiated with its output register would take
 that path off the fabric. `make iocheck` finds all 112 pins in their I/O cells and the
 copy without `syn_useioff` fails with 108 of 112, as it must. `make
 mutants` catches all 13 planted faults and passes the unchanged copy.
+These three were not repeated on 8113161, whose controller change passed
+`make test-payload` and the whole-chip cases.
 
 ## Core-side closure
 
