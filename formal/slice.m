@@ -12,10 +12,11 @@ const
   TOKEN_LIMIT: 2;
   -- one error per run, single or double
   ERRORS: 1;
-  -- false as built: an arrival whose hit lies within the parked bound but
-  -- cannot commit (completion output busy, refusal list full) is blocked
-  -- and resumes at the parked bound. true resumes at its hit instead.
-  RESUME_AT_HIT: false;
+  -- an arrival whose hit lies within the parked bound but cannot commit
+  -- (completion output busy, refusal list full) is blocked. true, as built,
+  -- resumes it at its hit; false resumes it at the parked bound, which
+  -- skips its own receive.
+  RESUME_AT_HIT: true;
 
 type
   op_t: 0..OPS-1;

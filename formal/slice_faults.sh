@@ -1,6 +1,6 @@
 #!/bin/sh
 # Runs copies of the slice pipeline model with one rule broken each. The
-# copies start from the model with RESUME_AT_HIT true, which passes. Every
+# copies start from the model as built (RESUME_AT_HIT true), which passes. Every
 # copy must stop on a failed property (assertion, invariant, undefined read,
 # deadlock or liveness); a change that does not apply, a copy that passes or
 # one that fails only on a cover makes this script fail.
@@ -17,10 +17,8 @@ fault() {
 import sys
 source, copy, old, new = sys.argv[1:]
 text = open(source).read()
-base = "RESUME_AT_HIT: false;"
-if text.count(base) != 1:
+if text.count("RESUME_AT_HIT: true;") != 1:
     sys.exit(1)
-text = text.replace(base, "RESUME_AT_HIT: true;")
 if text.count(old) != 1:
     sys.exit(1)
 open(copy, "w").write(text.replace(old, new))
@@ -41,7 +39,7 @@ EOF
     fi
 }
 
-fault as_built "RESUME_AT_HIT: true;" "RESUME_AT_HIT: false;"
+fault resume_at_bound "RESUME_AT_HIT: true;" "RESUME_AT_HIT: false;"
 fault miss_does_not_wait "      elsif older_committed(a, POST) then" "      elsif true then"
 fault hint_kept_on_consume \
   "  if hint[q].valid & r != store[q].tail & r != hint[q].row then clear_hint(q); endif;" ""

@@ -18,6 +18,28 @@ cc -O2 -mcx16 -o build/formal/slice_fix build/formal/slice_fix.c -lpthread
 timeout 300 build/formal/slice_fix
 ```
 
+## After the slice fixes (af69333)
+
+Both faults below are fixed in the RTL: a blocked arrival resumes at its own
+hit, and the compaction walk stops at a row that was the tail when its next
+pointer was read. `RESUME_AT_HIT` is now true in `formal/slice.m`, because
+that is the RTL as built, and `make model-slice MODEL_THREADS=6` passes:
+
+| Figure | Value |
+|---|---|
+| states explored | 2,612,909 |
+| rules fired | 9,839,659 |
+| checker time | 277 s, 6 threads, load average about 40 |
+| result | no error found |
+
+`python3 tests/unit/slice/run_model_cases.py` passes 82 of 82 at af69333 and
+the slice testbench 32 of 32 (`tests/unit/slice/run.sh`). The walk race is
+outside the model, so its fix rests on the sweep of
+`walk_past_new_tail_338` to `_418`. The planted-fault copies
+(`formal/slice_faults.sh`) start from this model, and the old resume point
+is now the fault `resume_at_bound`. The runs below were made before the
+fixes, when the model as built had `RESUME_AT_HIT` false.
+
 ## The slice after its timing rework
 
 The model was brought up to the slice RTL of 45ea0fa (the slice of fcc18eb):
