@@ -159,14 +159,21 @@ STRESS_SEEDS ?= 50
 STRESS_FIRST ?= 1
 STRESS_JOBS ?= 3
 
-.PHONY: stress test-stress
+.PHONY: stress test-stress test-stress-loss
 
 stress:
 	sh tests/top/stress.sh --jobs $(STRESS_JOBS) --first $(STRESS_FIRST) --count $(STRESS_SEEDS) $(STRESS_CASES)
 
 # two stress seeds of the two link-cut cases, short enough for CI
 test-stress:
-	sh tests/top/stress.sh --jobs 3 --runs $(BUILD)/stress-ci --count 2 burst_r5_outbound_drop link_drop_mid_message
+	sh tests/top/stress.sh --jobs 3 --runs $(BUILD)/stress-ci --first 2 --count 2 burst_r5_outbound_drop link_drop_mid_message
+
+# the post lost at the outbound cut, on a seed that moves only the clocks;
+# it shares the stress build, so it waits for test-stress
+check-test-stress-loss: check-test-stress
+
+test-stress-loss:
+	sh tests/top/run_case.sh --tag stress --runs $(BUILD)/stress-loss --seed 28 --stress 28 burst_r5_outbound_drop
 
 # Murphi models of the link protocol and the slice pipeline, outside CI; each
 # must finish within five minutes

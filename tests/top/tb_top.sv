@@ -64,7 +64,7 @@ module tb_top;
             // every fourth seed keeps the SDRAM timing of the case
             if (stress % 4 == 0)
                 stall_cycles_max = 0;
-            $display("tb_top: stress %0d: reference offset %0d ps, period %0d ps (%0d ppm), SDRAM stall every %0d ns on average, 1 to %0d cycles",
+            $display("tb_top: stress %0d: reference offset %0d ps, period %0d ps (%0d ppm), SDRAM stall every %0d ns on average, up to %0d cycles (0 is none)",
                      stress, ref_offset_ps, ref_period_ps, (40000 - ref_period_ps) * 25,
                      stall_mean_ns, stall_cycles_max);
             #(ref_offset_ps);
@@ -305,8 +305,8 @@ module tb_top;
                 after = core_resets != 0 && !core_in_reset;
                 read_reg(REG_HIGH_WATERMARK, value);
                 reads = reads + 1;
-                $display("tb_top: core register read %0d across a core reset: 0x%08x at %0t ps, core %0s",
-                         reads, value, $time, after ? "started after the core reset" : "started while the core was in reset");
+                $display("tb_top: core register read %0d across a core reset: 0x%08x at %0t ps, %0s",
+                         reads, value, $time, after ? "started after the reset" : "started during the reset");
                 if (value != HIGH_WATERMARK_RESET && value != LATE_WORD && value != REFUSED_WORD)
                     tb_error("core register read across a core reset", value);
             end
