@@ -20,7 +20,7 @@ runs/top/stress.md.
 
 In every case the port monitors check that no transfer crosses the watched
 point of the domain while it is in reset or in the first cycle after it.
-None fired in any of the 226 stress runs or the 28 cases of this record. The first transfer after a soft reset
+None fired in any stress run or in the 28 cases of this record. The first transfer after a soft reset
 follows about 6,850 rx cycles (46 us) after an rx reset and about 6,590 tx
 cycles (44 us) after a tx reset, which is the time the link takes to train
 again, and 12,522 sdram cycles (100 us) after an sdram reset, which is the
