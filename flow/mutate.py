@@ -238,7 +238,7 @@ def main():
     d.add_argument("paths", nargs="*", default=[])
     r = sub.add_parser("run")
     r.add_argument("--work", default="build/mutants")
-    r.add_argument("--timeout", type=int, default=900)
+    r.add_argument("--timeout", type=int, default=1800, help="seconds of wall time a copy may take")
     r.add_argument("--only", nargs="*")
     r.add_argument("--checks", nargs="*", help="run only the rows caught by these checks")
     r.add_argument("--jobs", type=int, default=os.cpu_count() or 1, help="copies run side by side")
