@@ -23,7 +23,7 @@ all: test
 # lists them. Synthesis is the longest check, so it is started first and the
 # others run beside it. JOBS defaults to every core of the machine
 CHECKS := synth lint test-model test-fifo $(UNIT_TESTS) test-flash test-top pincheck pack mutation mutation-pins \
-    crossings-selftest
+    crossings-selftest test-stress test-stress-cut
 JOBS ?= $(shell nproc)
 
 test:
@@ -194,7 +194,7 @@ STRESS_SEEDS ?= 50
 STRESS_FIRST ?= 1
 STRESS_JOBS ?= 3
 
-.PHONY: stress test-stress test-stress-loss
+.PHONY: stress test-stress test-stress-cut
 
 stress:
 	sh tests/top/stress.sh --jobs $(STRESS_JOBS) --first $(STRESS_FIRST) --count $(STRESS_SEEDS) $(STRESS_CASES)
@@ -203,12 +203,13 @@ stress:
 test-stress:
 	sh tests/top/stress.sh --jobs 3 --runs $(BUILD)/stress-ci --first 2 --count 2 burst_r5_outbound_drop link_drop_mid_message
 
-# the post lost at the outbound cut, on a seed that moves only the clocks;
-# it shares the stress build, so it waits for test-stress
-check-test-stress-loss: check-test-stress
+# the outbound cut on a seed that moves only the clocks, where a post was
+# lost before the inbound fix; it shares the stress build, so it waits for
+# test-stress
+check-test-stress-cut: check-test-stress
 
-test-stress-loss:
-	sh tests/top/run_case.sh --tag stress --runs $(BUILD)/stress-loss --seed 28 --stress 28 burst_r5_outbound_drop
+test-stress-cut:
+	sh tests/top/run_case.sh --tag stress --runs $(BUILD)/stress-cut --seed 28 --stress 28 burst_r5_outbound_drop
 
 # Murphi models of the link protocol and the slice pipeline, outside CI; each
 # must finish within five minutes
