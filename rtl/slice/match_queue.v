@@ -663,6 +663,7 @@ module match_queue #(
     reg [71:0]          inject_mask;
     reg                 inject_target;
     reg                 inject_keep;
+    reg                 inject_any;
     reg                 stuck_valid;
     reg [8:0]           stuck_addr;
     reg [SLOT_BITS-1:0] stuck_lane;
@@ -708,7 +709,7 @@ module match_queue #(
                         && (alloc ? {SLOT_BITS{1'b0}} : fill[SLOT_BITS-1:0]) == stuck_lane;
         m_stuck      <= {state == O_C_MOVE_D, c_target} == stuck_addr
                         && c_packed[SLOT_BITS-1:0] == stuck_lane
-                        && !(append_state == AP_MATCH && append_b && inject_mask != 72'd0);
+                        && !(append_state == AP_MATCH && append_b && inject_any);
         if (inject_valid)
             wb_stuck <= 1'b0;
         else if (state == O_FIXED && fixed_single && !wb_pending)
@@ -1579,6 +1580,7 @@ module match_queue #(
             fill          <= 0;
             count         <= 12'd0;
             inject_mask   <= 72'd0;
+            inject_any    <= 1'b0;
             inject_target <= 1'b0;
             inject_keep   <= 1'b0;
             stuck_valid   <= 1'b0;
@@ -1600,12 +1602,13 @@ module match_queue #(
                 AP_DESC: if (append_b) append_state <= AP_MATCH;
                 AP_MATCH: if (append_b) begin
                     append_state <= AP_SNAP;
-                    if (inject_mask != 72'd0) begin
+                    if (inject_any) begin
                         stuck_valid <= inject_keep;
                         stuck_addr  <= {inject_target, tail};
                         stuck_lane  <= fill[SLOT_BITS-1:0];
                         stuck_mask  <= inject_mask;
                         inject_mask <= 72'd0;
+                        inject_any  <= 1'b0;
                         inject_keep <= 1'b0;
                     end
                 end
@@ -1621,10 +1624,14 @@ module match_queue #(
                 default: append_state <= AP_IDLE;
             endcase
 
-            // a new injection also ends an earlier stuck bit
+            // a new injection also ends an earlier stuck bit. Whether the mask
+            // is non-zero is kept in a flag, because the 72-bit test fed the
+            // grant of the B port and every mask enable across the store
             if (inject_valid) begin
                 inject_mask   <= (append_state == AP_MATCH && append_b ? 72'd0 : inject_mask)
                                  ^ code_bit(inject_bit);
+                inject_any    <= append_state == AP_MATCH && append_b ? |code_bit(inject_bit)
+                                 : |(inject_mask ^ code_bit(inject_bit));
                 inject_target <= inject_word;
                 inject_keep   <= inject_sticky;
                 stuck_valid   <= 1'b0;

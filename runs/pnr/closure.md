@@ -141,3 +141,46 @@ request queue and its controller (15b955d) for the sdram path. That register
 was withdrawn again in bdff0fc, because a whole-chip case lost a post with
 it (runs/top/cases.md), so the sdram path is open.
 `run_b_seed1_units.png` shows this placement by unit.
+
+## Run H: 45ea0fa, four seeds through `make seeds`
+
+`make seeds` in a clean work tree of 45ea0fa, router1, on a machine shared
+with unit runs (load average 25 to 45). Utilisation after placement: 69,365
+of 83,640 TRELLIS_COMB (82 %), 41,267 TRELLIS_FF, 139 DP16KD.
+
+| Seed | core_clk | rx_clk | tx_clk | sdram_clk | ctrl_clk | Routing |
+|---|---|---|---|---|---|---|
+| 1 | 51.7 | 166.9 | 177.5 | 90.6 | 124.1 | 58,153 overused wires left after 7,943 s, not finished |
+| 2 | | | | | | stopped in the static placer's strict legalisation after 30 minutes |
+| 3 | 50.4 | 168.7 | 177.3 | 101.4 | 119.5 | 132,822 left after 3,799 s, stopped |
+| 4 | 57.7 | 158.7 | 166.3 | 110.1 | 116.1 | about 87,000 left after 6,245 s, stopped |
+
+Figures are the placer's estimate in MHz. Router1 cut the overused wires of
+seed 1 by about a fifth every 1,000 s (336,745 at the start, 201,651 at
+1,456 s, 107,740 at 4,136 s, 64,630 at 7,125 s), against 4,521 s for the
+whole route of 0a47e82 at 82 % as well, so no routed figure came from this
+run. Seeds 3 and 4 were stopped to free cores for the runs that followed.
+
+The placed dumps (`flow/placed_paths.py`) name the failing core paths. Most
+are not inside a unit but round trips between units placed far apart:
+
+| Failing endpoints, seed 1 | Path |
+|---|---|
+| 383 | completion builder's `in_busy` (108,45), its ready logic, slice 2's `out_free` and `a_cmp_take` (42,73), back to the builder's intake registers; 4.6, 2.3, 2.0 and 2.9 ns of wire |
+| about 140 per output row | classifier's `dec_slice` (89,47), its decode (51,50), a slice's skid register logic (90,36), back to the classifier's `out_rows` (86,15) |
+| 100 to 165 per slice | the engine's deep ready into the `arrival_in` skid register's enables |
+| worst path, 17.6 to 19.6 ns | each UMQ's error-injection mask: a 72-bit non-zero test across the store into the B port grant and every mask enable |
+| 115 | payload channel B's request state into its return queue |
+
+sdram_clk was led by the request queues' block RAM output into the
+controllers and the other channel's queues (276 endpoints).
+
+Fixes that followed: two stream buffers on every operation and completion
+stream between a slice and the middle band, one beside each end, so that
+valid, data and ready leave and land on flip-flops (d7ff601); the
+injection mask's non-zero test kept as a flag; the SDRAM controller's start
+decision, address loads and power-up counter reworked and the crossing
+FIFO's read into a register of its own (4308705, d170d6e, 8113161,
+98100bf); the transmitter's training request and lock status registered
+twice on core_clk beside their synchronizer (2f499b9).
+`run_h_seed1_units.png` shows seed 1 by unit, in the colours given above.
