@@ -8,7 +8,11 @@ Each row gives a failing case worked through the plan, its severity, the
 change made (the rules are in :doc:`specification` and the figures in
 :doc:`budgets`), and the tests or runs that cover it. Rows R1 to R11 are the
 review's findings. Rows S1 to S6 are further cases found while the
-specification was written.
+specification was written. Rows R12 to R15 come from the review of later
+changes: the SYNC running flag and the LINK held flag, the PAYLOAD admission
+and cut-through CMPL frames, the transmitter's early frame start, the stream
+buffers between the middle band and the slices, the classifier's two buffer
+copies, the crossing FIFO's registered free count and the two slice fixes.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +196,68 @@ specification was written.
        and waits for its acknowledgement, then each side clears its own
        pointer. Only a chip reset clears pointers directly.
      - ``fifo_solo_reset_stale``
+
+   * - R12
+     - :doc:`specification` (Outbound frame selection) says that ``link_tx``
+       starts a frame only when all its beats are in its ring, so it never
+       runs dry, even when the beats of a cut-through frame arrive with
+       gaps. Since the early frame start a frame goes out once its second
+       beat is in the ring. A 4-beat frame whose third beat reaches the
+       transmitter two core cycles late is aborted on the wire, and so is
+       every such frame (16 of 16 at pauses of 2, 3 and 4 cycles). The
+       transmitter before that change sends them all.
+     - minor
+     - None yet. The link layer writes every frame on consecutive cycles
+       today, so no whole-chip case aborts. The sentence should give the
+       rule of :doc:`formats` (Link layer to link transmitter) and the pause the writer
+       may leave, at most one core cycle after the second beat.
+     - ``tests/unit/link/tb_tx_gap.sv``, fails on the specification's
+       claim
+   * - R13
+     - The outbound queueing of the depth-64 budget counts one committed
+       PAYLOAD frame ahead of an expected hit's CMPL. Under the PAYLOAD
+       admission rule, PAYLOAD P1 being read admits PAYLOAD P2 of another
+       match. A CMPL that reaches the completion builder's output just
+       after P2 started waits behind P2 and then P1 on the wire, which is
+       120 ns more. The rated-load figure becomes 955.5 ns with 44.5 ns of
+       margin instead of 835.5 ns and 164.5 ns, and the margin no longer
+       covers the two more CMPL frames that the budget says it covers.
+     - minor
+     - None yet. The budget should count two PAYLOAD frames, the one being
+       read and the one being written, as the specification does.
+     - ``latency64`` (measures the distribution, the bound is a listed
+       miss)
+   * - R14
+     - The table of :doc:`specification` (Sequencing, acknowledgement
+       and replay) says that a CRC error, a frame abort or a full
+       FIFO discard at the receiver makes the link layer send a NAK. The
+       link layer has no input for these events (``tm_top`` takes them to
+       the counters only), and ``formal/link.m`` sends no NAK on a corrupted
+       frame either. The last frame of a burst fails its CRC at the
+       matcher. No later frame shows the gap, so no NAK goes out and the
+       ASIC resends only when its replay timer expires (20 µs in the ASIC
+       model). If an older in-order frame is held in the FIFO meanwhile,
+       the held flag restarts that timer, so the resend comes 20 µs after
+       the classifier stall ends.
+     - minor
+     - None yet. Either the receiver's error pulses request a NAK or the
+       table and the model say that only a gap does.
+     - not covered. The link-layer bench's ``loss`` case passes either
+       way, because later frames show its gaps.
+   * - R15
+     - :doc:`formats` (Link lanes) says that an IDLE, SOF or TRAIN
+       code inside a frame aborts it as if its CRC had failed. The ASIC
+       model drops such a frame without counting it or requesting a NAK.
+       A CMPL frame is aborted by a pause as in R12, and no frame follows
+       within ``replay_timeout`` (2,048 core cycles). The model records
+       nothing, the matcher's timer resends the frame, and the case passes
+       the clean-link check, which counts only the ASIC model's events and
+       so never sees the abort or the matcher's replay.
+     - minor
+     - None yet. The model should count an aborted frame as a CRC error
+       and request a NAK, and the clean-link check should also read the
+       matcher's replay count.
+     - not covered
 
 The requirement's own proof cases that no row above names are covered by
 ``wildcards`` (wildcard source, tag and both), ``link_drop_mid_message``

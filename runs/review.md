@@ -1,0 +1,96 @@
+# Review of the link, outbound and slice changes
+
+The changes merged up to 60e78bb were worked through case by case against
+the specification, the formats chapter and the budgets: the SYNC running
+flag and the LINK held flag, the PAYLOAD admission and cut-through CMPL
+frames, the transmitter's early frame start, the stream buffers between
+the middle band and the slices, the classifier's two buffer copies, the
+crossing FIFO's free count in two register stages and the two slice fixes.
+Four faults were found, all minor, and are rows R12 to R15 of the design
+review chapter. None changes the RTL's behaviour on the cases that run
+today.
+
+## Transmitter pause (R12)
+
+`tests/unit/link/tb_tx_gap.sv` writes 16 CMPL-sized frames of 4 beats for
+each pause of 0 to 4 core cycles between the second and third beat, and
+counts the frames that leave the code register whole and those aborted.
+The specification says such frames are still sent whole.
+
+```
+iverilog -g2012 -Irtl/include -o build/tb_tx_gap.vvp tests/unit/link/tb_tx_gap.sv \
+    rtl/link/link_tx.v rtl/link/link_crc32.v rtl/common/async_fifo.v \
+    rtl/common/sync_bit.v rtl/common/reset_sync.v sim/ecp5/ODDRX2F.v
+vvp -n build/tb_tx_gap.vvp
+```
+
+| Pause, core cycles | 60e78bb sent / aborted | link_tx and async_fifo of b188fe8^ |
+|---|---|---|
+| 0 | 16 / 0 | 16 / 0 |
+| 1 | 16 / 0 | 16 / 0 |
+| 2 | 0 / 16 | 16 / 0 |
+| 3 | 0 / 16 | 16 / 0 |
+| 4 | 0 / 16 | 16 / 0 |
+
+```
+FAIL tx_gap: 3 of 5 pause lengths abort frames on the wire   (60e78bb)
+PASS tx_gap: every frame sent whole                          (b188fe8^)
+```
+
+The link layer pauses inside a frame only while the outbound FIFO reports
+itself full. The ring then holds at least 26 beats ahead of the paused
+frame, so the frame cannot be at the ring's head, and no whole-chip case
+has aborted a frame. The bench stays failing until the specification gives
+the transmitter's rule.
+
+## Worked through without a fault
+
+- Held flag. The flag is set only while the FIFO's head is the frame *E*
+  that is expected next, so every older frame has been acknowledged. A
+  frame lost behind *E* is found by its gap once *E* leaves the FIFO, or by
+  the ASIC's timer once the flag clears. A link loss clears the flag with
+  RUN, and the FIFO is read and discarded outside RUN. With *E* held, the
+  credit limit *E* + 77 admits 78 frames of 13 beats (1,014 beats), and the
+  receiver's room check at SOF (free count of at least 15, itself two
+  entries below the true count) passes for the 78th frame at 1,001 beats
+  used.
+- SYNC running flag. Either end entering RUN first is answered by the
+  other's next SYNC without the flag, an answer is never answered, and a
+  lost answer is repeated after the partner's SYNC period.
+- Cut-through and go-back-N. A cut-through CMPL takes `next_seq` as its
+  number, is committed with it and is skipped by the reader. A NAK or a
+  timer expiry during the frame is taken by the reader after the commit,
+  and the replay starts at `base_seq`, so the frame is resent in order.
+  PAYLOAD frames cannot starve in the link layer, because the completion
+  builder's output queue is in order and nothing enters behind a held
+  PAYLOAD frame.
+- Crossing FIFO free count. At any cycle the registered free count is at
+  least one below the true free space, and full is raised with one write
+  in hand, so no write reaches an unread entry. The receiver's room check,
+  the SDRAM command queue test (`cmd_free` above twice the beats, decided
+  the cycle after the previous request's last word) and the SDRAM return
+  reserve (72 words) all hold.
+- Stream buffers. Every reset stage is driven by `core_rst`, so the buffers
+  at both ends of a stream are cleared together, and a slice has no reset
+  of its own. The slice counts older operations of the other kind by
+  sequence number, so words inside the buffers are counted. The four
+  cycles are in the idle latency path (628.8 ns).
+- EBR. Synthesis of 60e78bb (`make synth`) gives 147 DP16KD of 208, as the
+  budget chapter states (140 planned, plus the slot free lists and the
+  register block).
+
+## What was run
+
+| Run at 60e78bb | Result |
+|---|---|
+| `sh tests/top/run_case.sh smoke` | PASS, 191 completions, 74 s |
+| `make synth` | 147 DP16KD, 55,849 LUT4, 2,276 CCU2C, 48,199 TRELLIS_FF |
+| `sh tests/unit/linklayer/run.sh` | 14 of 14 cases pass |
+| `make test-common` | stream buffer bench passes, 4 of 4 planted faults caught |
+| `tests/unit/link/tb_tx_gap.sv` | FAIL as above |
+
+Rows R14 and R15 were found by reading `rtl/top/tm_top.v`,
+`rtl/linklayer/link_layer.v`, `formal/link.m` and
+`sim/models/asic_link.sv`, and no case covers them. The Murphi models, the
+full-length latency and rate runs and the slice bench were not run, and the
+slice fixes were read against the slice model's record only.
