@@ -240,8 +240,9 @@ copies, the crossing FIFO's registered free count and the two slice fixes.
        the held flag restarts that timer, so the resend comes 20 µs after
        the classifier stall ends.
      - minor
-     - None yet. Either the receiver's error pulses request a NAK or the
-       table and the model say that only a gap does.
+     - None yet. Either the receiver's error pulses request a NAK, as the
+       behavioural link layer of ``tb_link_rtl`` already does, or the table
+       and the model say that only a gap does.
      - not covered. The link-layer bench's ``loss`` case passes either
        way, because later frames show its gaps.
    * - R15
@@ -257,7 +258,7 @@ copies, the crossing FIFO's registered free count and the two slice fixes.
      - None yet. The model should count an aborted frame as a CRC error
        and request a NAK, and the clean-link check should also read the
        matcher's replay count.
-     - not covered
+     - ``tests/top/tb_asic_abort.sv``, fails on the model as it stands
 
 The requirement's own proof cases that no row above names are covered by
 ``wildcards`` (wildcard source, tag and both), ``link_drop_mid_message``

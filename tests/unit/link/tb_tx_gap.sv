@@ -1,9 +1,6 @@
 `timescale 1ps/1ps
 `include "tm_defs.vh"
 
-// A frame whose beats reach link_tx with a pause after the second beat.
-// The specification's outbound frame selection says such a frame is still
-// sent whole, so any abort fails the bench.
 module tb_tx_gap;
     reg core_clk = 0, tx_sclk = 0, tx_eclk = 0;
     reg chip_rst = 1, core_rst = 1, tx_rst = 1;
@@ -69,7 +66,9 @@ module tb_tx_gap;
         tx_rst = 0;
         repeat (100) @(posedge core_clk);
 
-        // CMPL-sized frames of 4 beats, the pause between beats 1 and 2
+        // CMPL-sized frames of 4 beats, the pause between beats 1 and 2.
+        // The specification's outbound frame selection says that such a
+        // frame is still sent whole, so any abort fails.
         for (gap = 0; gap <= 4; gap = gap + 1) begin
             sent_before = sent;
             aborted_before = aborted;

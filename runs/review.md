@@ -43,6 +43,33 @@ frame, so the frame cannot be at the ring's head, and no whole-chip case
 has aborted a frame. The bench stays failing until the specification gives
 the transmitter's rule.
 
+## Aborted frames in the ASIC model (R15)
+
+`tests/top/tb_asic_abort.sv` feeds the ASIC model's frame decoder a CMPL
+frame with a bad CRC and then the same frame aborted by IDLE after two body
+words, and fails unless both are counted as CRC errors and answered by a
+NAK request.
+
+```
+verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+    -Wno-ZERODLY -Irtl/include --top-module tb_asic_abort -Mdir build/asic_abort/obj \
+    -o sim tests/top/tb_asic_abort.sv sim/models/asic_link.sv
+: > build/asic_abort/empty.stim
+build/asic_abort/obj/sim +stim=build/asic_abort/empty.stim +observed=build/asic_abort/observed.txt
+```
+
+| Frame | 60e78bb model, CRC errors / NAK | copy that counts an abort as a CRC error |
+|---|---|---|
+| bad CRC | 0 to 1 / requested | 0 to 1 / requested |
+| aborted by IDLE | 1 to 1 / none | 1 to 2 / requested |
+
+```
+FAIL asic_abort: 1 of 2 bad frames neither counted nor answered by a NAK   (60e78bb)
+PASS asic_abort                                                            (copy)
+```
+
+The copy changed only the last branch of `frame_word` and was not kept.
+
 ## Worked through without a fault
 
 - Held flag. The flag is set only while the FIFO's head is the frame *E*
@@ -88,9 +115,11 @@ the transmitter's rule.
 | `sh tests/unit/linklayer/run.sh` | 14 of 14 cases pass |
 | `make test-common` | stream buffer bench passes, 4 of 4 planted faults caught |
 | `tests/unit/link/tb_tx_gap.sv` | FAIL as above |
+| `tests/top/tb_asic_abort.sv` | FAIL as above |
+| `sh tests/top/run_case.sh` wildcards, burst_r5_outbound_drop, credit_replay | PASS in 24, 35 and 39 s |
 
-Rows R14 and R15 were found by reading `rtl/top/tm_top.v`,
-`rtl/linklayer/link_layer.v`, `formal/link.m` and
-`sim/models/asic_link.sv`, and no case covers them. The Murphi models, the
+Row R14 was found by reading `rtl/top/tm_top.v`,
+`rtl/linklayer/link_layer.v`, `formal/link.m` and `tests/top/tb_link_rtl.sv`,
+and no case covers it. The Murphi models, the
 full-length latency and rate runs and the slice bench were not run, and the
 slice fixes were read against the slice model's record only.
