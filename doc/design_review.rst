@@ -243,8 +243,9 @@ copies, the crossing FIFO's registered free count and the two slice fixes.
      - None yet. Either the receiver's error pulses request a NAK, as the
        behavioural link layer of ``tb_link_rtl`` already does, or the table
        and the model say that only a gap does.
-     - not covered. The link-layer bench's ``loss`` case passes either
-       way, because later frames show its gaps.
+     - ``crc_last_frame`` passes by the ASIC's timer (NAKs sent 0,
+       received 0, timeouts 1) and would pass with a NAK as well, so no
+       check fails on it yet
    * - R15
      - :doc:`formats` (Link lanes) says that an IDLE, SOF or TRAIN
        code inside a frame aborts it as if its CRC had failed. The ASIC

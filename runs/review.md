@@ -70,6 +70,22 @@ PASS asic_abort                                                            (copy
 
 The copy changed only the last branch of `frame_word` and was not kept.
 
+## No NAK on a CRC error (R14)
+
+`tests/cases/crc_last_frame` is written by hand: seven posts, then an
+arrival whose only frame is sent with a bad CRC, and nothing after it. It
+passes, and the ASIC model's summary shows how the frame came back.
+
+```
+# link ups 1, restarts 1, frames sent 8, replayed 1, timeouts 1
+# NAKs sent 0 received 0, CRC errors injected 1, outbound CRC errors 0, duplicates 0
+crc_last_frame (verilator): PASS in 9 s
+```
+
+The matcher sent no NAK, and the ASIC resent the frame when its 20 us
+timer expired. No check fails on this yet, because the clean-link check
+does not apply to a case with events and nothing checks the NAK.
+
 ## Worked through without a fault
 
 - Held flag. The flag is set only while the FIFO's head is the frame *E*
@@ -117,9 +133,9 @@ The copy changed only the last branch of `frame_word` and was not kept.
 | `tests/unit/link/tb_tx_gap.sv` | FAIL as above |
 | `tests/top/tb_asic_abort.sv` | FAIL as above |
 | `sh tests/top/run_case.sh` wildcards, burst_r5_outbound_drop, credit_replay | PASS in 24, 35 and 39 s |
+| `sh tests/top/run_case.sh crc_last_frame` | PASS in 9 s, recovered by the ASIC's timer |
 
 Row R14 was found by reading `rtl/top/tm_top.v`,
-`rtl/linklayer/link_layer.v`, `formal/link.m` and `tests/top/tb_link_rtl.sv`,
-and no case covers it. The Murphi models, the
+`rtl/linklayer/link_layer.v`, `formal/link.m` and `tests/top/tb_link_rtl.sv`. The Murphi models, the
 full-length latency and rate runs and the slice bench were not run, and the
 slice fixes were read against the slice model's record only.
