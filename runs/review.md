@@ -7,7 +7,7 @@ frames, the transmitter's early frame start, the stream buffers between
 the middle band and the slices, the classifier's two buffer copies, the
 crossing FIFO's free count in two register stages and the two slice fixes.
 Four faults were found, all minor, and are rows R12 to R15 of the design
-review chapter. None changes the RTL's behaviour on the cases that run
+review chapter. None of them gives a wrong result in the cases that run
 today.
 
 ## Transmitter pause (R12)
@@ -38,10 +38,28 @@ PASS tx_gap: every frame sent whole                          (b188fe8^)
 ```
 
 The link layer pauses inside a frame only while the outbound FIFO reports
-itself full. The ring then holds at least 26 beats ahead of the paused
-frame, so the frame cannot be at the ring's head, and no whole-chip case
-has aborted a frame. The bench stays failing until the specification gives
-the transmitter's rule.
+itself full, which it does from 30 counted entries, the count seeing
+reads about five core cycles late. At least 24 beats are then ahead of the
+paused frame's first beats, 320 ns on the wire, while the full flag clears
+a few core cycles after the transmitter's next read. No whole-chip case has aborted a frame. The bench
+stays failing until the specification gives the transmitter's rule.
+
+## Two PAYLOAD frames ahead of a CMPL (R13)
+
+The budget's rated-load figure counts one PAYLOAD frame ahead of an
+expected hit's CMPL. The admission test in `link_outbound.v` opens while
+the last frame in the replay buffer is being read, so PAYLOAD P2 is taken
+while P1 is read. The completion builder starts P2 only when no CMPL is
+waiting, so a CMPL that arrives one cycle later goes out behind P2 and P1.
+
+| Part, ns | budget | with a second PAYLOAD frame |
+|---|---|---|
+| path through idle units | 628.8 | 628.8 |
+| outbound queueing | 206.7 | 326.7 |
+| expected hit at depth 64 | 835.5 | 955.5 |
+| margin to 1,000 ns | 164.5 | 44.5 |
+
+This is arithmetic on the budget's own figures and was not measured.
 
 ## Aborted frames in the ASIC model (R15)
 
