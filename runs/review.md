@@ -152,8 +152,11 @@ does not apply to a case with events and nothing checks the NAK.
 | `tests/top/tb_asic_abort.sv` | FAIL as above |
 | `sh tests/top/run_case.sh` wildcards, burst_r5_outbound_drop, credit_replay | PASS in 24, 35 and 39 s |
 | `sh tests/top/run_case.sh crc_last_frame` | PASS in 9 s, recovered by the ASIC's timer |
+| `sh tests/unit/slice/run.sh` | 32 passed, 0 failed, 24 s |
+| `make model-link MODEL_THREADS=3` | no error, 7,791,280 states, 234 s |
 
 Row R14 was found by reading `rtl/top/tm_top.v`,
-`rtl/linklayer/link_layer.v`, `formal/link.m` and `tests/top/tb_link_rtl.sv`. The Murphi models, the
-full-length latency and rate runs and the slice bench were not run, and the
-slice fixes were read against the slice model's record only.
+`rtl/linklayer/link_layer.v`, `formal/link.m` and `tests/top/tb_link_rtl.sv`. The slice model, the
+full-length latency and rate runs, the other whole-chip cases and place and
+route were not run, and the slice fixes were read against the slice model's
+record and the slice bench only.
