@@ -147,7 +147,7 @@ does not apply to a case with events and nothing checks the NAK.
 | `sh tests/top/run_case.sh smoke` | PASS, 191 completions, 74 s |
 | `make synth` | 147 DP16KD, 55,849 LUT4, 2,276 CCU2C, 48,199 TRELLIS_FF |
 | `sh tests/unit/linklayer/run.sh` | 14 of 14 cases pass |
-| `make test-common` | stream buffer bench passes, 4 of 4 planted faults caught |
+| `make test-common` | stream buffer bench passes, 5 of 5 planted faults caught |
 | `tests/unit/link/tb_tx_gap.sv` | FAIL as above |
 | `tests/top/tb_asic_abort.sv` | FAIL as above |
 | `sh tests/top/run_case.sh` wildcards, burst_r5_outbound_drop, credit_replay | PASS in 24, 35 and 39 s |
