@@ -207,10 +207,11 @@ copies, the crossing FIFO's registered free count and the two slice fixes.
        every such frame (16 of 16 at pauses of 2, 3 and 4 cycles). The
        transmitter before that change sends them all.
      - minor
-     - None yet. The link layer writes every frame on consecutive cycles
-       today, so no whole-chip case aborts. The sentence should give the
-       rule of :doc:`formats` (Link layer to link transmitter) and the pause the writer
-       may leave, at most one core cycle after the second beat.
+     - None yet. The link layer pauses inside a frame only on a full
+       outbound FIFO, far behind the ring's head, so no whole-chip case
+       aborts. The sentence should give the rule of :doc:`formats` (Link
+       layer to link transmitter) and the pause the writer may leave, at
+       most one core cycle after the second beat.
      - ``tests/unit/link/tb_tx_gap.sv``, fails on the specification's
        claim
    * - R13
