@@ -127,6 +127,7 @@ module tb_link;
     realtime    wire_time [0:MAX_FRAMES-1];
     realtime    sent_time [0:MAX_FRAMES-1];
     integer     cut_frames = 0;
+    integer     reset_aborts = 0;
     integer     sent = 0;
     reg         skip_next = 1'b0;
     reg         drop_next = 1'b0;
@@ -616,6 +617,7 @@ module tb_link;
         // but none arrives damaged
         reset_from = $realtime - 3000000.0;
         j = discard_events;
+        reset_aborts = abort_events;
         fork
             for (i = 0; i < 30; i = i + 1)
                 send_frame(4'h1 + (i % 4), 6 + (i % 19), body_word(sent, 1));
@@ -631,6 +633,12 @@ module tb_link;
         join
         check(rx_link_up, "a core reset took the link down");
         j = discard_events - j;
+
+        // a frame the flush cuts after its start is aborted on the wire, and
+        // is lost with the reset like the others it cuts
+        reset_aborts = abort_events - reset_aborts;
+        check(reset_aborts <= cut_frames, "a core reset aborted more frames than it cut");
+        abort_injected = abort_injected + reset_aborts;
         k = abort_events;
         for (i = 0; i < 10; i = i + 1)
             send_frame(4'h2, 3 + i, body_word(sent, 1));
@@ -666,7 +674,8 @@ module tb_link;
 
         // results
         check(expect_next == sent || !sent_fifo[sent - 1], "not every frame was accounted for");
-        check(skipped_crc == crc_injected + abort_injected - (abort_events - k), "corrupted frames delivered");
+        check(skipped_crc == crc_injected + abort_injected - (abort_events - k) - reset_aborts,
+              "corrupted frames delivered");
         check(crc_events == crc_injected, "CRC error count differs from errors injected");
         check(abort_events == abort_injected, "abort count differs from frame-lane errors injected");
         check(skipped_stall == discard_events - j, "frames missing in the stall differ from discards");
