@@ -184,3 +184,37 @@ FIFO's read into a register of its own (4308705, d170d6e, 8113161,
 98100bf); the transmitter's training request and lock status registered
 twice on core_clk beside their synchronizer (2f499b9).
 `run_h_seed1_units.png` shows seed 1 by unit, in the colours given above.
+
+## Run I: 60e78bb, stream buffers and the round's other changes
+
+`make pnr-seedN` in a clean work tree of 60e78bb (seeds 1 and 2 with
+router1, 3 and 4 with router2, through the new `ROUTER` variable).
+Utilisation after packing: 73,331 of 83,640 TRELLIS_COMB (87 %), 48,199
+TRELLIS_FF, 147 DP16KD. The stream buffers, the crossing FIFO's output
+queues and the classifier's second payload buffer added about 7,000
+flip-flops and 4,000 combinational cells to run H.
+
+No seed with the floorplan regions legalised. All four entered the static
+placer's strict legalisation of 85,685 cells at 05:02 and were still in it
+an hour later; seeds 2 and 4 were stopped to free cores. Two placements of
+the stream-buffer commits alone stalled at the same step (one for more than
+90 minutes). A HeAP placement with the regions stayed at its third initial
+iteration for more than 25 minutes. The same netlist placed without any
+region (static placer, seed 1) passed legalisation in about 15 minutes:
+
+```
+Info: Max frequency for clock                 '$glbnet$core_clk': 63.06 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock                '$glbnet$sdram_clk': 95.44 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                   '$glbnet$rx_clk': 111.25 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock                   '$glbnet$tx_clk': 160.85 MHz (PASS at 150.01 MHz)
+```
+
+So the region table, not the netlist's size alone, stops the legaliser
+now. In that placement the cross-die groups of run H are gone; the largest
+failing groups are paths inside slices 2 and 3 (703 and 691 endpoints), the
+link layer's outbound reset stage (199), and the classifier's take
+decision (worst path 16.2 ns estimated, about 10 ns of it wire between its
+own cells). rx falls to 111 MHz without the receiver's region. Its routing
+with router2 had not finished when this was written. Which region blocks the
+legaliser, and whether regions that hold only the block RAM rows and the
+pin-side units legalise, is the next step.
