@@ -215,6 +215,9 @@ failing groups are paths inside slices 2 and 3 (703 and 691 endpoints), the
 link layer's outbound reset stage (199), and the classifier's take
 decision (worst path 16.2 ns estimated, about 10 ns of it wire between its
 own cells). rx falls to 111 MHz without the receiver's region. Its routing
-with router2 had not finished when this was written. Which region blocks the
+with router2 had not finished when this was written.
+`run_i_noregion_units.png` shows that placement by unit: without regions
+the slices are not kept in their quadrants (slice 3, blue, takes the upper
+left beside slice 0). Which region blocks the
 legaliser, and whether regions that hold only the block RAM rows and the
 pin-side units legalise, is the next step.
