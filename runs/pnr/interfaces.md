@@ -1,0 +1,93 @@
+# Streams between the middle band and the slices
+
+## Cause
+
+The placements of 45ea0fa (static placer with the floorplan regions, seeds
+1 and 4) estimate core_clk at 51.0 and 56.7 MHz with `flow/placed_paths.py`.
+Besides paths inside units, the largest groups of failing endpoints were
+round trips between units that the floorplan puts far apart:
+
+- The completion builder's ready (`cmp_ready = in_grant & in_done`) ran into
+  the slice's output register logic (`out_free`, `a_cmp_take`) in its
+  quadrant, and from there back into the slice's completion register, whose
+  cells carried the builder's names and were left outside the slice region.
+- The classifier's output-row enables took a decode whose LUTs carried the
+  names of the slices' input skid registers, so the floorplan pulled them into
+  the quadrants. Every row of `out_rows` failed.
+- Inside each slice the engine's ready (`arr_ready`, from the arrival pipe
+  state and the PRQ scan state) enabled all 320 data flip-flops of the
+  `arrival_in` skid register.
+- The training flag went from the link layer's phase decode straight to the
+  transmitter's synchronizer, and its LUT was placed at the transmitter.
+
+```
+  path 14.30 ns                                        (45ea0fa seed 1)
+     0.00  (108,45)   completions.in_beat_TRELLIS_FF_Q_1
+     1.12  (106,49)   completions.in_busy_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_CE_Q_LUT4_Z
+     4.59  (43,49)    slice[2].engine.out_free_LUT4_Z
+     2.29  (42,73)    slice[2].engine.a_cmp_take_LUT4_Z
+     1.98  (42,52)    slice[2].engine.a_cmp_take_LUT4_Z_A_LUT4_A_Z_LUT4_C_1
+     2.91  (51,74)    completions.in_data_LUT4_Z_8_D_LUT4_Z_1_D_LUT4_Z_1_B_TRELLIS_FF_Q_1
+  path 13.80 ns
+     0.00  (89,47)    classify.dec_slice_TRELLIS_FF_Q
+     0.62  (88,48)    classify.dec_arrival_LUT4_A_D_LUT4_D_3_C_LUT4_Z
+     3.22  (51,50)    classify.dec_arrival_LUT4_A_D_LUT4_D_3_C_LUT4_C
+     1.43  (63,50)    classify.hdr_frame_error_LUT4_A_Z_TRELLIS_FF_DI_Q_LUT4_C
+     4.03  (97,35)    slice[1].post_in.out_open_LUT4_Z_D_LUT4_D_1_C_LUT4_B
+     2.91  (86,15)    classify.out_rows[5]_TRELLIS_FF_Q_93
+```
+
+## Change
+
+`stream_buffer` (c0e7704) holds two words in place with a read and a write
+pointer. Its `in_ready` and `out_valid` are flip-flops, and the receiver's
+ready reaches only the pointer and the two flags, never the data registers.
+The output is a two-way multiplexer on the read pointer. The bench
+`tests/unit/common` drives one buffer and a chain of two with random valid
+and ready and checks order, loss, duplication, that a stalled word holds,
+one word a cycle with both sides always ready, and `in_ready` low in reset
+and in the first cycle after it, over three seeds. Each of its five planted
+faults is caught (`make test-common`).
+
+In d7ff601 each operation stream from the classifier to a slice and each
+completion stream from a slice to the builder crosses in two buffers. The
+near buffers of the operation streams (`to_slice[k]`) and the far buffers of
+the completion streams (`from_slice[k]`) carry no `slice[k].` name, so they
+are free of the slice regions, and the buffers inside `slice[k]` replace the
+skid registers. Every crossing is now a flip-flop, the long wire and at most
+one LUT in both directions. The training flag reaches the transmitter from a
+flip-flop. The message stream, the payload writes (handshake register in the
+middle band), the payload reads and the outbound stream join units of the
+middle band and were left as they were.
+
+The expected hit gains three cycles: one on the arrival stream, whose skid
+register had already cost one, and two on the completion stream.
+
+## Results
+
+| Figure | 45ea0fa | d7ff601 / bfcf70b |
+|---|---|---|
+| TRELLIS_COMB after packing | 69,365 (82 %) | 72,058 (86 %) |
+| TRELLIS_FF after packing | 41,267 (49 %) | 47,148 (56 %) |
+| whole-chip cases (Verilator, seed 1) | 22 of 22 (bdff0fc) | 22 of 22 |
+| latency64 min / median / p99 / max, ns | 789 / 1,148 / 2,106 / 12,864 (bdff0fc) | 822 / 1,180 / 1,634 / 12,451 |
+| latency64 message end to CMPL entry, ns | 422 / 556 / 744 / 9,144 (bdff0fc) | 444 / 589 / 789 / 9,811 |
+| latency64 hits above 1 us | 8,343 of 10,000 (bdff0fc) | 9,220 of 10,000 |
+| rate4 posts and arrivals | 3.486 M/s (bdff0fc) | 3.487 M/s |
+
+The RTL of bdff0fc and 45ea0fa is the same. The rate runs were made with
+`tests/release/run_rates.sh latency64 rate4` at bfcf70b (RTL of d7ff601)
+into a separate build folder and record. The median grew by 33 ns, three
+cycles, and the rate is unchanged, so no buffer costs throughput. Both
+latency and rate4 targets are still missed.
+
+## Placement
+
+`make synth` and then `make pnr-seed4` ran at d7ff601 (synthesis 995 s).
+Seed 4 entered the static placer's final legalisation of 84,288 cells 19
+minutes after its start and was still in it 65 minutes later; seed 1,
+started 47 minutes after seed 4 on the same netlist, was in the same step
+after 35 minutes. The two placements of 45ea0fa legalised 77,834 cells and
+wrote their dumps about 47 minutes after their start. No placed estimate of
+d7ff601 exists yet, so the effect of the buffers on core_clk is not
+measured.
