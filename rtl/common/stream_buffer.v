@@ -1,3 +1,6 @@
+// kept as its own module in synthesis, so that every cell of an instance
+// carries the instance name and the floorplan places it with its own end
+(* keep_hierarchy *)
 module stream_buffer #(
     parameter WIDTH = 8
 ) (
