@@ -81,13 +81,64 @@ into a separate build folder and record. The median grew by 33 ns, three
 cycles, and the rate is unchanged, so no buffer costs throughput. Both
 latency and rate4 targets are still missed.
 
+## Names and regions
+
+The floorplan assigns a cell to a region by the start of its name, and most
+cell names are made up by synthesis from a neighbouring net. In the netlist
+of d7ff601 the control flip-flops of the slice-side buffers took names of the
+middle-band buffers (`to_slice[0].post.push_LUT4_Z_C_TRELLIS_FF_Q_...`), and
+the output multiplexers of the middle-band buffers took names of the slice
+side, so part of each crossing was again free to be placed away from its own
+end. The slices' completion registers, which at 45ea0fa carried the builder's
+names and were placed outside the slice regions, now carry the slice's.
+
+In c851247 `stream_buffer` is kept as its own module in synthesis
+(`keep_hierarchy`), so that nextpnr names every cell of a buffer after its
+instance and the floorplan places it with its own end.
+
+The kept-hierarchy netlist packs with nextpnr-ecp5 `--pack-only` (72,473
+TRELLIS_COMB, 47,180 TRELLIS_FF) and passes `flow/pincheck.py`. The
+attribute changes no simulation, so the whole-chip cases were not run again
+on it.
+
+The table counts flip-flop inputs whose cone starts at a flip-flop or block
+RAM of the other side, taking a cell's side from its name as the floorplan
+does (a `slice[k].` cell other than the payload write register is in slice
+k, every other cell in the middle), and the LUT and carry levels on the way.
+It is read from the synthesized netlists with a script that was run by hand
+and is not in the repository. Cells named for the middle are not placed in
+one region, so a crossing counted here is not always long.
+
+| Netlist | middle to slice, all / 3 levels or more / most levels | slice to middle |
+|---|---|---|
+| 45ea0fa | 3,976 / 684 / 9 | 11,806 / 9,507 / 15 |
+| d7ff601 | 7,892 / 1,590 / 9 | 4,786 / 948 / 12 |
+| c851247 (`keep_hierarchy`) | 6,438 / 634 / 9 | 3,855 / 8 / 5 |
+
+Registering the slot frees and the scrub and ECC-injection settings inside
+each slice with plain flip-flops in `tm_top` was tried on top of this (17
+whole-chip cases run, all passing, the rest stopped). Synthesis named those
+flip-flops after the middle band, so the 576 ECC-mask inputs with three
+levels stayed, and the payload write register's output flip-flops took
+`slice[1].engine` and `slice[3].engine` names in that netlist (1,447 slice
+to middle inputs with three levels or more, most into the payload store).
+The change was not kept. Such registers, and `handshake_register`, need the
+same kept hierarchy before their names can be relied on.
+
 ## Placement
 
-`make synth` and then `make pnr-seed4` ran at d7ff601 (synthesis 995 s).
-Seed 4 entered the static placer's final legalisation of 84,288 cells 19
-minutes after its start and was still in it 65 minutes later; seed 1,
-started 47 minutes after seed 4 on the same netlist, was in the same step
-after 35 minutes. The two placements of 45ea0fa legalised 77,834 cells and
-wrote their dumps about 47 minutes after their start. No placed estimate of
-d7ff601 exists yet, so the effect of the buffers on core_clk is not
-measured.
+`make synth` and then `make pnr-seed4` ran at d7ff601 (synthesis 995 s,
+72,058 TRELLIS_COMB after packing). Seed 4 entered the static placer's final
+legalisation of 84,288 cells 19 minutes after its start and was still in it
+about 95 minutes later, when it was stopped. `make pnr-seed1` on the same netlist
+was stopped after 61 minutes, also in the final legalisation. The two
+placements of 45ea0fa legalised 77,834 cells and wrote their dumps about 47
+minutes after their start. The slice regions hold 2,598 to 2,956 cells at
+45ea0fa and 3,984 to 4,560 at d7ff601, mostly the slices' completion
+registers, which now carry slice names, and the buffers' multiplexers. At
+45ea0fa the slice boxes already held 6,000 to 6,400 LUTs in 930 to 960
+tiles (79 to 86 % of the LUT sites of the tiles used).
+
+No placed estimate of d7ff601 or c851247 exists, so the
+effect on core_clk is not measured, and whether the regions or the added
+cells stall the legaliser is not known.
