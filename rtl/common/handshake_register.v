@@ -1,3 +1,6 @@
+// kept as its own module in synthesis, so that its cells carry the
+// instance name and the floorplan places them with the instance
+(* keep_hierarchy *)
 module handshake_register #(
     parameter WIDTH = 8
 ) (

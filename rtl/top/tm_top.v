@@ -345,6 +345,19 @@ module tm_top (
                 .out_valid(in_post_valid), .out_ready(in_post_ready),
                 .out_data({in_post_seq, in_post_match, in_post_handle, in_post_length}));
 
+            // slot frees and register settings land on flip-flops in the slice
+            wire         free_valid, inject_valid, inject_store, inject_sticky, scrub_on;
+            wire [11:0]  free_slot;
+            wire [6:0]   inject_bit;
+            wire [15:0]  scrub_period;
+
+            register_stage #(.WIDTH(40)) settings (
+                .clk(core_clk), .rst(slice_rst),
+                .d({slot_free_valid[s], slot_free_slot, ecc_inject_valid[s], ecc_inject_store, ecc_inject_sticky,
+                    ecc_inject_bit, scrub_enable, scrub_interval}),
+                .q({free_valid, free_slot, inject_valid, inject_store, inject_sticky,
+                    inject_bit, scrub_on, scrub_period}));
+
             wire         out_cmp_valid, out_cmp_ready, out_cmp_unexpected, out_cmp_rendezvous;
             wire [3:0]   out_cmp_status;
             wire [31:0]  out_cmp_handle, out_cmp_msgid, out_cmp_length;
@@ -374,16 +387,16 @@ module tm_top (
                 .cmp_slot(out_cmp_slot),
                 .pw_valid(pw_valid[s]), .pw_ready(pw_ready[s]), .pw_block(pw_block[6*s +: 6]),
                 .pw_slot(pw_slot[12*s +: 12]), .pw_bytes(pw_bytes[9*s +: 9]),
-                .slot_free_valid(slot_free_valid[s]), .slot_free_slot(slot_free_slot),
+                .slot_free_valid(free_valid), .slot_free_slot(free_slot),
                 .ev_post(ev_post[s]), .ev_arrival(ev_arrival[s]),
                 .ev_match_expected(ev_match_expected[s]), .ev_match_unexpected(ev_match_unexpected[s]),
                 .ev_post_refused(ev_post_refused[s]), .ev_ecc_corrected(ev_ecc_corrected[s]),
                 .ev_ecc_double(ev_ecc_double[s]), .ev_compact_row(ev_compact_row[s]),
                 .prq_count(prq_count[12*s +: 12]), .umq_count(umq_count[11*s +: 11]),
                 .prq_free_rows(prq_free_rows[9*s +: 9]), .umq_free_rows(umq_free_rows[9*s +: 9]),
-                .scrub_enable(scrub_enable), .scrub_interval(scrub_interval),
-                .ecc_inject_valid(ecc_inject_valid[s]), .ecc_inject_store(ecc_inject_store),
-                .ecc_inject_word(1'b0), .ecc_inject_bit(ecc_inject_bit), .ecc_inject_sticky(ecc_inject_sticky),
+                .scrub_enable(scrub_on), .scrub_interval(scrub_period),
+                .ecc_inject_valid(inject_valid), .ecc_inject_store(inject_store),
+                .ecc_inject_word(1'b0), .ecc_inject_bit(inject_bit), .ecc_inject_sticky(inject_sticky),
                 .err_valid(slice_err_valid[s]), .err_code(slice_err_code[8*s +: 8]),
                 .err_info(slice_err_info[32*s +: 32]));
 
