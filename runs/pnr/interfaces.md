@@ -114,16 +114,22 @@ one region, so a crossing counted here is not always long.
 | 45ea0fa | 3,976 / 684 / 9 | 11,806 / 9,507 / 15 |
 | d7ff601 | 7,892 / 1,590 / 9 | 4,786 / 948 / 12 |
 | c851247 (`keep_hierarchy`) | 6,438 / 634 / 9 | 3,855 / 8 / 5 |
+| 6160784 (settings stage, kept payload write register) | 5,108 / 0 / 2 | 3,951 / 0 / 2 |
 
-Registering the slot frees and the scrub and ECC-injection settings inside
-each slice with plain flip-flops in `tm_top` was tried on top of this (17
-whole-chip cases run, all passing, the rest stopped). Synthesis named those
-flip-flops after the middle band, so the 576 ECC-mask inputs with three
-levels stayed, and the payload write register's output flip-flops took
-`slice[1].engine` and `slice[3].engine` names in that netlist (1,447 slice
-to middle inputs with three levels or more, most into the payload store).
-The change was not kept. Such registers, and `handshake_register`, need the
-same kept hierarchy before their names can be relied on.
+Registering the slot frees and the scrub and ECC-injection settings with
+plain flip-flops in `tm_top` was tried first (branch
+`wt-iface-settings-registers-experiment`). Synthesis named those flip-flops
+after the middle band, so the 576 ECC-mask inputs with three levels stayed,
+and the payload write register's output flip-flops took `slice[1].engine`
+and `slice[3].engine` names (1,447 slice to middle inputs with three levels
+or more, most into the payload store). In 6160784 the settings go through a
+kept-hierarchy `register_stage` inside each slice (one cycle later than
+before) and `handshake_register` keeps its hierarchy as well. Every counted
+crossing then has at most two levels. The smoke case and four cases that
+exercise ECC injection and payload writes (ecc_stuck_bit, ecc_double_abort,
+ecc_append_single, payload_write_before_read) pass at 6160784, and 17 of the
+22 cases passed with the plain flip-flop version. The other cases, the rate
+runs and synthesis through `make synth` were not repeated at 6160784.
 
 ## Placement
 
