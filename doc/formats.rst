@@ -922,7 +922,8 @@ that finds the stream idle and never costs a cycle at one word a cycle.
 after it. The slice orders its two streams by their sequence numbers, so
 the extra stages change no outcome. The message stream enters the classifier
 through a ``stream_register`` (a skid register whose ready comes from a
-flip-flop). Each slice's payload write request crosses to the
+flip-flop). Slot frees from the builder and the scrub and ECC-injection
+settings reach each slice through one register stage (``register_stage``). Each slice's payload write request crosses to the
 payload store in a handshake register (``handshake_register``), because the slices sit in the
 quadrants and the store in the middle band. The register takes the request
 into a flip-flop, offers it to the store, and raises the slice's
