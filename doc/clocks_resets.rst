@@ -170,12 +170,13 @@ Reset of one domain alone
      - Ports and crossings
    * - rx
      - untouched
-     - link down. Frames committed to the inbound FIFO but not yet read are
-       lost. They were never acknowledged, so the ASIC sends them again
-       after retraining. Sequence numbers, credits, tokens and the replay
-       buffer are kept.
-     - inbound FIFO flushed. No ACK, NAK or SYNC pulse reaches the core
-       while rx is in reset. ``rx_link_up`` is low.
+     - link down. Frames committed to the inbound FIFO stay there and are
+       read by the core as usual, because an rx reset never resets the
+       FIFO's write side. The frame being received is aborted uncommitted
+       and sent again by the ASIC after retraining. Sequence numbers,
+       credits, tokens and the replay buffer are kept.
+     - no ACK, NAK or SYNC pulse reaches the core while rx is in reset.
+       ``rx_link_up`` is low.
    * - tx
      - untouched
      - link down. Frames in the outbound FIFO are lost. They are still in
@@ -215,6 +216,40 @@ After any domain reset the first transfer that a port accepts is a normal
 transfer. A port never accepts a transfer while its own logic or the logic
 behind its crossing is in reset or flushing, and a transfer offered in the
 first cycle after the reset ends waits until the crossing runs again.
+
+The whole-chip cases below pulse each domain reset alone through
+SOFT_RESET with traffic on both links, and port monitors fail any transfer
+that crosses a domain's watched point while it is in reset or in the first
+cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Domain
+     - Alone in mid-traffic
+     - Access in the first cycle after the reset
+   * - rx
+     - ``rx_reset_traffic`` (three resets), ``smoke``
+     - ``rx_reset_traffic``: inbound frames started in the first word after
+       an rx reset ends
+   * - tx
+     - ``tx_reset_traffic`` (three resets), ``smoke``
+     - no tx input can be reached from the pins. ``tx_reset_traffic``
+       reports whether the core offered a frame when the reset ended
+   * - sdram
+     - ``sdram_reset_traffic``, ``sdram_reset_write_burst``,
+       ``sdram_reset_read_burst``, ``smoke``
+     - ``sdram_reset_traffic`` keeps payload requests waiting across each
+       reset
+   * - core
+     - ``core_reset_sync``, ``core_reset_first``
+     - ``core_reset_first`` reads core registers across the reset. The
+       earliest read lands a few hundred ns after it, not in its first cycle
+   * - ctrl
+     - ``ctrl_reset_traffic`` (three resets), ``smoke``
+     - ``ctrl_reset_traffic`` reads ID from the first ctrl cycle after each
+       reset
 
 Crossings
 ---------

@@ -40,8 +40,9 @@ the reference model, the flash image self-test, synthesizes the whole design
 with Yosys, checks the pin plan against the Trellis package database (and
 shows the check rejecting eight broken LPFs), packs the design for the
 device, runs the planted-fault table (`tests/cases/mutations.tsv`, the
-pin-plan rows apart after synthesis) and shows the crossing and timing
-checks rejecting a doctored run. Synthesis starts first and the other checks
+pin-plan rows apart after synthesis), shows the crossing and timing
+checks rejecting a doctored run, and runs two timing-shift stress seeds of
+the two link-cut cases and the outbound cut of stress seed 28. Synthesis starts first and the other checks
 run beside it, `JOBS` at a time (every core by default). Every check runs;
 the closing table gives each check's result and seconds, the wall time and
 the count. A check listed in `tests/known_misses.txt` must still run and
@@ -53,7 +54,8 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models (rumur), five minutes each at most |
 | `make seeds` | place and route on seeds 1 to 4 with the floorplan regions, timing, hold and crossing checks, placed and routed path reports and placement pictures |
-| `make pnr SEED=n` | one seed |
+| `make pnr SEED=n` | one seed (`ROUTER=router2` selects the other router) |
+| `make stress` | the reset, link-cut, credit and overflow cases on `STRESS_SEEDS` timing-shift seeds each (runs/top/stress.md) |
 | `make flash-image` | the routed bitstream packed and checked in the dual-boot flash image |
 | `make release` | every full-size run of a release on a clean checkout, records in `build/release/records` (tests/release/README.rst) |
 | `tests/top/run_cases.sh` | every committed whole-chip case |
@@ -65,62 +67,68 @@ rerun when the content of their inputs changes (`flow/stage.py`).
 ## Status
 
 Figures below come from the runs named in each row, with the commit each
-was made at. The latest full route is at 0a47e82 (runs/pnr/closure.md); the
-release rate runs and the run of all whole-chip cases are at bdff0fc; the
-coverage and the four-state run are at 5a15a54 and have not been repeated on
-the later RTL. CI (`.ci/run` on a clean clone with an empty HOME) at 9ee45c8: 16 checks passed,
-0 failed, in 34 minutes with place and route running beside it; the later
-commits change records, documents, the floorplan regions and the placed-path
-dump, none of which CI runs.
+was made at. The RTL was last changed at c5eecef; the commits after it
+change records, documents and benches that CI does not run. CI (`.ci/run`
+on a clean clone with an empty HOME) at e88f8e6: {CI}. The whole-chip cases
+ran at 6337ddf, the release rate and latency runs and the timing-shift
+stress at 80fd765, whose RTL differs from c5eecef only in the error-injection
+flag of the unexpected store (which no rate, latency or stress case uses).
+No place and route of the current RTL has been routed: the latest full
+route is still 0a47e82 (runs/pnr/closure.md). Coverage, the netlist smoke
+run and the four-state run were not repeated on the current RTL.
 
 ### Met
 
 | Item | Figure | Run, commit |
 |---|---|---|
 | Specification, formats, interface, registers, clocks and resets, pin plan, I/O timing, floorplan, budgets | `doc/` | |
-| Design review table (R1 to R11 of the plan review, S1 to S6 found later) | every serious row names its test or run | `doc/design_review.rst` |
-| Reference model and its unit tests | 52 tests, each seen failing on a broken model copy; 22 generated cases | `make test-model` |
-| Murphi link model | no error, 5,907,855 states, 119 s | `make model`, runs/model/link.md |
-| Murphi slice model | no error, 7,471,002 states, 222 s (ECC by shared correction) | runs/model/slice.md; not run on the slice's timing rework (runs/ooc/slice.md) |
-| Unit benches | all pass, each with its own planted faults caught | `make test-unit`, CI |
-| FIFO single-side reset (`fifo_solo_reset_stale`) | 10 seeds pass; a copy clearing the pointer at once fails | `make test-fifo` |
-| Whole-chip cases against the reference model | 22 of 22 pass | runs/top/cases.md, bdff0fc |
+| Design review table (R1 to R11 of the plan review, S1 to S6 found later, R12 to R15 from the review of this round's changes) | every serious row names its test or run | `doc/design_review.rst`, runs/review.md |
+| Reference model and its unit tests | 52 tests, each seen failing on a broken model copy | `make test-model` |
+| Murphi link model, with the SYNC running flag and the LINK held flag | no error, 7,791,280 states, 275 s | `make model-link`, runs/model/link.md |
+| Murphi slice model, brought up to the slice as built | no error, 2,612,909 states, 277 s; six planted model faults caught (`formal/slice_faults.sh`) | `make model-slice`, runs/model/slice.md, 33b548e |
+| Unit benches | all pass, each with its own planted faults caught; the stream buffer bench new | CI at e88f8e6 |
+| FIFO single-side reset and the crossing FIFO's credit rule | 3 seeds in CI, 10 by hand; copies with a stale count or a pointer cleared at once fail | `make test-fifo` |
+| Whole-chip cases against the reference model | 29 of 29 pass, among them the per-domain reset cases and `crc_last_frame` | runs/top/cases.md, 6337ddf |
+| Post lost at a link restart | fixed at the cause (a frame whose last beat was read as the link left RUN was acknowledged but never staged, 475d83b); the bench case `retrain_last_beat` fails on the old RTL | runs/top/lost_post.md |
+| Timing-shift stress | {STRESS} | `make stress`, runs/top/stress.md, 80fd765 |
+| No replay, time-out or link loss on a clean link | 0 replayed frames in latency64 and stripe_mix (78 each at bdff0fc); the ASIC model fails any case without a link event that shows one | runs/top/clean_link.md |
+| Each clock domain's reset alone in traffic, and an access right after it | rx, tx, sdram, ctrl and core cases with port monitors; the table is in runs/top/resets.md | runs/top/resets.md |
 | Lint (Verilator `-Wall`, unused-signal warnings allowed) | clean | CI |
 | Pin plan against the Trellis database, LVDS A/B sites, VCCIO per bank | 144 ports, eight broken LPFs rejected | `make pincheck` |
-| Fits the device | 68,584 of 83,640 TRELLIS_COMB (82.0 %), 139 of 208 DP16KD, routed | runs/pnr/closure.md, 0a47e82 |
-| Planted faults in CI | 8 active rows caught, 2 shown equivalent, 1 line gone | `tests/cases/mutations.tsv` |
-| Rate on one communicator at depth 256 | 0.816 M posts and 0.816 M arrivals a second (target 0.8) | runs/release/rates.md, bdff0fc |
-| Worst payload mix on the SDRAM | 228.6 MB/s per channel of 350 at 70 %, both channels equal, 3.572 M/s | runs/release/rates.md, bdff0fc |
-| rx_clk, tx_clk and ctrl_clk after routing | 160.5 of 150, 182.7 of 150, 120.3 of 50 MHz; no hold violation reported | runs/pnr/closure.md, 0a47e82 seed 1 |
-| Out of context, a third above the clock | slice 128.6, 123.5, 123.6 MHz (aim 120); link layer 126.0 to 127.6 (120); classifier 134.4 to 138.6 and completion builder 136.2 to 144.5 (120); transmitter 208 to 213 (200) | runs/ooc/: slice fcc18eb, link layer 94d0926, classifier 3c5b235, builder 0a6181d, transmitter as recorded in link.md |
+| Crossing check by a documented list of exemptions | ten doctored inputs rejected, among them the data path the old name rule passed | `make crossings-selftest`, constraints/crossing_exemptions.csv |
+| Planted faults in CI | every active row caught | `tests/cases/mutations.tsv` |
+| Rate on four communicators at depth 256 | 3.776 M posts and 3.776 M arrivals a second, every slice at least 0.943 M (target 3.5 M and 0.875 M), 3.570 M offered | runs/release/rates.md, 80fd765; runs/release/rate_analysis.md |
+| Rate on one communicator at depth 256 | 0.816 M posts and 0.816 M arrivals a second (target 0.8) | runs/release/rates.md, 80fd765 |
+| Worst payload mix on the SDRAM | 228.6 MB/s per channel of 350 at 70 %, both channels equal, 3.571 M/s | runs/release/rates.md, 80fd765 |
+| Rate with hits at random positions (design review R2) | rate4 1.779 M/s (0.443 to 0.447 per slice), rate1 0.447 M/s; reported against no target, because the requirement's rates take the youngest entry | runs/release/rates.md, 80fd765 |
+| Out of context, a third above the clock | slice 121.8, 126.3, 126.2 MHz (aim 120) at 5f18d5a; link layer 123.1, 126.0, 125.9 (120); classifier 131.7, 138.0, 130.8 (120) at 5249f56; link receiver 200.2, 213.5, 201.3 (200) at dc1b298; transmitter 205.3, 200.6, 201.3 (200) at db6ae3a; payload store core side above 120 at 8113161 | runs/ooc/ |
 | Flash image with upgrade, golden image and jump record | `make flash-image`; its check and self-test (six bad images rejected) run in CI | flow/flash_image.py, tests/flash/ |
-| Line coverage of rtl/ | 90.2 % over 18 cases | runs/release/coverage.md, 5a15a54 |
-| Four-state run after reset (Icarus) | no unknown on any control output | runs/release/four_state.md, 5a15a54 |
-| Smoke case on the synthesized netlist | 191 of 191 completions | runs/release/netlist.md, 50c0c5d |
+| CI time | {CITIME} | runs/ci.md |
 
 ### Open (known issues)
 
 | Item | Best figure | Cause and state |
 |---|---|---|
-| core_clk and sdram_clk after routing | core 69.64 MHz of 90 (slack -3.25 ns), sdram 95.57 MHz of 125 (-2.46 ns), 0a47e82 seed 1 | runs/pnr/closure.md: the worst core path ran through the payload store's reset and channel logic across the middle band, the worst sdram path from the request queue's block ram into the controller's decoding. The core path has fixes since (c133979, d7391ed), not yet routed on the final RTL; the placements of run G (c36f7bb) estimate core 59.2 to 63.3 MHz against 49.5 for the placement that routed at 69.6, and their routing had not finished when this was written. The sdram fix (15b955d) was withdrawn, see the next row |
-| A post lost with a skid register in the SDRAM request path | burst_r5_outbound_drop lost one post (199 of 200 completions) at 15b955d to 43b459a | the classifier never numbered the post; the register only shifts SDRAM timing and so where the outbound link cut falls, and the cause is not found. Register withdrawn in bdff0fc, where all 22 cases pass; runs/top/cases.md |
-| Seeds | one seed routed (0a47e82 seed 1); the release needs the committed seed and one of three others to meet every clock | routing takes 75 minutes a seed; the static placer's final legalisation stalled for more than 25 minutes on several seeds (runs/pnr/closure.md) |
-| Crossing bound core_clk to tx_clk | 6.89 ns against the 6.67 ns tx period | runs/pnr/closure.md, 0a47e82 seed 1 |
-| Rate on four communicators at depth 256 | 3.486 M/s (0.872 M per slice) against 3.5 M, bdff0fc; 3.504 M/s (met) at 1f47196 | the slices cap the rate; the skid registers on the operation streams and a cycle a scan hit in the slice came after 1f47196, and which costs the rate was not measured; runs/release/notes.md |
-| Expected hit at depth 64 within 1 us | median 1,148 ns, p99 2,106 ns, 8,343 of 10,000 over, bdff0fc | the slice takes 22 cycles of the 38 at the idle minimum against 16 budgeted, and the link layer queues a CMPL frame 16 cycles at the median; runs/release/latency.md (0a6181d), runs/release/rates.md |
-| Per-operation slice overhead | 82.0 cycles per pair at depth 256 (unit bench), 14 cycles besides the rows against the plan's 8 | runs/ooc/slice.md, runs/release/latency.md |
-| Link receiver out of context | 184.2 to 187.7 MHz against the 200 MHz aim (rx) | limited by the inbound FIFO's free count in `async_fifo`; runs/ooc/link.md |
-| Unit area against the customer's estimates | slice 12,576 TRELLIS_COMB against 10,500 LUTs, link receiver 1,884 LUT4 against 1,500 | estimates are neither floor nor ceiling; recorded per unit in runs/ooc/ |
-| Rate run with random hit positions (design review R2) | not written | the long cases place every match at the youngest entry |
-| Bitstream of the design | not packed | waits for a routed run that meets every clock |
+| Place and route of the current RTL | no placement legalised: the static placer's strict legalisation ran for more than 60 minutes on every seed of 60e78bb (73,331 of 83,640 TRELLIS_COMB, 87 %, 48,199 TRELLIS_FF) and of the stream buffer commits alone; at 45ea0fa (82 %) three seeds placed but router1 left 58,153 overused wires after 7,943 s | runs/pnr/closure.md (runs H and I). The stream buffers added about 7,000 flip-flops; a HeAP run and a run without regions of 60e78bb were started to see which of placer and regions stalls |
+| core_clk and sdram_clk after routing | core 69.64 MHz of 90, sdram 95.57 MHz of 125, 0a47e82 seed 1 (the only route) | placements of 45ea0fa estimate core 50 to 58 MHz; the failing groups were round trips between the slices and the middle band, now cut by stream buffers (d7ff601), and the unexpected store's injection mask (c5eecef); not yet routed |
+| Seeds | one seed routed (0a47e82) | the release needs the committed seed and one of three others to meet every clock |
+| sdram_clk out of context | payload store with both controllers 155.0, 164.6, 173.4 MHz against 167, 8113161 | the controller's command state machine (seven LUT levels); the request queue's block RAM output register is not used because Yosys does not infer it (runs/ooc/payload.md) |
+| Crossing bound core_clk to tx_clk | 6.89 ns against 6.67 ns at 0a47e82 | the path started at the receiver's lock status across the die; it now starts at a register beside the transmitter's synchronizer (2f499b9), not yet routed |
+| Expected hit at depth 64 within 1 us | 649 / 1,016 / 1,197 / 11,990 ns (min, median, p99, max), 5,696 of 10,000 hits over 1 us, runs/release/rates.md at 80fd765 (789 / 1,148 / 2,106 / 12,864 ns and 8,343 over at bdff0fc) | the slice takes 20 cycles on the idle path against 16, the link layer's outbound side and the inbound store-and-forward (the frame is kept whole in the receiver and again in the staging slot) make up the rest; runs/release/latency.md. Cut-through of inbound frames is estimated at 100 ns at the minimum and 240 ns at the median, not attempted. The longest hits (up to 12 us) wait in the core between message end and CMPL entry (9.8 us at most) with no replay on the link; that wait was not traced |
+| Per-operation slice overhead | 81.5 cycles a pair at depth 256 on the unit bench, 11 cycles besides the rows against the plan's 8 | runs/ooc/slice.md |
+| Design review R12 to R15 | `tb_tx_gap` and `tb_asic_abort` fail, `crc_last_frame` recovers by the 20 us timer | a transmitter frame paused two core cycles after its second beat is aborted (the specification still says it is sent whole); a CMPL can wait behind two PAYLOAD frames (955.5 ns budget); the matcher sends no NAK for a receive error; the ASIC model ignores aborted frames. Not fixed, runs/review.md |
+| Unit area against the customer's estimates | slice 12,767 TRELLIS_COMB against 10,500 LUTs, link receiver above 1,500 | estimates are neither floor nor ceiling; runs/ooc/ |
+| Bitstream of the design | not packed | waits for a routed run |
 | Field upgrade (hashed bins) | not started | follows the closure of the shipping image |
-| CI time | 24 to 34 minutes against the 20 aimed at (34 at 43b459a on a machine running place and route beside it) | synthesis takes 11 to 13 minutes and the planted-fault check reruns unit benches |
-| Model limits | link model: one frame in flight per wire; slice model: five operations | both documented in formal/README.rst |
-| Slice: arrival blocked on a busy output resumes past its own receive | `busy_within_park` (tests/unit/slice/run_model_cases.py) stores two arrivals as unexpected while their receives stay posted, 515bf0d; `make model-slice` fails on the same fault, df4cd31 | with an arrival parked, a hit within its bound that meets a full completion output is blocked with its resume point at the parked bound; the RTL is not changed, and resuming at the hit passes the model and the bench in a copy (formal/README.rst, runs/model/slice.md) |
-| Slice: compaction walk follows a stale tail pointer | `walk_past_new_tail_378` (same script) hangs the PRQ owner, 515bf0d | an allocation in the cycle the walk reads the old tail's next pointer; found by reasoning beyond the model's reach, RTL not changed; stopping the walk at a row that was the tail when its pointer was read passes in a copy (formal/README.rst) |
+| Coverage, netlist smoke, four-state run | last at 5a15a54 and 50c0c5d | not repeated on the current RTL |
+| Model limits | link model: one frame in flight per wire; slice model: five operations, one error per run, no compaction trigger | formal/README.rst; the slice's walk race is outside the model and rests on the bench sweep `walk_past_new_tail_338` to `_418` |
 
-Known weaknesses found by reasoning and not yet tested: a descriptor lost to
-a double error leaks its payload slot until a core reset; nextpnr models the
-ECP5 global clock nets with zero delay, so its hold check assumes no clock
-skew; the core reset is used both as an asynchronous and a synchronous reset
-in places (Verilator SYNCASYNCNET, waived in lint).
+Known weaknesses found by reasoning and not yet tested: lost payload slots
+return only when a slice's unexpected store empties, so under sustained
+traffic a ninth lost descriptor can still hold an arrival; nextpnr models
+the ECP5 global clock nets with zero delay, so its hold check assumes no
+clock skew; the core reset is used both as an asynchronous and a
+synchronous reset in places (Verilator SYNCASYNCNET, waived in lint); the
+outbound side of the link layer takes 23.9 core cycles a match with a
+65-byte payload since the PAYLOAD admission rule, 3.76 M/s against the 3.5 M
+needed (runs/review.md).
