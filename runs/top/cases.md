@@ -1,46 +1,47 @@
 # Whole-chip cases
 
-## At commit 6337ddf
+## At commit e682e66
 
 Every committed case (29) was run on `tm_top` with Verilator 5.046 through
 `tests/top/run_case.sh <case>` (seed 1, no stress), from a clean clone of
-6337ddf, three cases at a time on a machine loaded with place and route and
-the release runs. All 29 pass. Times are the simulation's wall time without
+e682e66, three cases at a time on a machine loaded with place and route and
+the release runs. All 29 pass, as they did at 6337ddf before the last
+interface commits. Times are the simulation's wall time without
 the build. `core_reset_first` expects fewer completions than operations,
 because the operations outstanding at its core reset fail as the
 expectation allows.
 
 | Case | Result | Time (s) | Checker |
 |---|---|---|---|
-| burst_r5_outbound_drop | PASS | 72 | PASS: 200 completions expected, 200 observed, 200 payload checks |
-| collide_ap | PASS | 42 | PASS: 266 completions expected, 266 observed, 217 payload checks |
+| burst_r5_outbound_drop | PASS | 68 | PASS: 200 completions expected, 200 observed, 200 payload checks |
+| collide_ap | PASS | 34 | PASS: 266 completions expected, 266 observed, 217 payload checks |
 | collide_apa | PASS | 62 | PASS: 532 completions expected, 532 observed, 416 payload checks |
-| collide_pa | PASS | 33 | PASS: 266 completions expected, 266 observed, 203 payload checks |
-| collide_pap | PASS | 45 | PASS: 532 completions expected, 532 observed, 440 payload checks |
-| core_reset_first | PASS | 49 | PASS: 102 completions expected, 92 observed, 69 payload checks |
-| core_reset_sync | PASS | 56 | PASS: 155 completions expected, 155 observed, 121 payload checks |
-| crc_last_frame | PASS | 20 | PASS: 1 completions expected, 1 observed, 0 payload checks |
-| credit_replay | PASS | 78 | PASS: 150 completions expected, 150 observed, 150 payload checks |
-| ctrl_reset_traffic | PASS | 41 | PASS: 195 completions expected, 195 observed, 180 payload checks |
-| ecc_append_single | PASS | 224 | PASS: 96 completions expected, 96 observed, 84 payload checks |
-| ecc_double_abort | PASS | 198 | PASS: 30 completions expected, 30 observed, 18 payload checks |
-| ecc_stuck_bit | PASS | 42 | PASS: 333 completions expected, 333 observed, 158 payload checks |
-| fragment_prq | PASS | 236 | PASS: 1531 completions expected, 1531 observed, 983 payload checks |
-| fragment_umq | PASS | 312 | PASS: 1968 completions expected, 1968 observed, 985 payload checks |
-| link_drop_mid_message | PASS | 78 | PASS: 88 completions expected, 88 observed, 73 payload checks |
-| mixed_burst_drain | PASS | 31 | PASS: 96 completions expected, 96 observed, 88 payload checks |
-| park_latency | PASS | 21 | PASS: 200 completions expected, 200 observed, 177 payload checks |
-| payload_write_before_read | PASS | 37 | PASS: 240 completions expected, 240 observed, 240 payload checks |
-| prq_full_refused | PASS | 236 | PASS: 2092 completions expected, 2092 observed, 1660 payload checks |
-| refresh_stall | PASS | 31 | PASS: 96 completions expected, 96 observed, 96 payload checks |
-| rx_reset_traffic | PASS | 79 | PASS: 195 completions expected, 195 observed, 169 payload checks |
-| sdram_reset_read_burst | PASS | 47 | PASS: 96 completions expected, 96 observed, 96 payload checks |
-| sdram_reset_traffic | PASS | 59 | PASS: 190 completions expected, 190 observed, 174 payload checks |
-| sdram_reset_write_burst | PASS | 36 | PASS: 96 completions expected, 96 observed, 96 payload checks |
-| smoke | PASS | 79 | PASS: 191 completions expected, 191 observed, 155 payload checks |
-| tx_reset_traffic | PASS | 59 | PASS: 189 completions expected, 189 observed, 172 payload checks |
-| umq_full_rendezvous | PASS | 158 | PASS: 1442 completions expected, 1442 observed, 866 payload checks |
-| wildcards | PASS | 30 | PASS: 791 completions expected, 791 observed, 466 payload checks |
+| collide_pa | PASS | 28 | PASS: 266 completions expected, 266 observed, 203 payload checks |
+| collide_pap | PASS | 53 | PASS: 532 completions expected, 532 observed, 440 payload checks |
+| core_reset_first | PASS | 51 | PASS: 102 completions expected, 92 observed, 69 payload checks |
+| core_reset_sync | PASS | 62 | PASS: 155 completions expected, 155 observed, 121 payload checks |
+| crc_last_frame | PASS | 13 | PASS: 1 completions expected, 1 observed, 0 payload checks |
+| credit_replay | PASS | 85 | PASS: 150 completions expected, 150 observed, 150 payload checks |
+| ctrl_reset_traffic | PASS | 48 | PASS: 195 completions expected, 195 observed, 180 payload checks |
+| ecc_append_single | PASS | 286 | PASS: 96 completions expected, 96 observed, 84 payload checks |
+| ecc_double_abort | PASS | 263 | PASS: 30 completions expected, 30 observed, 18 payload checks |
+| ecc_stuck_bit | PASS | 62 | PASS: 333 completions expected, 333 observed, 158 payload checks |
+| fragment_prq | PASS | 277 | PASS: 1531 completions expected, 1531 observed, 983 payload checks |
+| fragment_umq | PASS | 375 | PASS: 1968 completions expected, 1968 observed, 985 payload checks |
+| link_drop_mid_message | PASS | 94 | PASS: 88 completions expected, 88 observed, 73 payload checks |
+| mixed_burst_drain | PASS | 34 | PASS: 96 completions expected, 96 observed, 88 payload checks |
+| park_latency | PASS | 30 | PASS: 200 completions expected, 200 observed, 177 payload checks |
+| payload_write_before_read | PASS | 35 | PASS: 240 completions expected, 240 observed, 240 payload checks |
+| prq_full_refused | PASS | 303 | PASS: 2092 completions expected, 2092 observed, 1660 payload checks |
+| refresh_stall | PASS | 44 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| rx_reset_traffic | PASS | 96 | PASS: 195 completions expected, 195 observed, 169 payload checks |
+| sdram_reset_read_burst | PASS | 59 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| sdram_reset_traffic | PASS | 86 | PASS: 190 completions expected, 190 observed, 174 payload checks |
+| sdram_reset_write_burst | PASS | 55 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| smoke | PASS | 141 | PASS: 191 completions expected, 191 observed, 155 payload checks |
+| tx_reset_traffic | PASS | 91 | PASS: 189 completions expected, 189 observed, 172 payload checks |
+| umq_full_rendezvous | PASS | 226 | PASS: 1442 completions expected, 1442 observed, 866 payload checks |
+| wildcards | PASS | 56 | PASS: 791 completions expected, 791 observed, 466 payload checks |
 
 Since bdff0fc the cases gained the per-domain reset cases of
 runs/top/resets.md (`core_reset_first`, `ctrl_reset_traffic`,
