@@ -215,7 +215,9 @@ failing groups are paths inside slices 2 and 3 (703 and 691 endpoints), the
 link layer's outbound reset stage (199), and the classifier's take
 decision (worst path 16.2 ns estimated, about 10 ns of it wire between its
 own cells). rx falls to 111 MHz without the receiver's region. Its routing
-with router2 had not finished when this was written.
+with router2 did not converge: the overused wires rose from 70,832 at
+iteration 5 to 87,722 at iteration 9, and it had not finished when this
+was written.
 `run_i_noregion_units.png` shows that placement by unit: without regions
 the slices are not kept in their quadrants (slice 3, blue, takes the upper
 left beside slice 0). Which region blocks the
