@@ -67,15 +67,19 @@ rerun when the content of their inputs changes (`flow/stage.py`).
 ## Status
 
 Figures below come from the runs named in each row, with the commit each
-was made at. The RTL was last changed at c5eecef; the commits after it
-change records, documents and benches that CI does not run. CI (`.ci/run`
-on a clean clone with an empty HOME) at e88f8e6: {CI}. The whole-chip cases
-ran at 6337ddf, the release rate and latency runs and the timing-shift
-stress at 80fd765, whose RTL differs from c5eecef only in the error-injection
-flag of the unexpected store (which no rate, latency or stress case uses).
-No place and route of the current RTL has been routed: the latest full
-route is still 0a47e82 (runs/pnr/closure.md). Coverage, the netlist smoke
-run and the four-state run were not repeated on the current RTL.
+was made at. The RTL was last changed at e682e66, and CI (`.ci/run` on a
+clean clone with an empty HOME) passed there: 21 checks, 0 failed, in
+28 min 54 s on a machine loaded with place and route and release runs
+(runs/ci.md). The commits after it change records and documents only. The
+whole-chip cases, the release rate and latency runs, coverage and the
+four-state run are at e682e66, each from a clean clone. The timing-shift
+stress and the second-seed rate runs are at 80fd765, whose RTL differs from
+e682e66 in the error-injection flag of the unexpected store and in the
+register stages of the interface commits, which gave the same rate and
+latency figures to the nanosecond at both commits. No place and route of
+the current RTL has been routed; the latest full route is still 0a47e82
+(runs/pnr/closure.md). The smoke case passes on the synthesized netlist of
+e682e66 (runs/release/netlist.md).
 
 ### Met
 
@@ -86,41 +90,43 @@ run and the four-state run were not repeated on the current RTL.
 | Reference model and its unit tests | 52 tests, each seen failing on a broken model copy | `make test-model` |
 | Murphi link model, with the SYNC running flag and the LINK held flag | no error, 7,791,280 states, 275 s | `make model-link`, runs/model/link.md |
 | Murphi slice model, brought up to the slice as built | no error, 2,612,909 states, 277 s; six planted model faults caught (`formal/slice_faults.sh`) | `make model-slice`, runs/model/slice.md, 33b548e |
-| Unit benches | all pass, each with its own planted faults caught; the stream buffer bench new | CI at e88f8e6 |
+| Unit benches | all pass, each with its own planted faults caught; the stream buffer bench new | CI at e682e66 |
 | FIFO single-side reset and the crossing FIFO's credit rule | 3 seeds in CI, 10 by hand; copies with a stale count or a pointer cleared at once fail | `make test-fifo` |
-| Whole-chip cases against the reference model | 29 of 29 pass, among them the per-domain reset cases and `crc_last_frame` | runs/top/cases.md, 6337ddf |
+| Whole-chip cases against the reference model | 29 of 29 pass, among them the per-domain reset cases and `crc_last_frame` | runs/top/cases.md, e682e66 |
 | Post lost at a link restart | fixed at the cause (a frame whose last beat was read as the link left RUN was acknowledged but never staged, 475d83b); the bench case `retrain_last_beat` fails on the old RTL | runs/top/lost_post.md |
-| Timing-shift stress | {STRESS} | `make stress`, runs/top/stress.md, 80fd765 |
+| Timing-shift stress | the six link-cut, link-reset and retrain cases on 50 seeds each, 300 of 300 pass with no replay time-out; ten reset, overflow, refresh and mixed cases on 10 seeds each, 100 of 100 pass; at bdff0fc burst_r5_outbound_drop had lost a post on 9 of 80 seeds | `make stress`, runs/top/stress.md, 80fd765 |
 | No replay, time-out or link loss on a clean link | 0 replayed frames in latency64 and stripe_mix (78 each at bdff0fc); the ASIC model fails any case without a link event that shows one | runs/top/clean_link.md |
 | Each clock domain's reset alone in traffic, and an access right after it | rx, tx, sdram, ctrl and core cases with port monitors; the table is in runs/top/resets.md | runs/top/resets.md |
 | Lint (Verilator `-Wall`, unused-signal warnings allowed) | clean | CI |
 | Pin plan against the Trellis database, LVDS A/B sites, VCCIO per bank | 144 ports, eight broken LPFs rejected | `make pincheck` |
 | Crossing check by a documented list of exemptions | ten doctored inputs rejected, among them the data path the old name rule passed | `make crossings-selftest`, constraints/crossing_exemptions.csv |
 | Planted faults in CI | every active row caught | `tests/cases/mutations.tsv` |
-| Rate on four communicators at depth 256 | 3.776 M posts and 3.776 M arrivals a second, every slice at least 0.943 M (target 3.5 M and 0.875 M), 3.570 M offered | runs/release/rates.md, 80fd765; runs/release/rate_analysis.md |
-| Rate on one communicator at depth 256 | 0.816 M posts and 0.816 M arrivals a second (target 0.8) | runs/release/rates.md, 80fd765 |
-| Worst payload mix on the SDRAM | 228.6 MB/s per channel of 350 at 70 %, both channels equal, 3.571 M/s | runs/release/rates.md, 80fd765 |
-| Rate with hits at random positions (design review R2) | rate4 1.779 M/s (0.443 to 0.447 per slice), rate1 0.447 M/s; reported against no target, because the requirement's rates take the youngest entry | runs/release/rates.md, 80fd765 |
+| Rate on four communicators at depth 256 | 3.776 M posts and 3.776 M arrivals a second, every slice at least 0.943 M (target 3.5 M and 0.875 M), 3.570 M offered | runs/release/rates.md, e682e66; runs/release/rates_seed2.md (testbench and generator seed 2: 3.774 M/s, every slice at least 0.942 M), 80fd765; runs/release/rate_analysis.md |
+| Rate on one communicator at depth 256 | 0.816 M posts and 0.816 M arrivals a second (target 0.8), also on seed 2 | runs/release/rates.md, e682e66; runs/release/rates_seed2.md, 80fd765 |
+| Worst payload mix on the SDRAM | 228.6 MB/s per channel of 350 at 70 %, both channels equal, 3.571 M/s | runs/release/rates.md, e682e66 |
+| Rate with hits at random positions (design review R2) | rate4 1.779 M/s (0.443 to 0.447 per slice), rate1 0.447 M/s; reported against no target, because the requirement's rates take the youngest entry | runs/release/rates.md, e682e66 |
 | Out of context, a third above the clock | slice 121.8, 126.3, 126.2 MHz (aim 120) at 5f18d5a; link layer 123.1, 126.0, 125.9 (120); classifier 131.7, 138.0, 130.8 (120) at 5249f56; link receiver 200.2, 213.5, 201.3 (200) at dc1b298; transmitter 205.3, 200.6, 201.3 (200) at db6ae3a; payload store core side above 120 at 8113161 | runs/ooc/ |
 | Flash image with upgrade, golden image and jump record | `make flash-image`; its check and self-test (six bad images rejected) run in CI | flow/flash_image.py, tests/flash/ |
-| CI time | {CITIME} | runs/ci.md |
+| Line coverage of rtl/ | 90.4 % over the 29 cases (control 75.4 %) | runs/release/coverage.md, e682e66 |
+| Four-state run after reset (Icarus) | no unknown on any output | runs/release/four_state.md, e682e66 |
+| Smoke case on the synthesized netlist | 191 of 191 completions | runs/release/netlist.md, e682e66 |
 
 ### Open (known issues)
 
 | Item | Best figure | Cause and state |
 |---|---|---|
-| Place and route of the current RTL | no placement legalised: the static placer's strict legalisation ran for more than 60 minutes on every seed of 60e78bb (73,331 of 83,640 TRELLIS_COMB, 87 %, 48,199 TRELLIS_FF) and of the stream buffer commits alone; at 45ea0fa (82 %) three seeds placed but router1 left 58,153 overused wires after 7,943 s | runs/pnr/closure.md (runs H and I). The stream buffers added about 7,000 flip-flops; a HeAP run and a run without regions of 60e78bb were started to see which of placer and regions stalls |
+| Place and route of the current RTL | no placement legalised: the static placer's strict legalisation ran for more than 60 minutes on every seed of 60e78bb (73,331 of 83,640 TRELLIS_COMB, 87 %, 48,199 TRELLIS_FF) and of the stream buffer commits alone; at 45ea0fa (82 %) three seeds placed but router1 left 58,153 overused wires after 7,943 s | runs/pnr/closure.md (runs H and I). The same netlist without regions placed in about 15 minutes (static placer, seed 1, core estimated at 63.1 MHz), and HeAP with the regions stayed in its first iterations, so the region table stops the legaliser; which region does is not yet known. Router2 on that placement did not converge (overused wires rose from 70,832 to 87,722 over iterations 5 to 9) |
 | core_clk and sdram_clk after routing | core 69.64 MHz of 90, sdram 95.57 MHz of 125, 0a47e82 seed 1 (the only route) | placements of 45ea0fa estimate core 50 to 58 MHz; the failing groups were round trips between the slices and the middle band, now cut by stream buffers (d7ff601), and the unexpected store's injection mask (c5eecef); not yet routed |
 | Seeds | one seed routed (0a47e82) | the release needs the committed seed and one of three others to meet every clock |
 | sdram_clk out of context | payload store with both controllers 155.0, 164.6, 173.4 MHz against 167, 8113161 | the controller's command state machine (seven LUT levels); the request queue's block RAM output register is not used because Yosys does not infer it (runs/ooc/payload.md) |
 | Crossing bound core_clk to tx_clk | 6.89 ns against 6.67 ns at 0a47e82 | the path started at the receiver's lock status across the die; it now starts at a register beside the transmitter's synchronizer (2f499b9), not yet routed |
-| Expected hit at depth 64 within 1 us | 649 / 1,016 / 1,197 / 11,990 ns (min, median, p99, max), 5,696 of 10,000 hits over 1 us, runs/release/rates.md at 80fd765 (789 / 1,148 / 2,106 / 12,864 ns and 8,343 over at bdff0fc) | the slice takes 20 cycles on the idle path against 16, the link layer's outbound side and the inbound store-and-forward (the frame is kept whole in the receiver and again in the staging slot) make up the rest; runs/release/latency.md. Cut-through of inbound frames is estimated at 100 ns at the minimum and 240 ns at the median, not attempted. The longest hits (up to 12 us) wait in the core between message end and CMPL entry (9.8 us at most) with no replay on the link; that wait was not traced |
+| Expected hit at depth 64 within 1 us | 649 / 1,016 / 1,197 / 11,990 ns (min, median, p99, max), 5,696 of 10,000 hits over 1 us, runs/release/rates.md at e682e66 (789 / 1,148 / 2,106 / 12,864 ns and 8,343 over at bdff0fc) | the slice takes 20 cycles on the idle path against 16, the link layer's outbound side and the inbound store-and-forward (the frame is kept whole in the receiver and again in the staging slot) make up the rest; runs/release/latency.md. Cut-through of inbound frames is estimated at 100 ns at the minimum and 240 ns at the median, not attempted. The longest hits (up to 12 us) wait in the core between message end and CMPL entry (9.8 us at most) with no replay on the link; that wait was not traced |
 | Per-operation slice overhead | 81.5 cycles a pair at depth 256 on the unit bench, 11 cycles besides the rows against the plan's 8 | runs/ooc/slice.md |
 | Design review R12 to R15 | `tb_tx_gap` and `tb_asic_abort` fail, `crc_last_frame` recovers by the 20 us timer | a transmitter frame paused two core cycles after its second beat is aborted (the specification still says it is sent whole); a CMPL can wait behind two PAYLOAD frames (955.5 ns budget); the matcher sends no NAK for a receive error; the ASIC model ignores aborted frames. Not fixed, runs/review.md |
 | Unit area against the customer's estimates | slice 12,767 TRELLIS_COMB against 10,500 LUTs, link receiver above 1,500 | estimates are neither floor nor ceiling; runs/ooc/ |
 | Bitstream of the design | not packed | waits for a routed run |
 | Field upgrade (hashed bins) | not started | follows the closure of the shipping image |
-| Coverage, netlist smoke, four-state run | last at 5a15a54 and 50c0c5d | not repeated on the current RTL |
+| CI time | 28 min 54 s at e682e66 against the 20 aimed at, with place and route and release runs beside it; 15 min 55 s at 81ffde0 before the two stress checks (1,235 s) were added | runs/ci.md; not measured on a quiet machine |
 | Model limits | link model: one frame in flight per wire; slice model: five operations, one error per run, no compaction trigger | formal/README.rst; the slice's walk race is outside the model and rests on the bench sweep `walk_past_new_tail_338` to `_418` |
 
 Known weaknesses found by reasoning and not yet tested: lost payload slots

@@ -14,7 +14,40 @@ stress number equal), two or three runs at a time on a machine shared with
 place-and-route and other simulations. Commits 9bfcfa8 and f2bde85 carry
 the RTL of bdff0fc unchanged and differ from it only in the testbench.
 
-## Runs
+## After the inbound fix (80fd765)
+
+The loss below was found and fixed at its cause in 475d83b: a frame whose
+last beat was read in the cycle the link left RUN was acknowledged but never
+staged (runs/top/lost_post.md). On the merged RTL of 80fd765 (the inbound
+fix, the SDRAM request register put back, the slice fixes of af69333 and the
+stream buffers), `make stress` ran the six cases that cut, reset or
+retrain a link on 50 stress seeds each, four runs at a time, from one work
+tree of 80fd765:
+
+| Case | Seeds | Pass | Frames replayed in all | Replay time-outs |
+|---|---|---|---|---|
+| burst_r5_outbound_drop | 1 to 50 | 50 | 21 | 0 |
+| link_drop_mid_message | 1 to 50 | 50 | 700 | 0 |
+| credit_replay | 1 to 50 | 50 | 9,400 | 0 |
+| core_reset_sync | 1 to 50 | 50 | 0 | 0 |
+| rx_reset_traffic | 1 to 50 | 50 | 1,199 | 0 |
+| tx_reset_traffic | 1 to 50 | 50 | 3,746 | 0 |
+
+Every seed that failed at bdff0fc (burst_r5_outbound_drop 1, 10, 28, 40,
+48, 50, 53, 54 and 73, rx_reset_traffic 1, 2, 6 and 10, tx_reset_traffic 2,
+3 and 5 to 10, smoke 9) and mixed_burst_drain on seeds 1 to 5 passed at
+af69333 as well. Replays come only from the cases' own link events. The
+other ten cases (sdram_reset_write_burst, sdram_reset_read_burst,
+umq_full_rendezvous, prq_full_refused, refresh_stall, smoke,
+sdram_reset_traffic, ctrl_reset_traffic, core_reset_first and
+mixed_burst_drain) ran on stress seeds 1 to 10 each, 100 of 100 pass; 50
+seeds for them did not fit in the session's machine time. `make test-stress-cut` (seed 28, which lost a
+post at bdff0fc) is a CI check since 80fd765, no longer a known miss.
+`runs/top/stress_tables.txt` keeps the tables of the runs at bdff0fc and
+15b955d. The figures of this section come from build/stress/summary.txt of
+that run, which is not committed.
+
+## Runs at bdff0fc and 15b955d
 
 | Commit of the bench | RTL | Cases | Seeds | Result |
 |---|---|---|---|---|
