@@ -8,7 +8,7 @@ env -i HOME=/tmp/emptyhome-X PATH=$PATH TERM=dumb bash .ci/run
 ```
 
 Every run below was made on the project's shared 15-core machine while other
-engineers' simulations and place-and-route runs went on beside it. The load
+simulations and place-and-route runs went on beside it. The load
 average of the machine is given for each run. None of the runs had the
 machine to itself, so the seconds depend on that load as much as on the flow,
 and the same flow on an idle CI machine of this size will be faster.
@@ -19,7 +19,7 @@ and the same flow on an idle CI machine of this size will be faster.
 |---|---|---|---|---|---|
 | A | 45ea0fa | `make -j4 test`, checks at `-j6` in list order, so synthesis waited behind six unit checks; planted faults one copy at a time, with a run of each check on an unchanged copy first | 17 to 45 | 44 min 28 s | 16 passed |
 | B | 1b85e2e | synthesis first, every check side by side (`JOBS` 15), planted faults side by side reusing the unit checks' passes, pin-plan rows apart, ccache | 31 to 44 | stopped after 5 min | test-linklayer failed: credit_exhaustion and reset_with_outstanding gave no result within the bench's 60 s guard per case |
-| C | 812812d | as B, 600 s guard per link layer case | 21 to 44 | ended after 9 min | every process of the run was ended from outside the session (SIGTERM); the five checks done had passed |
+| C | 812812d | as B, 600 s guard per link layer case | 21 to 44 | ended after 9 min | every process of the run was ended by a SIGTERM from outside the run; the five checks done had passed |
 | D | 812812d | as C | 24 to 50 | 30 min 9 s | 17 passed, mutation failed: rows 4 and 11 ran past the 900 s limit of a copy and were reported as survived |
 | E | d5b9908 | as D, every check but synthesis at nice 10, link layer cases side by side, a time-out reported as such | 24 to 43 | 24 min 21 s | 18 passed |
 | F | 94027da | as E, planted-fault copies started at once, awaiting the unit checks' results | 19 to 54 | 16 min 8 s | 17 passed, mutation failed: rows 7 and 11 ran past the 900 s limit of a copy |
