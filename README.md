@@ -69,8 +69,10 @@ rerun when the content of their inputs changes (`flow/stage.py`).
 Figures below come from the runs named in each row, with the commit each
 was made at. The RTL was last changed at e682e66, and CI (`.ci/run` on a
 clean clone with an empty HOME) passed there: 21 checks, 0 failed, in
-28 min 54 s on a machine loaded with place and route and release runs
-(runs/ci.md). The commits after it change records and documents only. The
+28 min 54 s on a machine loaded with place and route and release runs, and
+at 7aed351 (the same RTL and benches) in 8 min 47 s with one place-and-route
+job beside it (runs/ci.md). The commits after 7aed351 change records and
+documents only. The
 whole-chip cases, the release rate and latency runs, coverage and the
 four-state run are at e682e66, each from a clean clone. The timing-shift
 stress and the second-seed rate runs are at 80fd765, whose RTL differs from
@@ -105,11 +107,12 @@ e682e66 (runs/release/netlist.md).
 | Rate on one communicator at depth 256 | 0.816 M posts and 0.816 M arrivals a second (target 0.8), also on seed 2 | runs/release/rates.md, e682e66; runs/release/rates_seed2.md, 80fd765 |
 | Worst payload mix on the SDRAM | 228.6 MB/s per channel of 350 at 70 %, both channels equal, 3.571 M/s | runs/release/rates.md, e682e66 |
 | Rate with hits at random positions (design review R2) | rate4 1.779 M/s (0.443 to 0.447 per slice), rate1 0.447 M/s; reported against no target, because the requirement's rates take the youngest entry | runs/release/rates.md, e682e66 |
-| Out of context, a third above the clock | slice 121.8, 126.3, 126.2 MHz (aim 120) at 5f18d5a; link layer 123.1, 126.0, 125.9 (120); classifier 131.7, 138.0, 130.8 (120) at 5249f56; link receiver 200.2, 213.5, 201.3 (200) at dc1b298; transmitter 205.3, 200.6, 201.3 (200) at db6ae3a; payload store core side above 120 at 8113161 | runs/ooc/ |
+| Out of context, a third above the clock | slice 121.8, 126.3, 126.2 MHz (aim 120) at 5f18d5a; link layer 123.1, 126.0, 125.9 (120) at ab284d7; classifier 131.7, 138.0, 130.8 (120) at 5249f56; link receiver 200.2, 213.5, 201.3 (200) at dc1b298; transmitter 205.3, 200.6, 201.3 (200) at db6ae3a; payload store core side above 120 at 8113161 | runs/ooc/ |
 | Flash image with upgrade, golden image and jump record | `make flash-image`; its check and self-test (six bad images rejected) run in CI | flow/flash_image.py, tests/flash/ |
 | Line coverage of rtl/ | 90.4 % over the 29 cases (control 75.4 %) | runs/release/coverage.md, e682e66 |
 | Four-state run after reset (Icarus) | no unknown on any output | runs/release/four_state.md, e682e66 |
 | Smoke case on the synthesized netlist | 191 of 191 completions | runs/release/netlist.md, e682e66 |
+| CI time (aim 20 minutes) | 8 min 47 s at 7aed351 with one place-and-route job beside it; 28 min 54 s at e682e66 on a loaded machine | runs/ci.md |
 
 ### Open (known issues)
 
@@ -126,7 +129,6 @@ e682e66 (runs/release/netlist.md).
 | Unit area against the customer's estimates | slice 12,767 TRELLIS_COMB against 10,500 LUTs, link receiver above 1,500 | estimates are neither floor nor ceiling; runs/ooc/ |
 | Bitstream of the design | not packed | waits for a routed run |
 | Field upgrade (hashed bins) | not started | follows the closure of the shipping image |
-| CI time | 28 min 54 s at e682e66 against the 20 aimed at, with place and route and release runs beside it; 15 min 55 s at 81ffde0 before the two stress checks (1,235 s) were added | runs/ci.md; not measured on a quiet machine |
 | Model limits | link model: one frame in flight per wire; slice model: five operations, one error per run, no compaction trigger | formal/README.rst; the slice's walk race is outside the model and rests on the bench sweep `walk_past_new_tail_338` to `_418` |
 
 Known weaknesses found by reasoning and not yet tested: lost payload slots

@@ -25,6 +25,7 @@ and the same flow on an idle CI machine of this size will be faster.
 | F | 94027da | as E, planted-fault copies started at once, awaiting the unit checks' results | 19 to 54 | 16 min 8 s | 17 passed, mutation failed: rows 7 and 11 ran past the 900 s limit of a copy |
 | G | 81ffde0 | as F, 1,800 s limit of a copy | 21 to 51 | 15 min 55 s | 18 passed |
 | H | e682e66 | as G, with the stream buffer bench and the two stress checks added (21 checks); place and route, the release rate runs, the timing-shift stress and the whole-chip cases ran beside it | 40 to 50 | 28 min 54 s | 21 passed |
+| I | 7aed351 (RTL of e682e66) | as H, with one place-and-route job beside it | 6 to 12 | 8 min 47 s | 21 passed |
 
 ## Seconds per check
 
@@ -35,38 +36,39 @@ Every check starts at the beginning of `make test` unless a start is given
 (seconds after it). The wall times of the table above also count the
 package installation and the clone's first steps, about 10 s.
 
-| Check | A | D | E | F | G | H |
-|---|---|---|---|---|---|---|
-| synth | 962 (from 142) | 1,759 | 903 | 908 | 773 | 1,281 |
-| lint | 14 | 66 | 123 | 221 | 80 | 178 |
-| test-model | 12 | 57 | 88 | 174 | 58 | 138 |
-| test-fifo | 120 | 218 | 476 | 512 | 369 | 888 |
-| test-slice | 80 | 223 | 579 | 563 | 419 | 794 |
-| test-link | 180 | 443 | 724 | 765 | 589 | 1,238 |
-| test-linklayer | 50 | 190 | 141 | 211 | 87 | 169 |
-| test-payload | 254 (from 17) | 456 | 772 | 821 | 636 | 1,316 |
-| test-classifier | 107 (from 21) | 394 | 667 | 627 | 474 | 1,088 |
-| test-completion | 99 (from 59) | 400 | 684 | 650 | 461 | 957 |
-| test-control | 249 (from 80) | 446 | 753 | 812 | 625 | 1,376 |
-| test-flash | 53 (from 140) | 190 | 379 | 464 | 280 | 525 |
-| test-top | 246 (from 158) | 832 | 1,102 | 938 | 719 | 1,491 |
-| pincheck | 50 (from 1,104) | 36 (from 1,759) | 176 (from 903) | 41 (from 908) | 40 (from 773) | 143 (from 1,281) |
-| pack | 40 (from 1,104) | 25 (from 1,759) | 160 (from 903) | 31 (from 908) | 31 (from 773) | 119 (from 1,281) |
-| mutation | 1,556 (from 1,104), pin-plan rows included | 904 (from 456) | 679 (from 772) | 907 | 945 | 1,722 |
-| mutation-pins | | 6 | 11 | 5 | 6 (from 813) | 10 |
-| crossings-selftest | | 21 | 42 | 75 | 31 | 42 |
-| test-common | | | | | | 133 |
-| test-stress | | | | | | 1,235 |
-| test-stress-cut | | | | | | 42 (from 1,235) |
-| closing table's wall time | | 1,801 | 1,452 | 957 | 946 | 1,723 |
+| Check | A | D | E | F | G | H | I |
+|---|---|---|---|---|---|---|---|
+| synth | 962 (from 142) | 1,759 | 903 | 908 | 773 | 1,281 | 487 |
+| lint | 14 | 66 | 123 | 221 | 80 | 178 | 26 |
+| test-model | 12 | 57 | 88 | 174 | 58 | 138 | 21 |
+| test-fifo | 120 | 218 | 476 | 512 | 369 | 888 | 90 |
+| test-slice | 80 | 223 | 579 | 563 | 419 | 794 | 93 |
+| test-link | 180 | 443 | 724 | 765 | 589 | 1,238 | 133 |
+| test-linklayer | 50 | 190 | 141 | 211 | 87 | 169 | 24 |
+| test-payload | 254 (from 17) | 456 | 772 | 821 | 636 | 1,316 | 138 |
+| test-classifier | 107 (from 21) | 394 | 667 | 627 | 474 | 1,088 | 102 |
+| test-completion | 99 (from 59) | 400 | 684 | 650 | 461 | 957 | 93 |
+| test-control | 249 (from 80) | 446 | 753 | 812 | 625 | 1,376 | 141 |
+| test-flash | 53 (from 140) | 190 | 379 | 464 | 280 | 525 | 64 |
+| test-top | 246 (from 158) | 832 | 1,102 | 938 | 719 | 1,491 | 184 |
+| pincheck | 50 (from 1,104) | 36 (from 1,759) | 176 (from 903) | 41 (from 908) | 40 (from 773) | 143 (from 1,281) | 30 (from 487) |
+| pack | 40 (from 1,104) | 25 (from 1,759) | 160 (from 903) | 31 (from 908) | 31 (from 773) | 119 (from 1,281) | 21 (from 487) |
+| mutation | 1,556 (from 1,104), pin-plan rows included | 904 (from 456) | 679 (from 772) | 907 | 945 | 1,722 | 299 |
+| mutation-pins | | 6 | 11 | 5 | 6 (from 813) | 10 | 4 |
+| crossings-selftest | | 21 | 42 | 75 | 31 | 42 | 8 |
+| test-common | | | | | | 133 | 21 |
+| test-stress | | | | | | 1,235 | 158 |
+| test-stress-cut | | | | | | 42 (from 1,235) | 24 (from 158) |
+| closing table's wall time | | 1,801 | 1,452 | 957 | 946 | 1,723 | 522 |
 
 Run H is the CI of e682e66, the RTL of this landing. The machine ran four
 place-and-route jobs, six release simulations, four stress simulations and
 three whole-chip cases beside it, and every check took about one and a half
 times its seconds in run G. The planted-fault table (1,722 s) and the stress
 check (1,235 s) set the wall time. On a machine without that load the
-20-minute aim was met only in runs F and G, before the stress checks were
-added; this has not been measured again.
+20-minute aim was met in runs F and G, and in run I, the CI of the landing
+commit on a machine running one place-and-route job beside it: 21 checks in
+8 min 47 s, with synthesis (487 s) the longest check.
 
 ## Cause and fix
 
