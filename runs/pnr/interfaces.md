@@ -117,8 +117,7 @@ one region, so a crossing counted here is not always long.
 | 6160784 (settings stage, kept payload write register) | 5,108 / 0 / 2 | 3,951 / 0 / 2 |
 
 Registering the slot frees and the scrub and ECC-injection settings with
-plain flip-flops in `tm_top` was tried first (branch
-`wt-iface-settings-registers-experiment`). Synthesis named those flip-flops
+plain flip-flops in `tm_top` was tried first and not kept. Synthesis named those flip-flops
 after the middle band, so the 576 ECC-mask inputs with three levels stayed,
 and the payload write register's output flip-flops took `slice[1].engine`
 and `slice[3].engine` names (1,447 slice to middle inputs with three levels
