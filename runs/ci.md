@@ -3,7 +3,7 @@
 CI is `.ci/run` on a clean clone with an empty HOME:
 
 ```
-git clone -q <worktree> /tmp/ci-clone-X && cd /tmp/ci-clone-X && mkdir -p ../shared
+git clone -q <worktree> /tmp/ci-clone-X && cd /tmp/ci-clone-X
 env -i HOME=/tmp/emptyhome-X PATH=$PATH TERM=dumb bash .ci/run
 ```
 
