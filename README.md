@@ -118,7 +118,7 @@ e682e66 (runs/release/netlist.md).
 
 | Item | Best figure | Cause and state |
 |---|---|---|
-| Place and route of the current RTL | no placement legalised: the static placer's strict legalisation ran for more than 60 minutes on every seed of 60e78bb (73,331 of 83,640 TRELLIS_COMB, 87 %, 48,199 TRELLIS_FF) and of the stream buffer commits alone; at 45ea0fa (82 %) three seeds placed but router1 left 58,153 overused wires after 7,943 s | runs/pnr/closure.md (runs H and I). The same netlist without regions placed in about 15 minutes (static placer, seed 1, core estimated at 63.1 MHz), and HeAP with the regions stayed in its first iterations, so the region table stops the legaliser; which region does is not yet known. Router2 on that placement did not converge (overused wires rose from 70,832 to 87,722 over iterations 5 to 9) |
+| Place and route of the current RTL | no placement legalised: the static placer's strict legalisation ran for more than 60 minutes on every seed of 60e78bb (73,331 of 83,640 TRELLIS_COMB, 87 %, 48,199 TRELLIS_FF) and of the stream buffer commits alone; at 45ea0fa (82 %) three seeds placed but router1 still left 22,499 overused wires after 14,648 s on seed 1 | runs/pnr/closure.md (runs H and I). The same netlist without regions placed in about 15 minutes (static placer, seed 1, core estimated at 63.1 MHz), and HeAP with the regions stayed in its first iterations, so the region table stops the legaliser; which region does is not yet known. Router2 on that placement did not converge (overused wires rose from 70,832 to 87,722 over iterations 5 to 9) |
 | core_clk and sdram_clk after routing | core 69.64 MHz of 90, sdram 95.57 MHz of 125, 0a47e82 seed 1 (the only route) | placements of 45ea0fa estimate core 50 to 58 MHz; the failing groups were round trips between the slices and the middle band, now cut by stream buffers (d7ff601), and the unexpected store's injection mask (c5eecef); not yet routed |
 | Seeds | one seed routed (0a47e82) | the release needs the committed seed and one of three others to meet every clock |
 | sdram_clk out of context | payload store with both controllers 155.0, 164.6, 173.4 MHz against 167, 8113161 | the controller's command state machine (seven LUT levels); the request queue's block RAM output register is not used because Yosys does not infer it (runs/ooc/payload.md) |

@@ -150,7 +150,7 @@ of 83,640 TRELLIS_COMB (82 %), 41,267 TRELLIS_FF, 139 DP16KD.
 
 | Seed | core_clk | rx_clk | tx_clk | sdram_clk | ctrl_clk | Routing |
 |---|---|---|---|---|---|---|
-| 1 | 51.7 | 166.9 | 177.5 | 90.6 | 124.1 | 58,153 overused wires left after 7,943 s, not finished |
+| 1 | 51.7 | 166.9 | 177.5 | 90.6 | 124.1 | 58,153 overused wires left after 7,943 s, 22,499 after 14,648 s, still routing when this was written |
 | 2 | | | | | | stopped in the static placer's strict legalisation after 30 minutes |
 | 3 | 50.4 | 168.7 | 177.3 | 101.4 | 119.5 | 132,822 left after 3,799 s, stopped |
 | 4 | 57.7 | 158.7 | 166.3 | 110.1 | 116.1 | about 87,000 left after 6,245 s, stopped |
