@@ -141,7 +141,7 @@ module async_fifo #(
             wptr_gray      <= 0;
         end else begin
             // without commit the fill pointer is published with its write
-            wptr_gray <= to_gray(COMMIT == 0 ? wptr_fill + wr_fire : wptr_pub);
+            wptr_gray <= to_gray(COMMIT == 0 ? wptr_written : wptr_pub);
             case (wstate)
                 RUN: begin
                     if (wr_rst_s || rstate_at_w == STOP)
