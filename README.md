@@ -71,8 +71,12 @@ was made at. The RTL was last changed at e682e66, and CI (`.ci/run` on a
 clean clone with an empty HOME) passed there: 21 checks, 0 failed, in
 28 min 54 s on a machine loaded with place and route and release runs, and
 at 7aed351 (the same RTL and benches) in 8 min 47 s with one place-and-route
-job beside it (runs/ci.md). The commits after 7aed351 change records and
-documents only. The
+job beside it (runs/ci.md). 282fe96 then rewrote one line of `async_fifo`
+to the same value (the written fill pointer from its existing register),
+and CI passed again there, 21 checks in 10 min 16 s, with lint, the FIFO,
+link and payload benches and the smoke and burst_r5_outbound_drop cases
+run before it. The commits after 282fe96 change records and documents
+only. The
 whole-chip cases, the release rate and latency runs, coverage and the
 four-state run are at e682e66, each from a clean clone. The timing-shift
 stress and the second-seed rate runs are at 80fd765, whose RTL differs from

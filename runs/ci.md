@@ -26,6 +26,7 @@ and the same flow on an idle CI machine of this size will be faster.
 | G | 81ffde0 | as F, 1,800 s limit of a copy | 21 to 51 | 15 min 55 s | 18 passed |
 | H | e682e66 | as G, with the stream buffer bench and the two stress checks added (21 checks); place and route, the release rate runs, the timing-shift stress and the whole-chip cases ran beside it | 40 to 50 | 28 min 54 s | 21 passed |
 | I | 7aed351 (RTL of e682e66) | as H, with one place-and-route job beside it | 6 to 12 | 8 min 47 s | 21 passed |
+| J | 282fe96 (one line of `async_fifo` rewritten to the same value) | as I | below 12 | 10 min 16 s | 21 passed |
 
 ## Seconds per check
 
