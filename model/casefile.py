@@ -55,6 +55,13 @@ def _event(fields, line):
             raise CaseError("line %d: reset mode %r" % (line, fields[2]))
         if count == 3 and fields[2] == "quiet" and fields[1] != "core":
             raise CaseError("line %d: only a core reset can be quiet" % line)
+    elif name == "write" and count == 3:
+        _hex(fields[1], 16, line, "register address")
+        _hex(fields[2], 32, line, "register value")
+    elif name == "read" and count == 4:
+        _hex(fields[1], 16, line, "register address")
+        _hex(fields[2], 32, line, "register value")
+        _hex(fields[3], 32, line, "register mask")
     elif name == "ecc" and count in (4, 5):
         _dec(fields[1], line, "slice", 0, SLICES - 1)
         if fields[2] not in ("prq", "umq"):

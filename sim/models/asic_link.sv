@@ -37,7 +37,8 @@ module asic_link #(
     localparam integer HASH = 65536;
     localparam integer MAX_OPS = 1 << 18;
 
-    localparam [3:0] HOST_RESET = 4'd1, HOST_ECC = 4'd2, HOST_STALL = 4'd3, HOST_CHECK = 4'd4;
+    localparam [3:0] HOST_RESET = 4'd1, HOST_ECC = 4'd2, HOST_STALL = 4'd3, HOST_ADDRESS = 4'd4,
+                     HOST_MASK = 4'd5, HOST_WRITE = 4'd6, HOST_READ = 4'd7;
 
     // settings
     integer  seed = 1;
@@ -1495,6 +1496,19 @@ module asic_link #(
                         wait_sent;
                         stress_delay;
                         host_call(HOST_STALL, a);
+                    end
+                    8: begin
+                        wait_sent;
+                        stress_delay;
+                        host_call(HOST_ADDRESS, a);
+                        host_call(HOST_WRITE, b);
+                    end
+                    9: begin
+                        wait_sent;
+                        stress_delay;
+                        host_call(HOST_ADDRESS, a);
+                        host_call(HOST_MASK, c);
+                        host_call(HOST_READ, b);
                     end
                     default: $fatal(1, "asic_link: unknown event %0d", code);
                 endcase

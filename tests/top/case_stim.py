@@ -17,7 +17,7 @@ from model.linkframes import op_bodies
 from model.tm_model import slice_of
 
 EVENT_CODES = {"crc": 1, "drop": 2, "outdrop": 3, "reset": 4, "ecc": 5,
-               "wait": 6, "refresh_stall": 7}
+               "wait": 6, "refresh_stall": 7, "write": 8, "read": 9}
 DOMAINS = {"rx": 0, "tx": 1, "sdram": 2, "core": 3, "ctrl": 4}
 RESET_MODES = {"quiet": 1, "busy": 2, "first": 3}
 
@@ -34,6 +34,9 @@ def event_line(fields, quiet_counts):
         value = (int(fields[3]) | store << 8 | int(fields[1]) << 12
                  | int(len(fields) == 5) << 16)
         return "E %x %x 0 0" % (code, value)
+    if name in ("write", "read"):
+        mask = fields[3] if name == "read" else "0x0"
+        return "E %x %x %x %x" % (code, int(fields[1], 16), int(fields[2], 16), int(mask, 16))
     return "E %x %x 0 0" % (code, int(fields[1]))
 
 

@@ -29,7 +29,8 @@ module tb_top;
     localparam [31:0] HIGH_WATERMARK_RESET = 32'd768;
     localparam [31:0] ID_VALUE = 32'h544D0001, LATE_WORD = 32'hDEADBEEF,
                       REFUSED_WORD = 32'hDEADC0DE;
-    localparam [3:0]  HOST_RESET = 4'd1, HOST_ECC = 4'd2, HOST_STALL = 4'd3;
+    localparam [3:0]  HOST_RESET = 4'd1, HOST_ECC = 4'd2, HOST_STALL = 4'd3, HOST_ADDRESS = 4'd4,
+                      HOST_MASK = 4'd5, HOST_WRITE = 4'd6, HOST_READ = 4'd7;
 
     // board
     reg ref_clk_25 = 1'b0;
@@ -415,6 +416,39 @@ module tb_top;
     end
 `endif
 
+    // register accesses of a case; a core register is written again while
+    // STATUS reports the write refused, and read again while the read
+    // returns the LATE or REFUSED value
+    reg [15:0] case_address = 16'd0;
+    reg [31:0] case_mask = 32'd0;
+
+    task automatic case_write(input [31:0] data);
+        begin
+            if (case_address >= 16'h0100)
+                core_write(case_address, data);
+            else
+                write_reg(case_address, data);
+            $display("tb_top: case write 0x%04x := 0x%08x at %0t ps", case_address, data, $time);
+        end
+    endtask
+
+    task automatic case_read(input [31:0] expected);
+        reg [31:0] value;
+        integer tries;
+        begin
+            read_reg(case_address, value);
+            for (tries = 0; tries < 40 && case_address >= 16'h0100
+                            && (value == 32'hDEADBEEF || value == 32'hDEADC0DE); tries = tries + 1) begin
+                #5000000;
+                read_reg(case_address, value);
+            end
+            $display("tb_top: case read 0x%04x = 0x%08x (expected 0x%08x under mask 0x%08x) at %0t ps",
+                     case_address, value, expected, case_mask, $time);
+            if ((value & case_mask) != (expected & case_mask))
+                tb_error("register read differs from the case", value);
+        end
+    endtask
+
     // register events wait for the chip to be out of reset with its PLLs
     // locked, and for the core register bus to be ready
     initial begin : host
@@ -433,6 +467,10 @@ module tb_top;
                 HOST_RESET: soft_reset(host_arg[4:0], host_arg[8]);
                 HOST_ECC: core_write(REG_ECC_INJECT, host_arg);
                 HOST_STALL: refresh_stall(host_arg);
+                HOST_ADDRESS: case_address = host_arg[15:0];
+                HOST_MASK: case_mask = host_arg;
+                HOST_WRITE: case_write(host_arg);
+                HOST_READ: case_read(host_arg);
                 default: tb_error("unknown host request", host_cmd);
             endcase
             host_ack = host_req;
