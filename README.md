@@ -108,7 +108,7 @@ current RTL has been routed; the latest full route is still 0a47e82
 | No replay, time-out or link loss on a clean link | 0 replayed frames in latency64 and stripe_mix (78 each at bdff0fc); the ASIC model fails any case without a link event that shows one | runs/top/clean_link.md |
 | Each clock domain's reset alone in traffic, and an access right after it | rx, tx, sdram, ctrl and core cases with port monitors; the table is in runs/top/resets.md | runs/top/resets.md |
 | Lint (Verilator `-Wall`, unused-signal warnings allowed) | clean | CI |
-| Pin plan against the Trellis database, LVDS A/B sites, VCCIO per bank | 144 ports, eight broken LPFs rejected | `make pincheck` |
+| Pin plan against the Trellis database, LVDS A/B sites, VCCIO per bank | the LPF meets the project's pin plan (not the board's SDRAM placement, see the open items), 144 ports, eight broken LPFs rejected | `make pincheck`, doc/pin_plan.rst |
 | Crossing check by a documented list of exemptions | ten doctored inputs rejected, among them the data path the old name rule passed | `make crossings-selftest`, constraints/crossing_exemptions.csv |
 | Planted faults in CI | every active row caught | `tests/cases/mutations.tsv` |
 | Rate on four communicators at depth 256 | 3.776 M posts and 3.776 M arrivals a second, every slice at least 0.943 M (target 3.5 M and 0.875 M), 3.570 M offered; on testbench and generator seed 2 3.774 M/s, every slice at least 0.942 M | runs/release/rates.md and rates_seed2.md, 8f868f0, clean clone; the same figures at 11ccd3c (runs/release/rates_slice_area.md); runs/release/rate_analysis.md |
@@ -138,6 +138,7 @@ current RTL has been routed; the latest full route is still 0a47e82
 | Unit area against the customer's estimates | slice 11,263 TRELLIS_COMB out of context at 0ba65f2 (12,924 at 998caa7) against 10,500 LUTs, link receiver above 1,500 | estimates are neither floor nor ceiling; runs/ooc/slice_area.md, runs/ooc/ |
 | Bitstream of the design | not packed | waits for a routed run |
 | Field upgrade (hashed bins) | not started | follows the closure of the shipping image |
+| SDRAM channels on the top and bottom edges (board constraint 1) | not met: channel A is placed over banks 7 and 0, channel B over banks 1 and 2, both at the upper corners | the bottom edge of CABGA554 has only bank 4 (14 user pins) besides the configuration bank 8, against 56 pins a channel, and the top edge has 72 pins for the 112 of two channels; doc/pin_plan.rst, SDRAM channels, and design review R7 |
 | NAK recovery and PAYLOAD pacing (design review R17 to R19) | `make test-nak-recovery` and `make test-payload-pacing` fail, listed in `tests/known_misses.txt` | a resent frame that fails its CRC again within the 512-cycle NAK hold-off, and a bad last frame whose go-back copy is discarded for room behind a held inbound FIFO, are resent only by the ASIC's replay timer; the builder starts a PAYLOAD frame with up to 7.67 words owed against the 6 of the formats chapter, 11.1 ns off the depth-64 margin; runs/review.md |
 | Model limits | link model: one frame in flight per wire, one outbound frame at the matcher (so no outbound gap or multi-frame go-back is checked, design review R20); slice model: five operations, one error per run, no compaction trigger | formal/README.rst; the slice's walk race is outside the model and rests on the bench sweep `walk_past_new_tail_338` to `_418` |
 
