@@ -189,10 +189,10 @@ Reset of one domain alone
        every payload written before it as lost, and each match that later
        releases one gets PAYLOAD_LOST.
      - untouched
-     - request, write-data, read-data and done FIFOs of both channels
-       flushed. The payload store keeps every request and its data until
-       the channel reports it done, discards partial read data, and
-       reissues unfinished requests in their original order. ``pw_ready``
+     - command and return FIFOs of both channels flushed. The payload
+       store keeps every request and its data until the channel reports it
+       done, discards partial read data, and reissues unfinished requests
+       in their original order. ``pw_ready``
        and ``pr_ready`` follow the payload store's own queue space.
    * - core
      - PRQ, UMQ, payload slot free lists, classifier blocks and operation
@@ -298,23 +298,15 @@ period of the destination clock).
      - ``sync_bit``. The core holds ``tx_train`` high from its reset until
        it releases training.
      - levels resynchronize
-   * - channel A and B request FIFOs
+   * - command FIFO of each channel, 512 x 33 bits
      - core to sdram
-     - ``async_fifo`` per channel, one entry per request (read or write,
-       slot, words, tag)
+     - ``async_fifo``, request headers and write words
      - flushed. The core reissues from its own copy.
-   * - channel A and B write-data FIFOs
-     - core to sdram
-     - ``async_fifo`` per channel, 64-bit beats
-     - flushed, data kept in the classifier block until done
-   * - channel A and B read-data FIFOs
+   * - return FIFO of each channel, 512 x 33 bits
      - sdram to core
-     - ``async_fifo`` per channel, 64-bit beats with a last flag
-     - flushed. Partial read data is discarded and the read reissued.
-   * - channel A and B done FIFOs
-     - sdram to core
-     - ``async_fifo`` per channel, one entry per finished request tag
-     - flushed. Requests without a done entry count as unfinished.
+     - ``async_fifo``, read words and the DONE and INIT reports
+     - flushed. Partial read data is discarded and requests without DONE
+       are reissued.
    * - register access
      - ctrl and core
      - request toggle with address and data held stable, acknowledge toggle
@@ -331,12 +323,17 @@ period of the destination clock).
      - as the register access
    * - rx clock activity toggle
      - rx to core
-     - ``sync_bit``, watched by the link layer for a stopped inbound clock
+     - ``sync_bit``, watched by the receiver's core-side control
+       (``link_rx_ctrl``) for a stopped inbound clock
      - the link is down while the toggle is still
    * - PLL lock, ``rx_link_up``, domain resets and soft-reset requests
      - any
      - ``sync_bit`` two-flop synchronizers, ``reset_sync`` for resets
      - levels resynchronize
+
+``pulse_sync``, a common cell that ``tm_top`` does not instantiate, passes
+one pulse for each input pulse spaced at least 2 source and 3 destination
+cycles apart, and both of its sides must be reset together.
 
 A gray-coded pointer moves by one per clock, so the inbound FIFO publishes a
 committed frame one beat per rx cycle. Because the reader takes one beat per

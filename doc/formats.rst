@@ -55,7 +55,7 @@ point by delaying each data and frame lane during training.
      - training block words 1 to 7
 
 Any other code, or a SOF, IDLE or TRAIN code inside a frame, aborts the frame
-as if its CRC had failed. A frame has a control word, 1 to 24 body words and
+as if its CRC had failed, and a SOF inside a frame also starts a new frame. A frame has a control word, 1 to 24 body words and
 a CRC word.
 
 Training block
@@ -68,7 +68,7 @@ lock status (0xFF00FF00 while the sender's own receiver is not locked,
 word 0 followed by the only run of four zeros in the block, and alternating
 bits elsewhere. The receiver uses the alternating bits to centre each lane's
 input delay and the run of zeros to find the word boundary and the skew of
-each lane in whole unit intervals. Lane-to-lane skew of up to 8 unit
+each lane in whole unit intervals. Lane-to-lane skew of up to 12 unit
 intervals is tolerated.
 
 A link is up when a side's receiver is locked and it has received 16
@@ -421,13 +421,15 @@ bits whose column in the H matrix has bit *j* set. The columns are the 56
 weight-3 and the first 8 weight-5 8-bit values in increasing numeric order,
 assigned to data bits 0 to 63, and check bit *j* has the column ``1 << j``.
 ``rtl/slice/secded.v`` and ``model/secded.py`` implement it.
+A non-zero syndrome that is no column of H (three or more bits in error) is
+reported as a double error and the word is left as read.
 
 Error injection (register ECC_INJECT) flips codeword bit ``ecc_inject_bit``
 (0 to 71) of the next slot appended to the store named by
 ``ecc_inject_store``. The slice port ``ecc_inject_word`` selects the match
 word (0) or the descriptor (1) of that slot and is tied to 0 at the top
-level. Pulses before that append add their bits, so two pulses give a double
-error. With ``ecc_inject_sticky`` set, every later write to that slot
+level. Pulses before that append are combined by XOR, so two pulses of different
+bits give a double error and two of the same bit cancel. With ``ecc_inject_sticky`` set, every later write to that slot
 (write-backs and compaction moves included) flips the same bit, which models
 a stuck cell, until the next injection or a core reset.
 

@@ -160,14 +160,16 @@ Completion contents
      - receive's handle, 0
      - the post's
      - buffer length, 0
-     - the post's
+     - the operation whose scan found the error, or the owning pipe's
+       last operation (0 before its first) when the scrubber found it
    * - stored message lost to a double error
      - UMQ_ECC
      - 1
      - 0, message id
      - the arrival's
      - message length, 0
-     - the arrival's
+     - the operation whose scan found the error, or the owning pipe's
+       last operation (0 before its first) when the scrubber found it
    * - match whose unexpected payload was lost
      - PAYLOAD_LOST
      - 1

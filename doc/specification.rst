@@ -190,7 +190,9 @@ and *E* does not change, so the partner resends it after the SYNC exchange.
 
 Outbound, the link layer keeps every sequenced frame in the 16 KB replay
 buffer until the ASIC's cumulative acknowledgement covers it. On a NAK it
-resends from the acknowledgement plus one (``ev_replay``). If the oldest
+resends from the acknowledgement plus one (``ev_replay``). ``ev_replay``
+counts every go-back, which is each NAK received in RUN, each replay
+time-out and each entry to RUN, also when nothing is resent. If the oldest
 unacknowledged frame has waited ``replay_timeout`` core cycles (2,048 by
 default) without the acknowledgement advancing, it resends from that frame.
 The window of unacknowledged frames is below 2,048, because the smallest
@@ -466,7 +468,7 @@ writes back under the same rule, and treats a double error in a live slot
 as above. Errors in slots that are not live are ignored.
 
 For test, ``ecc_inject_valid`` inverts codeword bit ``ecc_inject_bit`` (0 to
-71) of the next slot written to the store named by ``ecc_inject_store``.
+71) of the next slot appended to the store named by ``ecc_inject_store``.
 With ``ecc_inject_sticky`` set, every later write to that slot inverts the
 same bit, which models a stuck cell, until the next injection or a core
 reset.
@@ -556,7 +558,9 @@ and may postpone refreshes behind requests by at most 8. The budget allows
 for one refresh per 975 cycles. After a chip reset the controller runs the
 power-up sequence (100 µs of NOP with CKE high, precharge all, two
 refreshes, mode register with CL 3 and sequential bursts). After an sdram
-reset alone it skips the 100 µs wait.
+reset alone it skips the 100 µs wait. A reset of the sdram domain restarts
+the refresh count. Refreshes owed before it are not made up, and the two
+refreshes of the initialization follow the end of the reset.
 
 Reset of the sdram domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,7 +575,7 @@ cycles) with a refresh every 975 cycles. A longer stop may have let rows go
 unrefreshed past 64 ms, so every slot written before the stop is marked
 lost. A read of a lost slot returns ``prd_lost``, the match
 completes with PAYLOAD_LOST, and the slot is freed. Each lost payload also
-counts ``ev_payload_lost``, and each reissued request ``ev_sdram_reissue``.
+counts ``ev_payload_lost``, and each channel restart ``ev_sdram_reissue``.
 
 Completion builder
 ------------------
