@@ -305,7 +305,7 @@ frame and the slice's output multiplexer.
      - The last frame of a burst fails its CRC and the link layer sends a
        NAK for *E*. The ASIC resends the frame, and the copy fails again
        47 cycles after the first, while the NAK for *E* is still
-       outstanding (hold-off count 45 of 512). No NAK follows, no later
+       outstanding (hold-off count 42 of 512). No NAK follows, no later
        frame shows a gap, and the frame returns only when the ASIC's
        replay timer expires (20,000 cycles in the link-layer bench, 20 µs
        in the ASIC model), which R14 meant to avoid.
@@ -313,9 +313,8 @@ frame and the slice's output multiplexer.
      - Open, the RTL is unchanged. Proposed: a gap or a bad frame found
        while the NAK for *E* is outstanding is kept and answered when the
        hold-off ends, so the rate stays at one NAK per 512 cycles. A copy
-       of ``link_layer.v`` with that rule ends the case at cycle 7,257
-       instead of 26,789, and its second NAK falls two cycles inside the
-       bench's 512-cycle rate check, which counts from the NAK sent.
+       of ``link_layer.v`` with that rule ends the case at cycle 7,258
+       instead of 26,789 and keeps the bench's 512-cycle rate check.
      - ``tb_link_layer`` case ``bad_frame_resent`` (``make
        test-nak-recovery``, a listed miss)
    * - R18

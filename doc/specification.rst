@@ -167,16 +167,17 @@ with ``(s - E) mod 4096 >= 2048`` is behind).
    * - discard for a full FIFO at the receiver
      - frame never enters the FIFO, no NAK
 
-A NAK is outstanding until *E* advances or 512 core cycles have passed
-since it was requested. The receiver reports every frame that fails its
-CRC or is aborted on ``rx_bad_frame`` through its event crossing, which
-never waits for the frame FIFO, so the last frame of a burst that fails its
-CRC is answered by a NAK at once and not by the ASIC's replay timer. The NAK names *E*, which can
-lie behind good frames still waiting in the FIFO. The ASIC then resends
-those frames too, and the link layer discards the copies as duplicates.
-When a later frame of the same burst reaches the link layer after the good
-frames, it shows a gap at the new *E* and a second NAK follows. Both cost
-link bandwidth after an error only.
+A NAK names *E* as it is in the cycle the NAK is sent, which can be later
+than the cycle it was requested, and it is outstanding until *E* advances
+or 512 core cycles have passed since it was sent. The receiver reports
+every frame that fails its CRC or is aborted on ``rx_bad_frame`` through
+its event crossing, which never waits for the frame FIFO, so the last frame
+of a burst that fails its CRC is answered by a NAK at once and not by the
+ASIC's replay timer. The *E* named can lie behind good frames still waiting
+in the FIFO. The ASIC then resends those frames too, and the link layer
+discards the copies as duplicates. When a later frame of the same burst
+reaches the link layer after the good frames, it shows a gap at the new *E*
+and a second NAK follows. Both cost link bandwidth after an error only.
 
 A discard for room asks for no NAK. It happens only while go-back copies
 fill the FIFO, and a NAK for each discard would start a go-back whose copies

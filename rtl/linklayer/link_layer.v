@@ -284,20 +284,23 @@ module link_layer (
             end
 
             // NAK on a gap or a bad frame at the receiver, once for each
-            // expected number, again only after the hold-off
+            // expected number, again only after the hold-off. The number
+            // and the hold-off are taken when the NAK is loaded, because
+            // expected can advance while the request waits and the NAK
+            // carries the newer one.
             if (nak_timer != NAK_HOLDOFF)
                 nak_timer <= nak_timer + 9'd1;
             if (expected != nak_expected)
                 nak_sent <= 1'b0;
             if ((gap_found || rx_bad_frame) && run
-                && (!nak_sent || nak_timer == NAK_HOLDOFF || expected != nak_expected)) begin
-                nak_request  <= 1'b1;
+                && (!nak_sent || nak_timer == NAK_HOLDOFF || expected != nak_expected))
+                nak_request <= 1'b1;
+            if (nak_taken) begin
+                nak_request  <= 1'b0;
                 nak_sent     <= 1'b1;
                 nak_timer    <= 9'd0;
                 nak_expected <= expected;
             end
-            if (nak_taken)
-                nak_request <= 1'b0;
 
             // SYNC: repeated while in SYNC; in RUN only a partner still in
             // its exchange is answered, or two running ends keep a SYNC going

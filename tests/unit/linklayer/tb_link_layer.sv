@@ -27,6 +27,7 @@ module tb_link_layer;
     integer bad_frame_times; // copies of that frame that fail
     integer bad_frame_seen = 0;
     integer bad_frame_done = 0;
+    integer bad_in;          // inbound frames per 1,000 that fail their CRC, all noticed
     integer limit_cycles;
 
     // DUT
@@ -596,6 +597,9 @@ module tb_link_layer;
                          case_name, bad_frame_k, bad_frame_seen, cycle, dut.expected, dut.nak_timer);
                 n_bad_in = n_bad_in + 1;
                 rx_bad_frame <= 1;
+            end else if (bad_in != 0 && rx_link_up && ($urandom % 1000) < bad_in) begin
+                n_bad_in = n_bad_in + 1;
+                rx_bad_frame <= 1;
             end else if (($urandom % 1000) < loss_in || !rx_link_up) begin
                 n_lost_in = n_lost_in + 1;
                 if (rx_link_up && $urandom % 2) begin
@@ -777,17 +781,18 @@ module tb_link_layer;
         end
 
     // NAK rate: one per expected number until it advances or the hold-off of
-    // 512 cycles passes; a retrain or restart clears it
+    // 512 cycles passes; a retrain or restart clears it. The number is the
+    // one the NAK carries, taken as the control slot loads it.
     integer last_nak_cycle = -1;
     reg [11:0] last_nak_expected = 0;
     always @(posedge clk)
         if (rst || !link_up || dut.restart_pulse) begin
             last_nak_cycle = -1;
         end else if (dut.nak_taken) begin
-            if (last_nak_cycle >= 0 && dut.nak_expected == last_nak_expected && cycle - last_nak_cycle < 512)
+            if (last_nak_cycle >= 0 && dut.expected == last_nak_expected && cycle - last_nak_cycle < 512)
                 fail($sformatf("NAK for %0d again after %0d cycles", last_nak_expected, cycle - last_nak_cycle));
             last_nak_cycle = cycle;
-            last_nak_expected = dut.nak_expected;
+            last_nak_expected = dut.expected;
         end
 
     // SYNC answers: while it runs the DUT answers each SYNC without the
@@ -833,7 +838,7 @@ module tb_link_layer;
         n_in = 600; loss_in = 0; loss_out = 0; asic_timeout = 4000; msg_stall = 0; payload_frames = 0;
         retrain_at = 0; retrain2_at = 0; reset_at = 0; last_beat_drop_at = 0;
         sync_script_at = 0; stall_from = 0; stall_until = 0; clean_case = 0; idle_payload_test = 0; overlong_at = 0; watermark_test = 0; ack_range_at = 0; limit_cycles = 200000;
-        bad_frame_k = -1; bad_frame_times = 1;
+        bad_frame_k = -1; bad_frame_times = 1; bad_in = 0;
         high_watermark = 768; low_watermark = 512; replay_timeout = 2048;
         if (case_name == "basic") clean_case = 1;
         else if (case_name == "idle_payload") begin payload_frames = 1; idle_payload_test = 1; clean_case = 1; end
@@ -851,6 +856,8 @@ module tb_link_layer;
         else if (case_name == "watermark") begin watermark_test = 1; high_watermark = 12; low_watermark = 6; n_in = 400; clean_case = 1; end
         else if (case_name == "ack_range") begin ack_range_at = 3000; clean_case = 1; end
         else if (case_name == "bad_last_frame") begin bad_frame_k = 599; asic_timeout = 20000; end
+        // one inbound frame in twenty fails its CRC
+        else if (case_name == "bad_frame_stream") begin bad_in = 50; n_in = 2000; end
         else if (case_name == "bad_frame_stall") begin bad_frame_k = 300; stall_from = 2000; stall_until = 12000; asic_timeout = 20000; end
         // the last frame fails again when it is resent after the NAK
         else if (case_name == "bad_frame_resent") begin bad_frame_k = 599; bad_frame_times = 2; asic_timeout = 20000; end
