@@ -67,10 +67,11 @@ contains a whole eye, wherever the lane's edges fall.
 The delay lines are not retrained while the link is up, so the drift
 allowance must cover the change of temperature and voltage since the last
 training. A lane that drifts out of its eye causes CRC errors, replays and,
-after 8 replays without progress, a retrain. The training eye is measured
-on 128 bits per tap, so its edges are those seen at an error ratio of about
-1 in 128. The ASIC jitter above is the peak-to-peak figure at the link's
-target error ratio, and the margin left must cover the difference.
+once the replays make no progress, the retrain of :doc:`specification`
+(Link, Training). The training eye is measured on 128 bits per tap, so its
+edges are those seen at an error ratio of about 1 in 128. The ASIC jitter
+above is the peak-to-peak figure at the link's target error ratio, and the
+margin left must cover the difference.
 
 Skew tolerance
 ~~~~~~~~~~~~~~

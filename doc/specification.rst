@@ -103,8 +103,9 @@ The link goes down again when the receiver sees a run of undefined
 frame-lane codes or aborted frames (the run length is set in the receiver
 and is at least 8), when the inbound clock stops (see :doc:`clocks_resets`),
 or on a retrain request from the link layer. The link layer requests a
-retrain after 8 replays of the same frame without progress of the
-acknowledgement, and on a register request.
+retrain when its replays of one frame make no progress (see Sequencing,
+acknowledgement and replay). A soft reset of rx or tx also retrains the
+link.
 
 SYNC exchange
 ~~~~~~~~~~~~~
@@ -196,6 +197,15 @@ unacknowledged frame has waited ``replay_timeout`` core cycles (2,048 by
 default) without the acknowledgement advancing, it resends from that frame.
 The window of unacknowledged frames is below 2,048, because the smallest
 sequenced frame takes 16 bytes of the buffer.
+
+The link layer counts the replays of the oldest unacknowledged frame and
+requests a retrain (``ev_retrain``) when the count reaches 8. A replay is
+counted when it starts to resend that frame, so NAKs that arrive before the
+resend starts make one replay, and a NAK or time-out that finds every frame
+acknowledged is not counted. The resend on entering RUN counts like any
+other. The count is cleared when the acknowledgement advances and while the
+link is outside RUN. After the retrain and the SYNC exchange the link layer
+resends from the ASIC's next expected number.
 
 The matcher acknowledges an inbound frame when the frame leaves the FIFO for
 the staging buffer, so a classifier that stalls for longer than the ASIC's

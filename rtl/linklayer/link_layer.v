@@ -105,6 +105,7 @@ module link_layer (
     wire [11:0] base_seq, next_seq;
     wire        restart_done;
     wire        rx_idle;
+    wire        replay_limit;
 
     assign link_up      = run;
     assign tx_train     = (phase == P_TRAIN);
@@ -118,7 +119,7 @@ module link_layer (
     wire [11:0] sync_expect  = sync_word[11:0];
     wire [16:0] unused_sync_reserved = sync_word[31:15];
 
-    wire link_lost   = !rx_link_up || tx_retrain;
+    wire link_lost   = !rx_link_up || tx_retrain || replay_limit;
     wire sync_in     = sync_valid && phase == P_SYNC;
 
     // a partner's state loss is taken only with the FIFO drained, so no
@@ -350,7 +351,8 @@ module link_layer (
         .sync_request(sync_request && phase != P_TRAIN), .sync_body(sync_body),
         .link_taken(link_taken), .nak_taken(nak_taken), .sync_taken(sync_taken),
         .base_seq(base_seq), .next_seq(next_seq),
-        .ev_replay(ev_replay), .err_ack(err_ack), .err_frame(err_ob_frame));
+        .ev_replay(ev_replay), .replay_limit(replay_limit),
+        .err_ack(err_ack), .err_frame(err_ob_frame));
 
     // arrival tokens and rendezvous state per slice
     reg [10:0] tokens [0:3];

@@ -39,6 +39,7 @@ module link_outbound (
     output reg  [11:0] base_seq,
     output reg  [11:0] next_seq,
     output reg         ev_replay,
+    output wire        replay_limit,
     output reg         err_ack,
     output reg         err_frame
 );
@@ -47,6 +48,7 @@ module link_outbound (
     localparam [11:0] MAX_FRAME_BEATS = 12'd9;
     localparam [11:0] MAX_FRAMES      = 12'd255;
     localparam [3:0]  MAX_BODY_BEATS  = 4'd8;
+    localparam [3:0]  REPLAY_LIMIT    = 4'd8;
 
     // replay buffer, frames as they go to the transmitter (control word
     // first, last beat half), and per-frame start and length by sequence
@@ -66,6 +68,8 @@ module link_outbound (
     reg [3:0]  rd_length;
     reg [11:0] rd_seq;
     reg        replay_pending;
+    reg        replay_rewound;
+    reg [3:0]  replay_count;
     reg        restart_pending;
 
     // space: a frame being read stays protected even after it is acknowledged
@@ -256,6 +260,11 @@ module link_outbound (
 
     assign restart_done = restart_pending && wstate == W_IDLE && !rd_in_frame;
 
+    // A replay counts when the reader starts the oldest unacknowledged frame
+    // again, so one that finds every frame acknowledged does not count. The
+    // eighth without an advance of the acknowledgement asks for a retrain.
+    assign replay_limit = replay_count == REPLAY_LIMIT;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             wstate          <= W_IDLE;
@@ -277,6 +286,8 @@ module link_outbound (
             rd_length       <= 4'd0;
             rd_seq          <= 12'd0;
             replay_pending  <= 1'b0;
+            replay_rewound  <= 1'b0;
+            replay_count    <= 4'd0;
             restart_pending <= 1'b0;
             ack_pending     <= 1'b0;
             ack_next        <= 12'd0;
@@ -449,7 +460,11 @@ module link_outbound (
                     send_seq       <= base_seq;
                     send_addr      <= base_addr;
                     replay_pending <= 1'b0;
+                    replay_rewound <= (replay_pending || replay_rewound) && base_seq != next_seq;
                 end else if (can_send) begin
+                    if (replay_rewound)
+                        replay_count <= replay_count + 4'd1;
+                    replay_rewound <= 1'b0;
                     rd_in_frame    <= 1'b1;
                     rd_beat        <= 4'd0;
                     rd_length      <= length_table[send_seq[7:0]];
@@ -458,6 +473,10 @@ module link_outbound (
                 end
             end
 
+            // replay count, cleared on progress and outside RUN
+            if (ack_moves || !run || restart_done)
+                replay_count <= 4'd0;
+
             // partner state lost: every held frame is dropped and numbering
             // restarts, once the writer and the reader are between frames
             if (restart_request)
@@ -465,6 +484,7 @@ module link_outbound (
             if (restart_done) begin
                 restart_pending <= 1'b0;
                 replay_pending  <= 1'b0;
+                replay_rewound  <= 1'b0;
                 base_seq        <= 12'd0;
                 next_seq        <= 12'd0;
                 send_seq        <= 12'd0;

@@ -8,7 +8,7 @@ iverilog -g2012 -Irtl/include -o "$out/tb_link_layer.vvp" \
     tests/unit/linklayer/tb_link_layer.sv rtl/linklayer/*.v
 cases=${CASES:-"basic idle_payload loss duplicates credit_exhaustion r5_burst retrain_mid_frame retrain_last_beat \
        sync_answer core_stall overlong_cmpl reset_sync_lost reset_with_outstanding watermark ack_range \
-       bad_last_frame bad_frame_stall bad_frame_stream"}
+       bad_last_frame bad_frame_stall bad_frame_stream outbound_bad_silent outbound_bad_nak"}
 
 # the cases run side by side, each into its own result file
 for c in $cases; do

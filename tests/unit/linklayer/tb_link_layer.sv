@@ -28,6 +28,8 @@ module tb_link_layer;
     integer bad_frame_seen = 0;
     integer bad_frame_done = 0;
     integer bad_in;          // inbound frames per 1,000 that fail their CRC, all noticed
+    integer out_bad_until;   // the ASIC takes every CMPL and PAYLOAD as bad until this cycle
+    integer out_bad_nak;     // and answers each with a NAK
     integer limit_cycles;
 
     // DUT
@@ -193,6 +195,7 @@ module tb_link_layer;
     integer n_nak_sent = 0, n_nak_recv = 0, n_replay = 0, n_retrain = 0, n_dup = 0, n_gap = 0, n_err = 0;
     integer n_discard_full = 0, n_lost_in = 0, n_lost_out = 0, n_bad_in = 0;
     integer n_ack_range = 0;
+    integer n_out_bad = 0;
     integer n_ob_error = 0;
     reg     ack_range_sent = 0;
     reg     [11:0] ack_range_base;
@@ -510,6 +513,13 @@ module tb_link_layer;
         end
     end
 
+    // the frame the ASIC waits for goes out once and is replayed at most 8
+    // times before the link retrains
+    integer stuck_sends = 0, stuck_worst = 0;
+    always @(posedge clk)
+        if (!link_up)
+            stuck_sends = 0;
+
     task check_outbound_frame();
         integer t, s, n, body;
         reg [31:0] ctrl;
@@ -535,6 +545,13 @@ module tb_link_layer;
                     fail("control frame length");
             end else begin
                 fail($sformatf("outbound frame type %0d", t));
+            end
+            if ((t == `FT_CMPL || t == `FT_PAYLOAD) && s == a_exp_seq && link_up) begin
+                stuck_sends = stuck_sends + 1;
+                if (stuck_sends > stuck_worst)
+                    stuck_worst = stuck_sends;
+                if (stuck_sends > 9)
+                    fail($sformatf("frame with seq %0d sent %0d times without progress or a retrain", s, stuck_sends));
             end
             if (!tx_train && line_ok && asic_phase != 0) begin
                 ow_type.push_back(t); ow_seq.push_back(s); ow_ack.push_back(ctrl[15:4]);
@@ -735,6 +752,10 @@ module tb_link_layer;
                     if (!w[14])
                         a_sync_answer = 1;
                 end
+            end else if (asic_phase == 2 && cycle < out_bad_until && (t == `FT_CMPL || t == `FT_PAYLOAD)) begin
+                n_out_bad = n_out_bad + 1;
+                if (out_bad_nak)
+                    a_nak_pending = 1;
             end else if (asic_phase == 2) begin
                 asic_free(ack);
                 if (t == `FT_NAK) begin
@@ -750,6 +771,7 @@ module tb_link_layer;
                         a_timer = 0;
                 end else if (t == `FT_CMPL || t == `FT_PAYLOAD) begin
                     if (s == a_exp_seq) begin
+                        stuck_sends = 0;
                         a_exp_seq = (a_exp_seq + 1) & 4095;
                         a_exp_n = a_exp_n + 1;
                         delivered_out = delivered_out + 1;
@@ -838,7 +860,7 @@ module tb_link_layer;
         n_in = 600; loss_in = 0; loss_out = 0; asic_timeout = 4000; msg_stall = 0; payload_frames = 0;
         retrain_at = 0; retrain2_at = 0; reset_at = 0; last_beat_drop_at = 0;
         sync_script_at = 0; stall_from = 0; stall_until = 0; clean_case = 0; idle_payload_test = 0; overlong_at = 0; watermark_test = 0; ack_range_at = 0; limit_cycles = 200000;
-        bad_frame_k = -1; bad_frame_times = 1; bad_in = 0;
+        bad_frame_k = -1; bad_frame_times = 1; bad_in = 0; out_bad_until = 0; out_bad_nak = 0;
         high_watermark = 768; low_watermark = 512; replay_timeout = 2048;
         if (case_name == "basic") clean_case = 1;
         else if (case_name == "idle_payload") begin payload_frames = 1; idle_payload_test = 1; clean_case = 1; end
@@ -858,6 +880,9 @@ module tb_link_layer;
         else if (case_name == "bad_last_frame") begin bad_frame_k = 599; asic_timeout = 20000; end
         // one inbound frame in twenty fails its CRC
         else if (case_name == "bad_frame_stream") begin bad_in = 50; n_in = 2000; end
+        // the ASIC takes every outbound frame as bad, silently or with a NAK
+        else if (case_name == "outbound_bad_silent") begin out_bad_until = 20000; replay_timeout = 300; end
+        else if (case_name == "outbound_bad_nak") begin out_bad_until = 20000; out_bad_nak = 1; replay_timeout = 300; end
         else if (case_name == "bad_frame_stall") begin bad_frame_k = 300; stall_from = 2000; stall_until = 12000; asic_timeout = 20000; end
         // the last frame fails again when it is resent after the NAK
         else if (case_name == "bad_frame_resent") begin bad_frame_k = 599; bad_frame_times = 2; asic_timeout = 20000; end
@@ -925,6 +950,8 @@ module tb_link_layer;
                 fail($sformatf("%0d scripted SYNCs sent, %0d answers owed", sync_stray, sync_owed));
             if (last_beat_drop_at != 0 && !last_beat_done)
                 fail("the link was never lost at a last beat");
+            if (out_bad_until != 0 && (n_retrain == 0 || n_out_bad == 0))
+                fail($sformatf("%0d outbound frames taken as bad, %0d retrains", n_out_bad, n_retrain));
             if (ack_range_at != 0 && n_ack_range != 1)
                 fail($sformatf("%0d ACK range entries for one acknowledgement outside the window", n_ack_range));
             // a bad frame is answered by a NAK, never left to the ASIC's timer
@@ -936,6 +963,8 @@ module tb_link_layer;
                      case_name, cycle, cls_k, a_exp_n, n_nak_sent, n_nak_recv,
                      n_replay, n_retrain, n_dup, n_gap, n_lost_in, n_lost_out, n_bad_in, n_discard_full, errors);
             $display("%s: %s", case_name, latency_summary(0));
+            $display("%s: at most %0d sends of the frame the ASIC waits for, %0d outbound frames taken as bad",
+                     case_name, stuck_worst, n_out_bad);
             if (idle_latency.size() == 0 && case_name == "basic")
                 $display("FAIL %s: no CMPL frame was offered to an idle link layer", case_name);
             if (settling_seen == 0 && case_name == "basic")
