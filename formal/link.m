@@ -84,6 +84,9 @@ var
   delivered: array [side_t] of boolean;
   round_done: boolean;
 
+  -- ghost state: a NAK has named the receiver's current expected number
+  nak_named: array [side_t] of boolean;
+
 function seq_add(a: seq_t; b: 0..SEQ_MOD): seq_t;
 begin
   return (a + b) % SEQ_MOD;
@@ -173,6 +176,7 @@ begin
   side[s].expected := 0;
   side[s].nak_pending := false;
   side[s].nak_sent := false;
+  nak_named[s] := false;
   if s = ASIC then
     side[s].limit := SEQ_MOD - 1;
   else
@@ -253,12 +257,12 @@ begin
 end;
 
 -- a gap or a bad frame asks for a go-back from the expected number, unless
--- a NAK is already outstanding for it
+-- a NAK is already outstanding for it; a NAK is outstanding from the time
+-- it is sent, because it names the expected number of that time
 procedure request_nak(s: side_t);
 begin
   if side[s].phase = RUN & !side[s].nak_sent then
     side[s].nak_pending := true;
-    side[s].nak_sent := true;
   end;
 end;
 
@@ -274,6 +278,7 @@ procedure accepted(s: side_t);
 begin
   side[s].expected := seq_add(side[s].expected, 1);
   side[s].nak_sent := false;
+  nak_named[s] := false;
 end;
 
 procedure deliver(sender: side_t; d: data_t);
@@ -306,6 +311,7 @@ begin
     side[s].sync_answer := false;
     side[s].nak_pending := false;
     side[s].nak_sent := false;
+    nak_named[s] := false;
     side[s].partner_held := false;
     channel[s].count := 0;
     undefine channel[s].slot;
@@ -527,8 +533,11 @@ ruleset s: side_t do
     undefine f;
     f.kind := NAK;
     f.ack := seq_sub(side[s].expected, 1);
+    assert !nak_named[s] "second NAK for one expected number";
     push(s, f);
     side[s].nak_pending := false;
+    side[s].nak_sent := true;
+    nak_named[s] := true;
     normalize();
   end;
 

@@ -8,10 +8,14 @@ cc -O2 -mcx16 -o build/formal/link build/formal/link.c -lpthread
 build/formal/link
 ```
 
-Final run (`make model-link MODEL_THREADS=3` on the model of a461ebb): no
-error found, 4,984,828 states, 53,115,064 rules fired in 148 s, 157 s for
-the whole target with the C compile, on a machine with a load of about 10.
-The model of 1287734, which also asked for a NAK when a frame found the
+Final run (`make model-link MODEL_THREADS=3`, run 15 below): no error
+found, 2,617,611 states, 27,460,014 rules fired in 114 s, 128 s for the
+whole target with the C compile. A NAK is outstanding from the time it is
+sent rather than from its request, so a bad frame no longer asks for a
+second NAK after the expected number moved under the first, which roughly halves
+the reachable states. Run 14, on the model of a461ebb, found no error in
+4,984,828 states, 53,115,064 rules fired in 148 s, 157 s for the whole
+target, on a machine with a load of about 10. The model of 1287734, which also asked for a NAK when a frame found the
 FIFO full, gave the same states in 156 s.
 Runs 1 to 7 below were made on the model of 89d77dc with 15 threads (run 7:
 7,791,280 states in 275 s).
@@ -34,8 +38,9 @@ Runs 1 to 7 below were made on the model of 89d77dc with 15 threads (run 7:
 | 12 | as 11, one outbound frame at the matcher | 1.07 M states, 26 s, no error |
 | 13 | as 8, one outbound frame at the matcher (1287734) | 4.98 M states, 156 s, no error |
 | 14 | as 13, no NAK for a frame dropped for a full FIFO (a461ebb) | 4.98 M states, 148 s, no error |
+| 15 | as 14, a NAK outstanding from the time it is sent, assertion on a second NAK for one expected number | 2.62 M states, 114 s, no error |
 
-Runs 8 to 14 were made with 3 threads, and run 14 is the final run above. The NAK on a bad frame makes every corrupted frame a
+Runs 8 to 15 were made with 3 threads, and run 15 is the final run above. The NAK on a bad frame makes every corrupted frame a
 possible go-back from an expected number that lags the FIFO, which more
 than triples the reachable states with two outbound frames at the matcher.
 With one frame the matcher still blocks its FIFO on a full replay buffer,
@@ -65,6 +70,7 @@ Each check was seen to fail on a copy in the build folder:
 | a running side answers no SYNC (run 6 rules) | no error, 1.41 M states, 52 s |
 | at 1287734: `ACKS_PAST_FIFO` false, losses, resets, retrains and timer off | liveness violated, 618,435 states, 20 s (with acknowledgements past the FIFO: no error, 4,404 states) |
 | at 1287734: the matcher's NAK names *E* instead of *E* - 1 | assertion "acknowledgement of a frame never sent", 151 states |
+| run 15 with the NAK outstanding from its request (the rule of run 14) | assertion "second NAK for one expected number", 17,197 states |
 
 The last copy passes because a retrain is always possible and the liveness
 property asks only that delivery stays reachable. The answer to a SYNC
