@@ -48,6 +48,12 @@ def _event(fields, line):
     count = len(fields)
     if name in ("crc", "outdrop") and count == 2:
         _dec(fields[1], line, name, 1)
+    elif name == "outbad" and count == 2:
+        if fields[1] not in ("silent", "nak"):
+            raise CaseError("line %d: outbad mode %r" % (line, fields[1]))
+    elif name == "crcevery" and count == 3:
+        _dec(fields[1], line, "crcevery period", 1, 4095)
+        _dec(fields[2], line, "crcevery count", 1)
     elif name in ("drop", "wait", "refresh_stall") and count == 2:
         _dec(fields[1], line, name, 1)
     elif name == "reset" and count in (2, 3) and fields[1] in RESET_DOMAINS:

@@ -178,6 +178,26 @@ module asic_link #(
     integer  naks_received = 0;
     integer  naks_sent = 0;
 
+    // a NAK from the matcher that repeats the acknowledgement of the one
+    // before fails inside the 512-cycle hold-off less 1 us. The margin covers
+    // the first NAK held behind a full outbound FIFO and ring (64 beats and
+    // up to 8 CRC words, 907 ns on the wire) and the second sent at once, the
+    // crossing into the tx domain and 200 ppm between the clocks.
+    localparam real NAK_HOLD_PS = 512 * 11111.1 - 1000000.0;
+    realtime nak_last_ps = -1.0;
+    reg [11:0] nak_last_ack = 12'd0;
+    integer  nak_last_epoch = 0;
+    integer  nak_repeats = 0;
+    realtime nak_repeat_min_ps = -1.0;
+
+    // E outbad: outbound CMPL and PAYLOAD frames taken as bad (1 silent,
+    // 2 with a NAK) until the matcher takes the link down, and the sends of
+    // the oldest one meanwhile
+    integer  outbad = 0;
+    integer  outbad_taken = 0;
+    integer  oldest_sends = 0;
+    realtime last_out_ps = 0;
+
     reg [7:0]  rb_type [0:4095];
     integer    rb_len  [0:4095];
     reg [31:0] rb_body [0:4095*24+23];
@@ -200,6 +220,9 @@ module asic_link #(
     // error injection
     integer  crc_left = 0;
     integer  crc_injected = 0;
+    integer  crc_period = 1;
+    integer  crc_every_left = 0;
+    integer  crc_every_index = 0;
     reg      drop_armed = 1'b0;
     integer  drop_ui = 0;
     integer  drop_countdown = 0;
@@ -455,6 +478,14 @@ module asic_link #(
                 $display("asic_link: link down at %0t", $time);
             if (link_up && measure != 0)
                 $fdisplay(measure, "L down %0t", $time);
+            if (outbad != 0) begin
+                $fdisplay(obs, "# outbad: link down at %0t ps, oldest frame %0d sent %0d times, %0d frames taken as bad",
+                          $time, rx_next % 4096, oldest_sends, outbad_taken);
+                if (oldest_sends < 9)
+                    note_error("link down before the eighth replay of the oldest outbound frame (frame, sends)",
+                               rx_next % 4096, oldest_sends);
+                outbad = 0;
+            end
             link_up = 1'b0;
             rx_settled = 1'b0;
             partner_blocks = 0;
@@ -567,6 +598,22 @@ module asic_link #(
         end
     endtask
 
+    // E crcevery corrupts first sends only, never a resent frame. Frame k of
+    // the count is bad when k mod period equals 7 (k div period) mod period,
+    // so the bad frame moves through its group.
+    task automatic crc_every_step;
+        begin
+            if (crc_every_left > 0) begin
+                if (crc_every_index % crc_period == (crc_every_index / crc_period * 7) % crc_period) begin
+                    txw[tx_len - 1] = txw[tx_len - 1] ^ 32'h00010000;
+                    crc_injected = crc_injected + 1;
+                end
+                crc_every_index = crc_every_index + 1;
+                crc_every_left = crc_every_left - 1;
+            end
+        end
+    endtask
+
     // the next inbound word
     task automatic next_word(output [31:0] word, output [3:0] code);
         integer n, slot;
@@ -649,7 +696,11 @@ module asic_link #(
                         ;
                     else if (pq_kind[pq_head] == 1)
                         crc_left = crc_left + pq_len[pq_head];
-                    else begin
+                    else if (pq_kind[pq_head] == 4) begin
+                        crc_period = pq_len[pq_head];
+                        crc_every_left = pq_gap[pq_head];
+                        crc_every_index = 0;
+                    end else begin
                         drop_armed = 1'b1;
                         drop_ui = pq_len[pq_head];
                         if (stress != 0) begin
@@ -689,6 +740,7 @@ module asic_link #(
                     if (tx_acked == tx_next)
                         ack_time = $realtime;
                     load_frame(pq_type[pq_head], 0, tx_next, pq_len[pq_head]);
+                    crc_every_step;
                     tx_op = pq_op[pq_head];
                     tx_header = pq_last[pq_head];
                     if (tx_op >= 0 && pq_first[pq_head])
@@ -980,6 +1032,9 @@ module asic_link #(
                     $fdisplay(obs, "# outbound frame with a bad CRC or length at %0t ps", $time);
                 if (sync_seen)
                     request_nak;
+            end else if (outbad != 0 && sync_seen && (frame_words[0][31:28] == T_CMPL ||
+                                                      frame_words[0][31:28] == T_PAYLOAD)) begin
+                take_outbad(frame_words[0][27:16]);
             end else begin
                 frames_received = frames_received + 1;
                 if (verbose > 2)
@@ -1006,11 +1061,13 @@ module asic_link #(
                     T_NAK: begin
                         if (sync_seen) begin
                             naks_received = naks_received + 1;
+                            nak_spacing(ack);
                             tx_send = tx_acked;
                         end
                     end
                     T_SYNC: rx_sync(frame_words[1]);
                     T_PART, T_END, T_CMPL, T_PAYLOAD: if (sync_seen) begin
+                        last_out_ps = $realtime;
                         offset = seq_number - rx_next[11:0];
                         if (offset == 12'd0) begin
                             rx_next = rx_next + 1;
@@ -1034,6 +1091,53 @@ module asic_link #(
                         cut_outbound;
                 end
             end
+        end
+    endtask
+
+    // the matcher's hold-off: one NAK for E until E advances or 512 core
+    // cycles pass; a link restart starts afresh
+    task automatic nak_spacing(input [11:0] ack);
+        realtime since;
+        begin
+            since = $realtime - nak_last_ps;
+            if (nak_last_ps >= 0.0 && nak_last_epoch == epoch && ack == nak_last_ack) begin
+                if (since < NAK_HOLD_PS) begin
+                    $fdisplay(obs, "# NAK for acknowledgement %0d at %0t ps, %0.1f ns after the one before",
+                              ack, $time, since / 1000.0);
+                    note_error("second NAK for the same acknowledgement inside the hold-off (ack, ns)",
+                               ack, $rtoi(since / 1000.0));
+                end
+                nak_repeats = nak_repeats + 1;
+                if (nak_repeat_min_ps < 0.0 || since < nak_repeat_min_ps)
+                    nak_repeat_min_ps = since;
+            end
+            nak_last_ps = $realtime;
+            nak_last_ack = ack;
+            nak_last_epoch = epoch;
+        end
+    endtask
+
+    // a CMPL or PAYLOAD frame taken as bad under E outbad; the matcher must
+    // retrain after the eighth replay of the oldest frame, so a ninth stops
+    // the run, because nothing after it can be judged
+    task automatic take_outbad(input [11:0] seq_number);
+        begin
+            outbad_taken = outbad_taken + 1;
+            if (seq_number == rx_next[11:0]) begin
+                oldest_sends = oldest_sends + 1;
+                if (verbose)
+                    $display("asic_link: oldest outbound frame %0d sent %0d times at %0t", seq_number,
+                             oldest_sends, $time);
+                if (oldest_sends > 9) begin
+                    note_error("ninth replay of the oldest outbound frame without a retrain",
+                               seq_number, oldest_sends - 1);
+                    $fdisplay(obs, "# outbad: frame %0d replayed %0d times, %0d frames taken as bad, link still up",
+                              seq_number, oldest_sends - 1, outbad_taken);
+                    finish_run(1);
+                end
+            end
+            if (outbad == 2)
+                request_nak;
         end
     endtask
 
@@ -1218,7 +1322,7 @@ module asic_link #(
         end
     endtask
 
-    task automatic push_marker(input integer kind, input integer value);
+    task automatic push_marker(input integer kind, input integer value, input integer extra);
         integer slot;
         begin
             while (pq_count >= PQ_DEPTH - 1)
@@ -1226,7 +1330,7 @@ module asic_link #(
             slot = (pq_head + pq_count) % PQ_DEPTH;
             pq_kind[slot] = kind;
             pq_len[slot] = value;
-            pq_gap[slot] = 0;
+            pq_gap[slot] = extra;
             pq_op[slot] = -1;
             pq_first[slot] = 1'b0;
             pq_last[slot] = 1'b0;
@@ -1286,6 +1390,28 @@ module asic_link #(
             if (segment_completions < count)
                 $fdisplay(obs, "# %0d of %0d completions received, no more came within 150 us",
                           segment_completions, count);
+        end
+    endtask
+
+    // every operation sent so far ended and its payload received, or 150 us
+    // without progress
+    task automatic wait_ended;
+        integer n, open;
+        begin
+            open = 1;
+            while (open && $realtime - last_progress < 150000000.0) begin
+                open = 0;
+                for (n = 0; n < op_count; n = n + 1)
+                    if (op_state[n] == 2'd1)
+                        open = 1;
+                for (n = 0; n < 4; n = n + 1)
+                    if (pl_head[n] != pl_tail[n])
+                        open = 1;
+                if (open)
+                    #100000;
+            end
+            if (open)
+                $fdisplay(obs, "# operations still open, no progress for 150 us");
         end
     endtask
 
@@ -1437,13 +1563,14 @@ module asic_link #(
             end else if (kind == "E") begin
                 rc = $fscanf(stim, " %h %h %h %h", code, a, b, c);
                 $fdisplay(obs, "# event %0d %0h %0h %0h at %0t ps", code, a, b, c, $time);
-                if (code <= 3 || (code == 4 && a != 2 && a != 4))
+                if (code <= 3 || (code == 4 && a != 2 && a != 4) || code == 10 || code == 11)
                     link_events = link_events + 1;
-                if (code == 1)
+                if (code == 1 || code == 11)
                     crc_events = crc_events + 1;
                 case (code)
-                    1: push_marker(1, a);
-                    2: push_marker(2, a);
+                    1: push_marker(1, a, 0);
+                    2: push_marker(2, a, 0);
+                    11: push_marker(4, a, b);
                     3: begin
                         wait_sent;
                         stress_delay;
@@ -1455,6 +1582,19 @@ module asic_link #(
                             $fdisplay(obs, "# stress: outbound cut after %0d frames (case %0d)",
                                       outdrop_left, a);
                         end
+                    end
+                    10: begin
+                        // the part before complete and acknowledged: every
+                        // operation ended and 10 us without an outbound frame
+                        wait_delivered;
+                        wait_ended;
+                        while ($realtime - last_out_ps < 10000000.0)
+                            #20000;
+                        stress_delay;
+                        oldest_sends = 0;
+                        outbad_taken = 0;
+                        outbad = a + 1;
+                        $fdisplay(obs, "# outbad from %0t ps", $time);
                     end
                     4: begin
                         wait_sent;
@@ -1514,7 +1654,7 @@ module asic_link #(
                 endcase
             end else if (kind == "W") begin
                 rc = $fscanf(stim, " %h", a);
-                push_marker(3, a);
+                push_marker(3, a, 0);
             end else if (kind == "Z") begin
                 rc = $fscanf(stim, " %h", final_expected);
             end else
@@ -1556,6 +1696,12 @@ module asic_link #(
                       matcher_aborts);
             if (kicks != 0)
                 $fdisplay(obs, "# frames started at the end of an rx reset %0d", kicks);
+            if (nak_repeats != 0)
+                $fdisplay(obs, "# NAKs repeating the acknowledgement before %0d, closest %0.0f ns apart",
+                          nak_repeats, nak_repeat_min_ps / 1000.0);
+            if (outbad != 0)
+                $fdisplay(obs, "# outbad still held: oldest frame %0d sent %0d times, %0d frames taken as bad",
+                          rx_next % 4096, oldest_sends, outbad_taken);
             if (!watchdog)
                 $fdisplay(obs, "END");
             if (measure != 0) begin

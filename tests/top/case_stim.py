@@ -20,11 +20,17 @@ EVENT_CODES = {"crc": 1, "drop": 2, "outdrop": 3, "reset": 4, "ecc": 5,
                "wait": 6, "refresh_stall": 7, "write": 8, "read": 9}
 DOMAINS = {"rx": 0, "tx": 1, "sdram": 2, "core": 3, "ctrl": 4}
 RESET_MODES = {"quiet": 1, "busy": 2, "first": 3}
+OUTBAD_MODES = {"silent": 0, "nak": 1}
+EVENT_CODES.update(outbad=10, crcevery=11)
 
 
 def event_line(fields, quiet_counts):
     name = fields[0]
     code = EVENT_CODES[name]
+    if name == "outbad":
+        return "E %x %x 0 0" % (code, OUTBAD_MODES[fields[1]])
+    if name == "crcevery":
+        return "E %x %x %x 0" % (code, int(fields[1]), int(fields[2]))
     if name == "reset":
         mode = RESET_MODES[fields[2]] if len(fields) == 3 else 0
         count = quiet_counts.pop(0) if fields[1] == "core" else 0
