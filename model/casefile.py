@@ -48,6 +48,12 @@ def _event(fields, line):
     count = len(fields)
     if name in ("crc", "outdrop") and count == 2:
         _dec(fields[1], line, name, 1)
+    elif name == "outbad" and count == 2:
+        if fields[1] not in ("silent", "nak"):
+            raise CaseError("line %d: outbad mode %r" % (line, fields[1]))
+    elif name == "crcevery" and count == 3:
+        _dec(fields[1], line, "crcevery period", 1, 4095)
+        _dec(fields[2], line, "crcevery count", 1)
     elif name in ("drop", "wait", "refresh_stall") and count == 2:
         _dec(fields[1], line, name, 1)
     elif name == "reset" and count in (2, 3) and fields[1] in RESET_DOMAINS:
@@ -55,6 +61,13 @@ def _event(fields, line):
             raise CaseError("line %d: reset mode %r" % (line, fields[2]))
         if count == 3 and fields[2] == "quiet" and fields[1] != "core":
             raise CaseError("line %d: only a core reset can be quiet" % line)
+    elif name == "write" and count == 3:
+        _hex(fields[1], 16, line, "register address")
+        _hex(fields[2], 32, line, "register value")
+    elif name == "read" and count == 4:
+        _hex(fields[1], 16, line, "register address")
+        _hex(fields[2], 32, line, "register value")
+        _hex(fields[3], 32, line, "register mask")
     elif name == "ecc" and count in (4, 5):
         _dec(fields[1], line, "slice", 0, SLICES - 1)
         if fields[2] not in ("prq", "umq"):
