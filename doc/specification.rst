@@ -198,14 +198,17 @@ default) without the acknowledgement advancing, it resends from that frame.
 The window of unacknowledged frames is below 2,048, because the smallest
 sequenced frame takes 16 bytes of the buffer.
 
-The link layer counts the replays of the oldest unacknowledged frame and
-requests a retrain (``ev_retrain``) when the count reaches 8. A replay is
-counted when it starts to resend that frame, so NAKs that arrive before the
-resend starts make one replay, and a NAK or time-out that finds every frame
-acknowledged is not counted. The resend on entering RUN counts like any
-other. The count is cleared when the acknowledgement advances and while the
-link is outside RUN. After the retrain and the SYNC exchange the link layer
-resends from the ASIC's next expected number.
+The link layer counts the replays of the oldest unacknowledged frame. A
+replay is counted when it starts to resend that frame, so NAKs that arrive
+before the resend starts make one replay, and a NAK or time-out that finds
+every frame acknowledged is not counted. The resend on entering RUN counts
+like any other. The count is cleared when the acknowledgement advances and
+while the link is outside RUN. A NAK or time-out that comes after the
+eighth replay has started, with no advance since, starts no ninth. The link
+layer requests a retrain instead (``ev_retrain``), once the eighth replay
+has been handed to the transmitter and no acknowledgement is still being
+applied. After the retrain and the SYNC exchange it resends from the ASIC's
+next expected number.
 
 The matcher acknowledges an inbound frame when the frame leaves the FIFO for
 the staging buffer, so a classifier that stalls for longer than the ASIC's

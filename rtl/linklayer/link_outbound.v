@@ -39,7 +39,7 @@ module link_outbound (
     output reg  [11:0] base_seq,
     output reg  [11:0] next_seq,
     output reg         ev_replay,
-    output wire        replay_limit,
+    output reg         replay_limit,
     output reg         err_ack,
     output reg         err_frame
 );
@@ -261,9 +261,12 @@ module link_outbound (
     assign restart_done = restart_pending && wstate == W_IDLE && !rd_in_frame;
 
     // A replay counts when the reader starts the oldest unacknowledged frame
-    // again, so one that finds every frame acknowledged does not count. The
-    // eighth without an advance of the acknowledgement asks for a retrain.
-    assign replay_limit = replay_count == REPLAY_LIMIT;
+    // again, so one that finds every frame acknowledged does not count. A
+    // ninth without an advance of the acknowledgement is not started. The
+    // link retrains instead, once no acknowledgement is on its way in and
+    // the eighth has been handed to the transmitter.
+    wire ninth_replay = replay_rewound && replay_count == REPLAY_LIMIT;
+    wire ninth_ready  = !ack_pending && !check_valid && !a_valid && !m_valid && !txf_valid;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -288,6 +291,7 @@ module link_outbound (
             replay_pending  <= 1'b0;
             replay_rewound  <= 1'b0;
             replay_count    <= 4'd0;
+            replay_limit    <= 1'b0;
             restart_pending <= 1'b0;
             ack_pending     <= 1'b0;
             ack_next        <= 12'd0;
@@ -314,9 +318,10 @@ module link_outbound (
             err_ack         <= 1'b0;
             err_frame       <= 1'b0;
         end else begin
-            ev_replay  <= 1'b0;
-            err_ack    <= 1'b0;
-            err_frame  <= 1'b0;
+            ev_replay    <= 1'b0;
+            replay_limit <= 1'b0;
+            err_ack      <= 1'b0;
+            err_frame    <= 1'b0;
 
             // writer
             case (wstate)
@@ -461,6 +466,8 @@ module link_outbound (
                     send_addr      <= base_addr;
                     replay_pending <= 1'b0;
                     replay_rewound <= (replay_pending || replay_rewound) && base_seq != next_seq;
+                end else if (can_send && ninth_replay) begin
+                    replay_limit   <= ninth_ready;
                 end else if (can_send) begin
                     if (replay_rewound)
                         replay_count <= replay_count + 4'd1;
@@ -476,6 +483,8 @@ module link_outbound (
             // replay count, cleared on progress and outside RUN
             if (ack_moves || !run || restart_done)
                 replay_count <= 4'd0;
+            if (!run)
+                replay_rewound <= 1'b0;
 
             // partner state lost: every held frame is dropped and numbering
             // restarts, once the writer and the reader are between frames

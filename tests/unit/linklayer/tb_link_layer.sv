@@ -513,12 +513,23 @@ module tb_link_layer;
         end
     end
 
-    // the frame the ASIC waits for goes out once and is replayed at most 8
-    // times before the link retrains
-    integer stuck_sends = 0, stuck_worst = 0;
-    always @(posedge clk)
-        if (!link_up)
-            stuck_sends = 0;
+    // Replays of the frame the ASIC waits for, counted as they go onto the
+    // wire: at most 8 while the link is up, and where the ASIC takes every
+    // outbound frame as bad the link retrains only after 8.
+    integer stuck_replays = 0, stuck_worst = 0;
+    reg     stuck_sent = 0;
+    reg     link_up_seen = 0, retrain_seen = 0;
+    always @(posedge clk) begin
+        link_up_seen <= link_up;
+        if (ev_retrain)
+            retrain_seen <= 1;
+        if (link_up && !link_up_seen) begin
+            if (out_bad_until != 0 && retrain_seen && stuck_replays < 8)
+                fail($sformatf("link retrained after %0d replays of the frame the ASIC waits for", stuck_replays));
+            retrain_seen <= 0;
+            stuck_replays = 0;
+        end
+    end
 
     task check_outbound_frame();
         integer t, s, n, body;
@@ -546,12 +557,14 @@ module tb_link_layer;
             end else begin
                 fail($sformatf("outbound frame type %0d", t));
             end
-            if ((t == `FT_CMPL || t == `FT_PAYLOAD) && s == a_exp_seq && link_up) begin
-                stuck_sends = stuck_sends + 1;
-                if (stuck_sends > stuck_worst)
-                    stuck_worst = stuck_sends;
-                if (stuck_sends > 9)
-                    fail($sformatf("frame with seq %0d sent %0d times without progress or a retrain", s, stuck_sends));
+            if ((t == `FT_CMPL || t == `FT_PAYLOAD) && s == a_exp_seq && !tx_train && line_ok && asic_phase != 0) begin
+                if (stuck_sent)
+                    stuck_replays = stuck_replays + 1;
+                stuck_sent = 1;
+                if (stuck_replays > stuck_worst)
+                    stuck_worst = stuck_replays;
+                if (stuck_replays > 8)
+                    fail($sformatf("frame with seq %0d replayed %0d times without progress or a retrain", s, stuck_replays));
             end
             if (!tx_train && line_ok && asic_phase != 0) begin
                 ow_type.push_back(t); ow_seq.push_back(s); ow_ack.push_back(ctrl[15:4]);
@@ -771,7 +784,8 @@ module tb_link_layer;
                         a_timer = 0;
                 end else if (t == `FT_CMPL || t == `FT_PAYLOAD) begin
                     if (s == a_exp_seq) begin
-                        stuck_sends = 0;
+                        stuck_replays = 0;
+                        stuck_sent = 0;
                         a_exp_seq = (a_exp_seq + 1) & 4095;
                         a_exp_n = a_exp_n + 1;
                         delivered_out = delivered_out + 1;
@@ -963,7 +977,7 @@ module tb_link_layer;
                      case_name, cycle, cls_k, a_exp_n, n_nak_sent, n_nak_recv,
                      n_replay, n_retrain, n_dup, n_gap, n_lost_in, n_lost_out, n_bad_in, n_discard_full, errors);
             $display("%s: %s", case_name, latency_summary(0));
-            $display("%s: at most %0d sends of the frame the ASIC waits for, %0d outbound frames taken as bad",
+            $display("%s: at most %0d replays of the frame the ASIC waits for, %0d outbound frames taken as bad",
                      case_name, stuck_worst, n_out_bad);
             if (idle_latency.size() == 0 && case_name == "basic")
                 $display("FAIL %s: no CMPL frame was offered to an idle link layer", case_name);
