@@ -119,7 +119,7 @@ module link_layer (
     wire [11:0] sync_expect  = sync_word[11:0];
     wire [16:0] unused_sync_reserved = sync_word[31:15];
 
-    wire link_lost   = !rx_link_up || tx_retrain || replay_limit;
+    wire link_lost   = !rx_link_up || tx_retrain;
     wire sync_in     = sync_valid && phase == P_SYNC;
 
     // a partner's state loss is taken only with the FIFO drained, so no
@@ -189,7 +189,7 @@ module link_layer (
                 end
                 default: ;
             endcase
-            if (phase != P_TRAIN && link_lost) begin
+            if (phase != P_TRAIN && (link_lost || replay_limit)) begin
                 phase        <= P_TRAIN;
                 retrain_hold <= 1'b1;
                 hold_count   <= 4'd0;
