@@ -103,8 +103,9 @@ The link goes down again when the receiver sees a run of undefined
 frame-lane codes or aborted frames (the run length is set in the receiver
 and is at least 8), when the inbound clock stops (see :doc:`clocks_resets`),
 or on a retrain request from the link layer. The link layer requests a
-retrain after 8 replays of the same frame without progress of the
-acknowledgement, and on a register request.
+retrain when its replays of one frame make no progress (see Sequencing,
+acknowledgement and replay). A soft reset of rx or tx also retrains the
+link.
 
 SYNC exchange
 ~~~~~~~~~~~~~
@@ -167,16 +168,17 @@ with ``(s - E) mod 4096 >= 2048`` is behind).
    * - discard for a full FIFO at the receiver
      - frame never enters the FIFO, no NAK
 
-A NAK is outstanding until *E* advances or 512 core cycles have passed
-since it was requested. The receiver reports every frame that fails its
-CRC or is aborted on ``rx_bad_frame`` through its event crossing, which
-never waits for the frame FIFO, so the last frame of a burst that fails its
-CRC is answered by a NAK at once and not by the ASIC's replay timer. The NAK names *E*, which can
-lie behind good frames still waiting in the FIFO. The ASIC then resends
-those frames too, and the link layer discards the copies as duplicates.
-When a later frame of the same burst reaches the link layer after the good
-frames, it shows a gap at the new *E* and a second NAK follows. Both cost
-link bandwidth after an error only.
+A NAK names *E* as it is in the cycle the NAK is sent, which can be later
+than the cycle it was requested, and it is outstanding until *E* advances
+or 512 core cycles have passed since it was sent. The receiver reports
+every frame that fails its CRC or is aborted on ``rx_bad_frame`` through
+its event crossing, which never waits for the frame FIFO, so the last frame
+of a burst that fails its CRC is answered by a NAK at once and not by the
+ASIC's replay timer. The *E* named can lie behind good frames still waiting
+in the FIFO. The ASIC then resends those frames too, and the link layer
+discards the copies as duplicates. When a later frame of the same burst
+reaches the link layer after the good frames, it shows a gap at the new *E*
+and a second NAK follows. Both cost link bandwidth after an error only.
 
 A discard for room asks for no NAK. It happens only while go-back copies
 fill the FIFO, and a NAK for each discard would start a go-back whose copies
@@ -197,6 +199,18 @@ unacknowledged frame has waited ``replay_timeout`` core cycles (2,048 by
 default) without the acknowledgement advancing, it resends from that frame.
 The window of unacknowledged frames is below 2,048, because the smallest
 sequenced frame takes 16 bytes of the buffer.
+
+The link layer counts the replays of the oldest unacknowledged frame. A
+replay is counted when it starts to resend that frame, so NAKs that arrive
+before the resend starts make one replay, and a NAK or time-out that finds
+every frame acknowledged is not counted. The resend on entering RUN counts
+like any other. The count is cleared when the acknowledgement advances and
+while the link is outside RUN. A NAK or time-out that comes after the
+eighth replay has started, with no advance since, starts no ninth. The link
+layer requests a retrain instead (``ev_retrain``), once the eighth replay
+has been handed to the transmitter and no acknowledgement is still being
+applied. After the retrain and the SYNC exchange it resends from the ASIC's
+next expected number.
 
 The matcher acknowledges an inbound frame when the frame leaves the FIFO for
 the staging buffer, so a classifier that stalls for longer than the ASIC's
