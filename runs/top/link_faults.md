@@ -1,0 +1,107 @@
+# Retrain after eight replays and the NAK hold-off at the top level
+
+Two rules of the specification are checked at the pins of the whole chip.
+Link, Training asks for a retrain after 8 replays of the same frame without
+progress of the acknowledgement. Sequencing, acknowledgement and replay
+allows one NAK for *E* until *E* advances or 512 core cycles have passed.
+The events, the model's checks and their margins are described in
+tests/top/README.rst (ASIC link model and Checks). Every run below is
+Verilator 5.046, seed 1, no stress, one at a time or three in parallel on a
+shared machine. The old RTL is that of 5ea5696, the mended RTL that of
+wt-linkfix at ddb652a merged into this branch (ffc6221).
+
+## Cases
+
+outbad_silent and outbad_nak complete eight posts and arrivals, set
+REPLAY_TIMEOUT to 300 cycles, clear ev_retrain and ALERT_CAUSE.LINK_LOST,
+and then take every outbound CMPL and PAYLOAD frame as bad while one post
+and one matching 8-byte arrival go to each slice. In outbad_nak the model
+also asks for NAKs within its own 20 us hold-off, so the replays of the
+oldest frame come from NAKs and from the matcher's replay timer. After the
+retrain ev_retrain must read 1 and LINK_LOST must be set, and four more
+pairs run on the retrained link.
+
+nak_crc_stream sends 2,701 back-to-back inbound frames (posts and matching
+arrivals on the four slices) with one bad CRC in every 20 of 2,400 of them,
+120 bad frames in all. Only first sends are corrupted, so no resent frame is
+bad and the case stays clear of the known misses R17 and R18.
+
+## Old RTL
+
+Neither rule is met. The oldest frame (sequence 16) is resent every 3.35 us
+and the link stays in RUN. In outbad_nak two of the nine replays follow a
+NAK and seven the timer. The model stops each run at the ninth replay.
+
+    asic_link: ERROR t=148659583 ninth replay of the oldest outbound frame without a retrain (0x10 0x9)
+    # outbad: frame 16 replayed 9 times, 73 frames taken as bad, link still up
+
+In nak_crc_stream 12 NAKs repeat the acknowledgement of the NAK before
+inside the hold-off, between 20 and 213 ns after it, among them the pair on
+acknowledgement 0x753. Two more repeats came after the hold-off and are
+legal. All 971 completions arrived and the model's replay timer never
+expired.
+
+    # NAK for acknowledgement 1875 at 340119583 ps, 140.0 ns after the one before
+    asic_link: ERROR t=340119583 second NAK for the same acknowledgement inside the hold-off (ack, ns) (0x753 0x8c)
+
+smoke now fails on the old RTL for the same fault. Its two back-to-back bad
+frames (``E crc 2``) draw two NAKs on acknowledgement 95, 140 ns apart.
+
+## Mended RTL
+
+nak_crc_stream passes with 186 NAKs, two of them repeating an
+acknowledgement 6.1 us or more after the one before. outbad_silent and
+outbad_nak still fail. The oldest frame reaches the pins 8 times (the first
+send and 7 replays) and the link goes down one replay time-out after the
+last of them, where the eighth replay is due.
+
+    asic_link: oldest outbound frame 16 sent 8 times at 141952917
+    asic_link: link down at 145206250
+    asic_link: ERROR t=145206250 link down before the eighth replay of the oldest outbound frame (frame, sends) (0x10 0x8)
+
+Everything after the retrain is right in both cases. All 16 completions and
+payloads pass model.check, ev_retrain reads 1 and LINK_LOST reads set. The
+link_outbound of ddb652a counts a replay when its reader starts the oldest
+frame and retrains at the count of 8, and the frame of the eighth replay
+never reaches the wire. Link, Training asks for 8 replays and then the
+retrain, and the interface chapter has a frame in progress finished before
+training starts. The retrain should therefore be requested at the next
+replay trigger after the eighth replay, or once that replay has left.
+
+| Case | Old RTL | Time | Mended RTL | Time |
+|---|---|---|---|---|
+| outbad_silent | FAIL, ninth replay without a retrain | 17 s | FAIL, link down after 7 replays | 28 s |
+| outbad_nak | FAIL, ninth replay without a retrain | 16 s | FAIL, link down after 7 replays | 25 s |
+| nak_crc_stream | FAIL, 12 NAKs repeated inside the hold-off | 46 s | PASS | 46 s |
+| smoke | FAIL, one NAK repeated after 140 ns | 77 s | PASS | 72 s |
+| credit_replay | PASS | 43 s | PASS | 44 s |
+| crc_last_frame | PASS | 8 s | PASS | 8 s |
+| link_drop_mid_message | PASS | 52 s | PASS | 45 s |
+| burst_r5_outbound_drop | PASS | 38 s | PASS | 34 s |
+| rx_reset_traffic | PASS | 46 s | PASS | 50 s |
+| tx_reset_traffic | PASS | 47 s | PASS | 53 s |
+| core_reset_sync | PASS | 28 s | PASS | 31 s |
+
+## Checks seen failing
+
+The ninth-replay check and the NAK spacing check failed on the old RTL as
+above. The check on a link loss before the eighth replay failed on a copy
+of outbad_silent with ``E outdrop 4`` after the fault traffic. That copy was
+not committed. Its outbound cut took the link down after four sends:
+
+    asic_link: ERROR t=128900666 link down before the eighth replay of the oldest outbound frame (frame, sends) (0x10 0x4)
+
+The case parser refuses ``E outbad loud``, ``E crcevery 0 10`` and
+``E crcevery 20``.
+
+## Other runs
+
+On the mended RTL ``make test-top`` passed (smoke and the decoder check,
+146 s), and so did ``tests/top/run_selftest.sh`` with the new model (362 s,
+every planted fault caught). ``python3 -m pytest -q tests/model`` passed
+(52 tests).
+
+## Not run
+
+No stress seeds were run with the new cases, and Icarus was not run. The
+full ``make test`` was not run.
