@@ -7,8 +7,9 @@ allows one NAK for *E* until *E* advances or 512 core cycles have passed.
 The events, the model's checks and their margins are described in
 tests/top/README.rst (ASIC link model and Checks). Every run below is
 Verilator 5.046, seed 1, no stress, one at a time or three in parallel on a
-shared machine. The old RTL is that of 5ea5696, the mended RTL that of
-wt-linkfix at ddb652a merged into this branch (ffc6221).
+shared machine. The old RTL is that of 5ea5696. The mended RTL is that of
+wt-linkfix, first at ddb652a (merged as ffc6221) and then at c00e4a4
+(merged as 672e1d6).
 
 ## Cases
 
@@ -49,7 +50,7 @@ frames (``E crc 2``) draw two NAKs on acknowledgement 95, 140 ns apart.
 
 ## Mended RTL
 
-nak_crc_stream passes with 186 NAKs, two of them repeating an
+With ddb652a nak_crc_stream passes with 186 NAKs, two of them repeating an
 acknowledgement 6.1 us or more after the one before. outbad_silent and
 outbad_nak still fail. The oldest frame reaches the pins 8 times (the first
 send and 7 replays) and the link goes down one replay time-out after the
@@ -59,28 +60,35 @@ last of them, where the eighth replay is due.
     asic_link: link down at 145206250
     asic_link: ERROR t=145206250 link down before the eighth replay of the oldest outbound frame (frame, sends) (0x10 0x8)
 
-Everything after the retrain is right in both cases. All 16 completions and
-payloads pass model.check, ev_retrain reads 1 and LINK_LOST reads set. The
-link_outbound of ddb652a counts a replay when its reader starts the oldest
-frame and retrains at the count of 8, and the frame of the eighth replay
-never reaches the wire. Link, Training asks for 8 replays and then the
-retrain, and the interface chapter has a frame in progress finished before
-training starts. The retrain should therefore be requested at the next
-replay trigger after the eighth replay, or once that replay has left.
+Everything after that retrain is right. All 16 completions and payloads
+pass model.check, ev_retrain reads 1 and LINK_LOST reads set. The
+link_outbound of ddb652a counted a replay when its reader started the
+oldest frame and retrained at the count of 8, so the eighth replay never
+reached the wire. c00e4a4 retrains when a ninth replay would start, and
+with it both cases pass. The oldest frame is sent 9 times (the first send
+and 8 replays) and the link goes down 3.3 us after the last.
 
-| Case | Old RTL | Time | Mended RTL | Time |
-|---|---|---|---|---|
-| outbad_silent | FAIL, ninth replay without a retrain | 17 s | FAIL, link down after 7 replays | 28 s |
-| outbad_nak | FAIL, ninth replay without a retrain | 16 s | FAIL, link down after 7 replays | 25 s |
-| nak_crc_stream | FAIL, 12 NAKs repeated inside the hold-off | 46 s | PASS | 46 s |
-| smoke | FAIL, one NAK repeated after 140 ns | 77 s | PASS | 72 s |
-| credit_replay | PASS | 43 s | PASS | 44 s |
-| crc_last_frame | PASS | 8 s | PASS | 8 s |
-| link_drop_mid_message | PASS | 52 s | PASS | 45 s |
-| burst_r5_outbound_drop | PASS | 38 s | PASS | 34 s |
-| rx_reset_traffic | PASS | 46 s | PASS | 50 s |
-| tx_reset_traffic | PASS | 47 s | PASS | 53 s |
-| core_reset_sync | PASS | 28 s | PASS | 31 s |
+    # outbad: link down at 148566250 ps, oldest frame 16 sent 9 times, 72 frames taken as bad
+
+| Case | Old RTL | Time | ddb652a | c00e4a4 | Time |
+|---|---|---|---|---|---|
+| outbad_silent | FAIL, ninth replay without a retrain | 17 s | FAIL, link down after 7 replays | PASS | 26 s |
+| outbad_nak | FAIL, ninth replay without a retrain | 16 s | FAIL, link down after 7 replays | PASS | 24 s |
+| nak_crc_stream | FAIL, 12 NAKs repeated inside the hold-off | 46 s | PASS | PASS | 48 s |
+| smoke | FAIL, one NAK repeated after 140 ns | 77 s | PASS | PASS | 81 s |
+| credit_replay | PASS | 43 s | PASS | PASS | 57 s |
+| crc_last_frame | PASS | 8 s | PASS | PASS | 8 s |
+| link_drop_mid_message | PASS | 52 s | PASS | PASS | 55 s |
+| burst_r5_outbound_drop | PASS | 38 s | PASS | PASS | 35 s |
+| rx_reset_traffic | PASS | 46 s | PASS | PASS | 50 s |
+| tx_reset_traffic | PASS | 47 s | PASS | PASS | 51 s |
+| core_reset_sync | PASS | 28 s | PASS | PASS | 31 s |
+
+Under timing stress on c00e4a4, outbad_silent and outbad_nak passed on
+stress seeds 1 to 6 and nak_crc_stream on seeds 1, 2, 3, 5, 6 and 7 (the
+last on ddb652a, whose NAK path is the same). The closest legal repeat of
+a NAK was 5,741 ns. smoke and credit_replay passed on seeds 1 to 3 on
+ddb652a.
 
 ## Checks seen failing
 
@@ -96,12 +104,12 @@ The case parser refuses ``E outbad loud``, ``E crcevery 0 10`` and
 
 ## Other runs
 
-On the mended RTL ``make test-top`` passed (smoke and the decoder check,
-146 s), and so did ``tests/top/run_selftest.sh`` with the new model (362 s,
-every planted fault caught). ``python3 -m pytest -q tests/model`` passed
-(52 tests).
+``make test-top`` passed on both mended versions (smoke and the decoder
+check, 146 s and 155 s). ``tests/top/run_selftest.sh`` passed with the new
+model on ffc6221 (362 s, every planted fault caught), and
+``python3 -m pytest -q tests/model`` passed (52 tests).
 
 ## Not run
 
-No stress seeds were run with the new cases, and Icarus was not run. The
-full ``make test`` was not run.
+Icarus was not run, nor the full ``make test``. The new cases ran under
+stress on the few seeds above only.
