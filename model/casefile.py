@@ -48,9 +48,12 @@ def _event(fields, line):
     count = len(fields)
     if name in ("crc", "outdrop") and count == 2:
         _dec(fields[1], line, name, 1)
-    elif name == "outbad" and count == 2:
+    elif name == "outbad" and count in (2, 4):
         if fields[1] not in ("silent", "nak"):
             raise CaseError("line %d: outbad mode %r" % (line, fields[1]))
+        if count == 4:
+            _dec(fields[2], line, "outbad period", 1)
+            _dec(fields[3], line, "outbad count", 1)
     elif name == "crcevery" and count == 3:
         _dec(fields[1], line, "crcevery period", 1, 4095)
         _dec(fields[2], line, "crcevery count", 1)

@@ -192,8 +192,13 @@ module asic_link #(
 
     // E outbad: outbound CMPL and PAYLOAD frames taken as bad (1 silent,
     // 2 with a NAK) until the matcher takes the link down, and the sends of
-    // the oldest one meanwhile
+    // the oldest one meanwhile. With a period, only the first arrival of one
+    // in every period of the next outbad_left sequence numbers is bad.
     integer  outbad = 0;
+    integer  outbad_period = 0;
+    integer  outbad_left = 0;
+    integer  outbad_index = 0;
+    integer  outbad_seen = -1;
     integer  outbad_taken = 0;
     integer  oldest_sends = 0;
     realtime last_out_ps = 0;
@@ -478,7 +483,13 @@ module asic_link #(
                 $display("asic_link: link down at %0t", $time);
             if (link_up && measure != 0)
                 $fdisplay(measure, "L down %0t", $time);
-            if (outbad != 0) begin
+            if (outbad != 0 && outbad_period != 0) begin
+                $fdisplay(obs, "# outbad: link down at %0t ps, %0d frames taken as bad, each resent and delivered",
+                          $time, outbad_taken);
+                note_error("link down with the acknowledgement advancing after every replay",
+                           outbad_taken, outbad_index);
+                outbad = 0;
+            end else if (outbad != 0) begin
                 $fdisplay(obs, "# outbad: link down at %0t ps, oldest frame %0d sent %0d times, %0d frames taken as bad",
                           $time, rx_next % 4096, oldest_sends, outbad_taken);
                 if (oldest_sends < 9)
@@ -1033,7 +1044,8 @@ module asic_link #(
                 if (sync_seen)
                     request_nak;
             end else if (outbad != 0 && sync_seen && (frame_words[0][31:28] == T_CMPL ||
-                                                      frame_words[0][31:28] == T_PAYLOAD)) begin
+                                                      frame_words[0][31:28] == T_PAYLOAD) &&
+                         outbad_hit(frame_words[0][27:16])) begin
                 take_outbad(frame_words[0][27:16]);
             end else begin
                 frames_received = frames_received + 1;
@@ -1070,6 +1082,8 @@ module asic_link #(
                         last_out_ps = $realtime;
                         offset = seq_number - rx_next[11:0];
                         if (offset == 12'd0) begin
+                            if (outbad != 0 && outbad_period != 0 && rx_next > outbad_seen)
+                                outbad_step;
                             rx_next = rx_next + 1;
                             nak_outstanding = 1'b0;
                             if (rx_next % 16 == 0)
@@ -1117,13 +1131,38 @@ module asic_link #(
         end
     endtask
 
+    // without a period every frame is bad; with one, the first arrival of
+    // sequence number k of the count when k mod period is period - 1
+    function automatic outbad_hit(input [11:0] seq_number);
+        outbad_hit = outbad_period == 0 ||
+                     (seq_number == rx_next[11:0] && rx_next > outbad_seen &&
+                      outbad_index % outbad_period == outbad_period - 1);
+    endfunction
+
+    task automatic outbad_step;
+        begin
+            outbad_seen = rx_next;
+            outbad_index = outbad_index + 1;
+            outbad_left = outbad_left - 1;
+            if (outbad_period != 0 && outbad_left == 0) begin
+                outbad = 0;
+                $fdisplay(obs, "# outbad: %0d of %0d sequence numbers taken as bad at first arrival, ended at %0t ps",
+                          outbad_taken, outbad_index, $time);
+            end
+        end
+    endtask
+
     // a CMPL or PAYLOAD frame taken as bad under E outbad; the matcher must
     // retrain after the eighth replay of the oldest frame, so a ninth stops
     // the run, because nothing after it can be judged
     task automatic take_outbad(input [11:0] seq_number);
+        reg nak;
         begin
+            nak = outbad == 2;
             outbad_taken = outbad_taken + 1;
-            if (seq_number == rx_next[11:0]) begin
+            if (outbad_period != 0)
+                outbad_step;
+            else if (seq_number == rx_next[11:0]) begin
                 oldest_sends = oldest_sends + 1;
                 if (verbose)
                     $display("asic_link: oldest outbound frame %0d sent %0d times at %0t", seq_number,
@@ -1136,7 +1175,7 @@ module asic_link #(
                     finish_run(1);
                 end
             end
-            if (outbad == 2)
+            if (nak)
                 request_nak;
         end
     endtask
@@ -1593,6 +1632,10 @@ module asic_link #(
                         stress_delay;
                         oldest_sends = 0;
                         outbad_taken = 0;
+                        outbad_period = b;
+                        outbad_left = c;
+                        outbad_index = 0;
+                        outbad_seen = -1;
                         outbad = a + 1;
                         $fdisplay(obs, "# outbad from %0t ps", $time);
                     end
@@ -1700,8 +1743,8 @@ module asic_link #(
                 $fdisplay(obs, "# NAKs repeating the acknowledgement before %0d, closest %0.0f ns apart",
                           nak_repeats, nak_repeat_min_ps / 1000.0);
             if (outbad != 0)
-                $fdisplay(obs, "# outbad still held: oldest frame %0d sent %0d times, %0d frames taken as bad",
-                          rx_next % 4096, oldest_sends, outbad_taken);
+                $fdisplay(obs, "# outbad still held: oldest frame %0d sent %0d times, %0d frames taken as bad, %0d of %0d sequence numbers left",
+                          rx_next % 4096, oldest_sends, outbad_taken, outbad_left, outbad_index + outbad_left);
             if (!watchdog)
                 $fdisplay(obs, "END");
             if (measure != 0) begin

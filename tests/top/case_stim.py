@@ -28,7 +28,8 @@ def event_line(fields, quiet_counts):
     name = fields[0]
     code = EVENT_CODES[name]
     if name == "outbad":
-        return "E %x %x 0 0" % (code, OUTBAD_MODES[fields[1]])
+        spread = [int(f) for f in fields[2:]] or [0, 0]
+        return "E %x %x %x %x" % (code, OUTBAD_MODES[fields[1]], *spread)
     if name == "crcevery":
         return "E %x %x %x 0" % (code, int(fields[1]), int(fields[2]))
     if name == "reset":
