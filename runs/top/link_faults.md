@@ -89,8 +89,8 @@ resent and delivered, ev_retrain stays at 1 and LINK_LOST stays clear.
 | tx_reset_traffic | PASS | 51 s | PASS | PASS | 49 s |
 | core_reset_sync | PASS | 27 s | PASS | PASS | 31 s |
 
-Under timing stress on c00e4a4 (before the spread part), outbad_silent and
-outbad_nak passed on stress seeds 1 to 6. nak_crc_stream passed on seeds 1,
+Under timing stress on c00e4a4, outbad_silent and outbad_nak passed on
+stress seeds 1 to 3, and on seeds 1 to 6 before the spread part was added. nak_crc_stream passed on seeds 1,
 2, 3, 5, 6 and 7, and smoke and credit_replay on seeds 1 to 3, on ddb652a,
 whose NAK path is that of c00e4a4. The closest legal repeat of a NAK was
 5,741 ns.
@@ -122,11 +122,11 @@ errors alone cause no retrain. The case parser refuses ``E outbad loud``,
 ## Other runs
 
 ``make test-top`` passed on both mended versions (smoke and the decoder
-check, 146 s and 155 s). ``tests/top/run_selftest.sh`` passed with the
-model before the spread part on ffc6221 (362 s, every planted fault
-caught), and ``python3 -m pytest -q tests/model`` passed (52 tests).
+check, 146 s on ffc6221 and 136 s on 6823e68). ``tests/top/run_selftest.sh``
+passed on 6823e68 (399 s, every planted fault caught), and
+``python3 -m pytest -q tests/model`` passed (52 tests).
 
 ## Not run
 
 Icarus was not run, nor the full ``make test``. The new cases ran under
-stress on the few seeds above only, and the spread part under no stress.
+stress on the few seeds above only.
