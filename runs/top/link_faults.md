@@ -89,6 +89,10 @@ resent and delivered, ev_retrain stays at 1 and LINK_LOST stays clear.
 | tx_reset_traffic | PASS | 51 s | PASS | PASS | 49 s |
 | core_reset_sync | PASS | 27 s | PASS | PASS | 31 s |
 
+With bdf0eec (merged as 76e2caf), which moves the retrain request beside
+link_lost, all eleven cases of the table pass again with the same figures
+(outbad_silent 41 s, outbad_nak 43 s, nak_crc_stream 51 s).
+
 Under timing stress on c00e4a4, outbad_silent and outbad_nak passed on
 stress seeds 1 to 3, and on seeds 1 to 6 before the spread part was added. nak_crc_stream passed on seeds 1,
 2, 3, 5, 6 and 7, and smoke and credit_replay on seeds 1 to 3, on ddb652a,
