@@ -129,10 +129,10 @@ errors alone cause no retrain. The case parser refuses ``E outbad loud``,
 check, 146 s on ffc6221 and 136 s on 6823e68). ``tests/top/run_selftest.sh``
 passed on 6823e68 (399 s, every planted fault caught), and
 ``python3 -m pytest -q tests/model`` passed (52 tests). On Icarus (four
-states) outbad_nak, nak_crc_stream and smoke passed on 1acb9e1 in 267 s,
-371 s and 506 s.
+states) outbad_silent, outbad_nak, nak_crc_stream and smoke passed on
+1acb9e1 in 256 s, 267 s, 371 s and 506 s.
 
 ## Not run
 
-The full ``make test`` was not run, outbad_silent was not run on Icarus,
-and the new cases ran under stress on the few seeds above only.
+The full ``make test`` was not run, and the new cases ran under stress on
+the few seeds above only.
