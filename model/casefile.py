@@ -55,6 +55,11 @@ def _event(fields, line):
             raise CaseError("line %d: reset mode %r" % (line, fields[2]))
         if count == 3 and fields[2] == "quiet" and fields[1] != "core":
             raise CaseError("line %d: only a core reset can be quiet" % line)
+    elif name == "spi_reset_sweep" and count == 4:
+        # chip select high times in ns, the least of the Registers chapter first
+        start = _dec(fields[1], line, "first high time", 80, 4095)
+        _dec(fields[2], line, "last high time", start, 4095)
+        _dec(fields[3], line, "step", 1, 255)
     elif name == "write" and count == 3:
         _hex(fields[1], 16, line, "register address")
         _hex(fields[2], 32, line, "register value")

@@ -39,6 +39,7 @@ module asic_link #(
 
     localparam [3:0] HOST_RESET = 4'd1, HOST_ECC = 4'd2, HOST_STALL = 4'd3, HOST_ADDRESS = 4'd4,
                      HOST_MASK = 4'd5, HOST_WRITE = 4'd6, HOST_READ = 4'd7;
+    localparam [3:0] HOST_SWEEP = 4'd8;
 
     // settings
     integer  seed = 1;
@@ -1509,6 +1510,11 @@ module asic_link #(
                         host_call(HOST_ADDRESS, a);
                         host_call(HOST_MASK, c);
                         host_call(HOST_READ, b);
+                    end
+                    12: begin
+                        wait_sent;
+                        stress_delay;
+                        host_call(HOST_SWEEP, {a[11:0], b[11:0], c[7:0]});
                     end
                     default: $fatal(1, "asic_link: unknown event %0d", code);
                 endcase

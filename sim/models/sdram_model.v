@@ -21,6 +21,11 @@ module sdram_model #(
     parameter real    T_REFI      = 15625.0,
     parameter real    T_RETENTION = 64000000.0,
 
+    // after an sdram reset alone: edges from the end of the reset to the
+    // first command, and edges of NOP allowed after the reset starts
+    parameter integer RESTART_CK  = 12,
+    parameter integer RESET_CK    = 4,
+
     // FPGA pins at the slow corner, the fast corner a fixed fraction of it
     parameter real    FPGA_CLOCK_OUT = 2.936,
     parameter real    FPGA_OUT       = 3.211,
@@ -47,6 +52,7 @@ module sdram_model #(
     inout  wire [31:0] dq,
 
     input  wire        refresh_gap_expected,
+    input  wire        domain_reset,
     input  wire        capture_clk,
 
     output reg  [31:0] timing_errors,
@@ -128,6 +134,16 @@ module sdram_model #(
     integer    refresh_row;
     reg        debt_flagged;
     reg        gap_prev;
+
+    // sdram reset alone: the refresh count restarts at its end, and the
+    // initialization follows without the power-up wait
+    reg        in_reset;
+    reg        restarting;
+    real       t_reset;
+    integer    reset_edge;
+    integer    restart_edge;
+    integer    restart_limit;
+    reg        reset_flagged;
     reg        decay_reported;
 
     // burst state
@@ -201,6 +217,14 @@ module sdram_model #(
         refresh_row    = 0;
         debt_flagged   = 1'b0;
         gap_prev       = 1'b0;
+        in_reset       = 1'b0;
+        restarting     = 1'b0;
+        t_reset        = LONG_AGO;
+        reset_edge     = 0;
+        restart_edge   = -1;
+        if (!$value$plusargs("sdram_restart_ck=%d", restart_limit))
+            restart_limit = RESTART_CK;
+        reset_flagged  = 1'b0;
         decay_reported = 1'b0;
         burst_kind     = 0;
         burst_bank     = 0;
@@ -349,7 +373,24 @@ module sdram_model #(
         else if (now - t_prev < T_CK_MIN - 0.001)
             violation("clock period below tCK");
 
-        if (ready) begin
+        // sdram reset alone: what was owed before it is dropped, the lapse of
+        // the reset itself is owed, and the initialization must follow at once
+        if (ready && domain_reset === 1'b1 && !in_reset) begin
+            in_reset   = 1'b1;
+            t_reset    = now;
+            reset_edge = edges;
+        end else if (in_reset && domain_reset !== 1'b1) begin
+            in_reset       = 1'b0;
+            restarting     = 1'b1;
+            restart_edge   = edges;
+            init_step      = 0;
+            init_refreshes = 0;
+            debt           = (t_prev - t_reset) / T_REFI;
+            $display("%m: %0.1f ns: sdram reset of %0.1f ns ended, refresh count restarted at %0.2f",
+                     $realtime, now - t_reset, debt);
+        end
+
+        if (ready && !in_reset) begin
             debt = debt + (now - t_prev) / T_REFI;
             if (debt > 9.0) begin
                 if (refresh_gap_expected) begin
@@ -402,6 +443,21 @@ module sdram_model #(
         window_open[edges % 4]  = drive_next;
         window_taken[edges % 4] = 1'b0;
 
+        if (in_reset && edges - reset_edge == RESET_CK)
+            reset_flagged = 1'b0;
+        if (in_reset && edges - reset_edge >= RESET_CK && !reset_flagged &&
+            (cke !== 1'b1 || (cs_n !== 1'b1 && {ras_n, cas_n, we_n} !== 3'b111))) begin
+            reset_flagged = 1'b1;
+            violation("pins not NOP during an sdram reset");
+        end
+
+        if (restarting && restart_edge >= 0 && cke && !cs_n && {ras_n, cas_n, we_n} != 3'b111) begin
+            $display("%m: %0.1f ns: first command %0d edges after the end of an sdram reset",
+                     $realtime, edges - restart_edge);
+            restart_edge = -1;
+        end else if (restarting && restart_edge >= 0 && edges - restart_edge == restart_limit + 1)
+            violation("no command soon after an sdram reset");
+
         if (cke) begin
             command = cs_n ? CMD_NOP : {1'b0, ras_n, cas_n, we_n};
             bank    = ba;
@@ -424,7 +480,7 @@ module sdram_model #(
 
             case (command)
                 CMD_ACTIVE: begin
-                    if (!ready)
+                    if (!ready || restarting)
                         violation("activate before initialization");
                     if (bank_active[bank])
                         violation("activate to an open bank");
@@ -504,8 +560,11 @@ module sdram_model #(
                     mode        = addr;
                     cas_latency = addr[6:4];
                     mode_edge   = edges;
-                    if (init_step == 2 && !ready) begin
-                        init_step = 3;
+                    if (init_step == 2) begin
+                        init_step  = 3;
+                        restarting = 1'b0;
+                    end
+                    if (init_step == 3 && !ready) begin
                         ready     = 1'b1;
                         debt      = 0.0;
                         for (i = 0; i < 16384; i = i + 1)

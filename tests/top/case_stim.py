@@ -18,6 +18,7 @@ from model.tm_model import slice_of
 
 EVENT_CODES = {"crc": 1, "drop": 2, "outdrop": 3, "reset": 4, "ecc": 5,
                "wait": 6, "refresh_stall": 7, "write": 8, "read": 9}
+EVENT_CODES["spi_reset_sweep"] = 12
 DOMAINS = {"rx": 0, "tx": 1, "sdram": 2, "core": 3, "ctrl": 4}
 RESET_MODES = {"quiet": 1, "busy": 2, "first": 3}
 
@@ -25,6 +26,8 @@ RESET_MODES = {"quiet": 1, "busy": 2, "first": 3}
 def event_line(fields, quiet_counts):
     name = fields[0]
     code = EVENT_CODES[name]
+    if name == "spi_reset_sweep":
+        return "E %x %x %x %x" % (code, int(fields[1]), int(fields[2]), int(fields[3]))
     if name == "reset":
         mode = RESET_MODES[fields[2]] if len(fields) == 3 else 0
         count = quiet_counts.pop(0) if fields[1] == "core" else 0

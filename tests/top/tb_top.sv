@@ -31,6 +31,7 @@ module tb_top;
                       REFUSED_WORD = 32'hDEADC0DE;
     localparam [3:0]  HOST_RESET = 4'd1, HOST_ECC = 4'd2, HOST_STALL = 4'd3, HOST_ADDRESS = 4'd4,
                       HOST_MASK = 4'd5, HOST_WRITE = 4'd6, HOST_READ = 4'd7;
+    localparam [3:0]  HOST_SWEEP = 4'd8;
 
     // board
     reg ref_clk_25 = 1'b0;
@@ -128,18 +129,13 @@ module tb_top;
         .host_req(host_req), .host_cmd(host_cmd), .host_arg(host_arg), .host_ack(host_ack),
         .done(asic_done), .failed(asic_failed));
 
-    // SDRAM, timing checks on. An sdram reset stops refresh until both
-    // controllers have initialised again, a lapse that the payload store
-    // allows, so the models do not count those intervals as postponed
-    // refreshes; their retention check stays on.
-    reg sdram_refresh_gap = 1'b0;
-
+    // SDRAM, timing checks on. The models follow the sdram domain reset: the
+    // refresh count restarts at its end and the initialization must follow
+    // at once (see Resets of one domain).
 `ifndef TB_NO_PORT_MONITOR
-    always @(posedge dut.sdram_clk)
-        if (dut.sdram_rst)
-            sdram_refresh_gap <= 1'b1;
-        else if (dut.channel_a.init_done && dut.channel_b.init_done)
-            sdram_refresh_gap <= 1'b0;
+    wire sdram_domain_reset = dut.sdram_rst;
+`else
+    wire sdram_domain_reset = 1'b0;
 `endif
 
     wire [31:0] sda_timing, sda_refresh, sda_gaps, sda_decayed, sda_refreshes, sda_writes, sda_reads;
@@ -149,7 +145,7 @@ module tb_top;
     sdram_model sda (
         .clk(sda_clk), .cke(sda_cke), .cs_n(sda_cs_n), .ras_n(sda_ras_n), .cas_n(sda_cas_n),
         .we_n(sda_we_n), .ba(sda_ba), .addr(sda_addr), .dqm(sda_dqm), .dq(sda_dq),
-        .refresh_gap_expected(sdram_refresh_gap),
+        .refresh_gap_expected(1'b0), .domain_reset(sdram_domain_reset),
         .timing_errors(sda_timing), .refresh_errors(sda_refresh), .refresh_gaps(sda_gaps),
         .rows_decayed(sda_decayed), .refresh_count(sda_refreshes), .words_written(sda_writes),
         .words_read(sda_reads), .ready(sda_ready));
@@ -157,14 +153,15 @@ module tb_top;
     sdram_model sdb (
         .clk(sdb_clk), .cke(sdb_cke), .cs_n(sdb_cs_n), .ras_n(sdb_ras_n), .cas_n(sdb_cas_n),
         .we_n(sdb_we_n), .ba(sdb_ba), .addr(sdb_addr), .dqm(sdb_dqm), .dq(sdb_dq),
-        .refresh_gap_expected(sdram_refresh_gap),
+        .refresh_gap_expected(1'b0), .domain_reset(sdram_domain_reset),
         .timing_errors(sdb_timing), .refresh_errors(sdb_refresh), .refresh_gaps(sdb_gaps),
         .rows_decayed(sdb_decayed), .refresh_count(sdb_refreshes), .words_written(sdb_writes),
         .words_read(sdb_reads), .ready(sdb_ready));
 
     // configuration flash
     spi_flash_model flash (
-        .cs_n(flash_cs_n), .sck(`TB_FLASH_SCK), .mosi(flash_mosi), .miso(flash_miso));
+        .cs_n(flash_cs_n), .sck(`TB_FLASH_SCK), .mosi(flash_mosi), .miso(flash_miso),
+        .wp_n(flash_wp_n), .hold_n(flash_hold_n));
 
     integer errors = 0;
 
@@ -182,13 +179,10 @@ module tb_top;
     always @(spi_miso)
         miso_at_host <= spi_miso;
 
-    task automatic spi_frame(input [7:0] command, input [15:0] address, input [31:0] data,
-                             input integer bits, output [31:0] read_back);
-        reg [63:0] out_bits, in_bits;
+    // one frame, from the fall of spi_cs_n to its rise
+    task automatic spi_shift(input [63:0] out_bits, input integer bits, output [63:0] in_bits);
         integer i;
         begin
-            out_bits = command == 8'h02 ? {command, address, 8'h00, 32'h0} :
-                                          {command, address, data, 8'h00};
             in_bits = 64'd0;
             spi_cs_n = 1'b0;
             #(SPI_HALF * 2);
@@ -203,6 +197,15 @@ module tb_top;
             #(SPI_HALF * 2);
             spi_cs_n = 1'b1;
             spi_mosi = 1'b0;
+        end
+    endtask
+
+    task automatic spi_frame(input [7:0] command, input [15:0] address, input [31:0] data,
+                             input integer bits, output [31:0] read_back);
+        reg [63:0] in_bits;
+        begin
+            spi_shift(command == 8'h02 ? {command, address, 8'h00, 32'h0} :
+                                         {command, address, data, 8'h00}, bits, in_bits);
             #(SPI_HALF * 3);
             read_back = in_bits[31:0];
         end
@@ -422,8 +425,18 @@ module tb_top;
     reg [15:0] case_address = 16'd0;
     reg [31:0] case_mask = 32'd0;
 
+    // flash selects since the last FLASH_COMMAND write of a case
+    localparam [15:0] REG_FLASH_COMMAND = 16'h0010, REG_FLASH_STATUS = 16'h0012;
+    integer flash_selects = 0;
+    integer command_selects = 0;
+
+    always @(negedge flash_cs_n)
+        flash_selects = flash_selects + 1;
+
     task automatic case_write(input [31:0] data);
         begin
+            if (case_address == REG_FLASH_COMMAND)
+                command_selects = flash_selects;
             if (case_address >= 16'h0100)
                 core_write(case_address, data);
             else
@@ -432,20 +445,159 @@ module tb_top;
         end
     endtask
 
-    task automatic case_read(input [31:0] expected);
-        reg [31:0] value;
+    task automatic core_read(input [15:0] address, output [31:0] value);
         integer tries;
         begin
-            read_reg(case_address, value);
-            for (tries = 0; tries < 40 && case_address >= 16'h0100
-                            && (value == 32'hDEADBEEF || value == 32'hDEADC0DE); tries = tries + 1) begin
+            read_reg(address, value);
+            for (tries = 0; tries < 40 && address >= 16'h0100
+                            && (value == LATE_WORD || value == REFUSED_WORD); tries = tries + 1) begin
                 #5000000;
-                read_reg(case_address, value);
+                read_reg(address, value);
             end
+        end
+    endtask
+
+    task automatic case_read(input [31:0] expected);
+        reg [31:0] value;
+        begin
+            core_read(case_address, value);
             $display("tb_top: case read 0x%04x = 0x%08x (expected 0x%08x under mask 0x%08x) at %0t ps",
                      case_address, value, expected, case_mask, $time);
             if ((value & case_mask) != (expected & case_mask))
                 tb_error("register read differs from the case", value);
+            // FLASH_STATUS: the chip's own outcome of the last command, which
+            // the case clears before each command
+            if (case_address == REG_FLASH_STATUS) begin
+                $display("tb_top: flash selected %0d times since the last FLASH_COMMAND write",
+                         flash_selects - command_selects);
+                if (value[2] && flash_selects != command_selects)
+                    tb_error("flash selected by a refused command", flash_selects - command_selects);
+                if (value[1] && !value[2] && flash_selects == command_selects)
+                    tb_error("flash command done without selecting the flash", value);
+            end
+        end
+    endtask
+
+    // E spi_reset_sweep: a SOFT_RESET write orders a ctrl reset, spi_cs_n
+    // stays high for a time, then a 64-bit frame writes HIGH_WATERMARK and
+    // clocks 0x5A behind it. A frame whose chip select fell while the ctrl
+    // reset was asserted must be skipped whole, and a later one executed.
+    // Taken eight bits late, the frame would write 0xC0FFEE5A into SCRATCH.
+    localparam [15:0] REG_SCRATCH = 16'h0001;
+    localparam [63:0] SWEEP_FRAME = {8'h01, REG_HIGH_WATERMARK, 32'h01C0FFEE, 8'h5A};
+    localparam [31:0] SWEEP_WATERMARK = 32'h000007EE;
+
+    realtime ctrl_release = 0.0;
+    realtime sweep_release = -1.0;
+    reg [31:0] sweep_watermark;
+    integer sweep_frames, sweep_skipped, sweep_executed, sweep_failed;
+    integer sweeps = 0, sweeps_crossing = 0;
+
+`ifndef TB_NO_PORT_MONITOR
+    always @(negedge dut.ctrl_rst)
+        ctrl_release = $realtime;
+`endif
+
+    // chip select high for high_ps after the SOFT_RESET frame, or with
+    // on_release, falling high_ps after the end of the ctrl reset
+    task automatic sweep_frame(input integer high_ps, input on_release, input integer want_reset);
+        reg [63:0] in_bits;
+        reg [31:0] status, scratch, watermark;
+        reg        in_reset, wrong;
+        realtime   start, fall;
+        begin
+`ifdef TB_NO_PORT_MONITOR
+            tb_error("spi_reset_sweep needs the ctrl reset probe", high_ps);
+`else
+            // chip select edges 5 ns after a ctrl clock edge, off the sampling instant
+            @(posedge dut.ctrl_clk);
+            #5000;
+            spi_shift({8'h01, REG_SOFT_RESET, 32'h00000010, 8'h00}, 56, in_bits);
+            start = $realtime;
+            if (on_release) begin
+                wait (dut.ctrl_rst === 1'b1);
+                @(negedge dut.ctrl_rst);
+            end
+            #(high_ps);
+            fall = $realtime;
+            in_reset = dut.ctrl_rst === 1'b1;
+            spi_shift(SWEEP_FRAME, 64, in_bits);
+            #(SPI_HALF * 3);
+            wait (dut.ctrl_rst === 1'b0);
+            sweep_release = ctrl_release - start;
+            read_reg(REG_STATUS, status);
+            read_reg(REG_SCRATCH, scratch);
+            core_read(REG_HIGH_WATERMARK, watermark);
+
+            wrong = status[19:16] != 4'd0 || scratch != 32'd0 || in_bits != 64'd0 ||
+                    watermark != (in_reset ? sweep_watermark : SWEEP_WATERMARK) ||
+                    want_reset >= 0 && in_reset != want_reset;
+            $display("tb_top: sweep frame, chip select high %0.0f ns, fell %0.0f ns from the end of the ctrl reset, %0s: STATUS 0x%08x SCRATCH 0x%08x HIGH_WATERMARK 0x%08x%0s",
+                     (fall - start) / 1000.0, (fall - ctrl_release) / 1000.0,
+                     in_reset ? "skip" : "execute", status, scratch, watermark, wrong ? ", WRONG" : "");
+            sweep_frames = sweep_frames + 1;
+            if (in_reset)
+                sweep_skipped = sweep_skipped + 1;
+            else
+                sweep_executed = sweep_executed + 1;
+            if (wrong) begin
+                sweep_failed = sweep_failed + 1;
+                if (status[19:16] != 4'd0)
+                    tb_error("STATUS error bits after a frame begun across a ctrl reset", status);
+                if (scratch != 32'd0)
+                    tb_error("SCRATCH written by a frame begun across a ctrl reset", scratch);
+                if (in_bits != 64'd0)
+                    tb_error("MISO not low in a write frame", in_bits[31:0]);
+                if (in_reset && watermark != sweep_watermark)
+                    tb_error("frame begun in a ctrl reset was executed", watermark);
+                if (!in_reset && watermark != SWEEP_WATERMARK)
+                    tb_error("frame begun after a ctrl reset was not executed", watermark);
+                if (want_reset >= 0 && in_reset != want_reset)
+                    tb_error("boundary frame missed its ctrl cycle", high_ps);
+            end
+            if (status[19:16] != 4'd0)
+                write_reg(REG_STATUS, 32'h000F0000);
+            if (watermark != sweep_watermark)
+                write_reg(REG_HIGH_WATERMARK, sweep_watermark);
+            // each frame is a stimulus step for the ASIC model's watchdog
+            asic.last_progress = $realtime;
+`endif
+        end
+    endtask
+
+    task automatic spi_reset_sweep(input integer from_ns, input integer to_ns, input integer step_ns);
+        integer high_ns;
+        reg [31:0] value;
+        realtime release_ps;
+        begin
+            sweeps = sweeps + 1;
+            sweep_frames = 0;
+            sweep_skipped = 0;
+            sweep_executed = 0;
+            sweep_failed = 0;
+            core_read(REG_HIGH_WATERMARK, sweep_watermark);
+            for (high_ns = from_ns; high_ns <= to_ns; high_ns = high_ns + step_ns)
+                sweep_frame(high_ns * 1000, 1'b0, -1);
+
+            // around the end of the reset, the last frame's end taken as this one's:
+            // in the last ctrl cycle of the reset, then in the first and second after
+            release_ps = sweep_release;
+            if (release_ps >= from_ns * 1000.0 && release_ps <= to_ns * 1000.0) begin
+                sweeps_crossing = sweeps_crossing + 1;
+                sweep_frame(release_ps - 19000, 1'b0, 1);
+                sweep_frame(release_ps - 1000, 1'b0, 1);
+                sweep_frame(1000, 1'b1, 0);
+                sweep_frame(10000, 1'b1, 0);
+                sweep_frame(19000, 1'b1, 0);
+                sweep_frame(21000, 1'b1, 0);
+            end
+
+            core_read(REG_HIGH_WATERMARK, value);
+            if (value != sweep_watermark)
+                core_write(REG_HIGH_WATERMARK, sweep_watermark);
+            write_reg(REG_STATUS, 32'h000F0000);
+            $display("tb_top: spi_reset_sweep %0d to %0d ns in steps of %0d ns: %0d frames, %0d begun in the ctrl reset, %0d after it, %0d wrong",
+                     from_ns, to_ns, step_ns, sweep_frames, sweep_skipped, sweep_executed, sweep_failed);
         end
     endtask
 
@@ -471,6 +623,7 @@ module tb_top;
                 HOST_MASK: case_mask = host_arg;
                 HOST_WRITE: case_write(host_arg);
                 HOST_READ: case_read(host_arg);
+                HOST_SWEEP: spi_reset_sweep(host_arg[31:20], host_arg[19:8], host_arg[7:0]);
                 default: tb_error("unknown host request", host_cmd);
             endcase
             host_ack = host_req;
@@ -628,6 +781,10 @@ module tb_top;
         #1000;
         if (sda_timing || sdb_timing || sda_refresh || sdb_refresh || sda_decayed || sdb_decayed)
             tb_error("SDRAM model violations", {sda_timing[7:0], sdb_timing[7:0], sda_refresh[7:0], sdb_refresh[7:0]});
+        if (flash.faults != 0)
+            tb_error("flash model faults", flash.faults);
+        if (sweeps != 0 && sweeps_crossing == 0)
+            tb_error("no spi_reset_sweep crossed the end of the ctrl reset", sweeps);
         $display("tb_top: SDRAM A %0d writes %0d reads %0d refreshes, B %0d writes %0d reads %0d refreshes",
                  sda_writes, sda_reads, sda_refreshes, sdb_writes, sdb_reads, sdb_refreshes);
         if (sdram_trace != 0) begin
