@@ -51,7 +51,9 @@ All fields are sent most significant bit first.
 A write takes effect on the 56th rising edge. A read is decoded on the 24th
 rising edge and its word is taken on the 32nd. Rising edges after the last
 bit of a frame are ignored and MISO stays low. SCK, MOSI and ``spi_cs_n``
-pass through two-flop synchronizers, and no logic is clocked by SCK.
+pass through two-flop synchronizers, and no logic is clocked by SCK. The
+synchronizers are never reset, so after a ctrl reset the port sees only
+levels sampled from the pins.
 
 .. list-table:: Frame outcomes
    :header-rows: 1
@@ -78,9 +80,11 @@ pass through two-flop synchronizers, and no logic is clocked by SCK.
      - A read returns 0xDEADC0DE, a write is dropped, and STATUS.REFUSED is
        set. An access already issued when the core enters reset is treated
        the same way.
-   * - ``spi_cs_n`` already low when the ctrl reset ends
-     - That frame is skipped, the port starts with the next falling edge of
-       ``spi_cs_n``.
+   * - ``spi_cs_n`` already low one ctrl cycle before the ctrl reset ends
+     - That frame is skipped whole. It writes nothing and sets no STATUS
+       bit, and the port starts with the next falling edge of ``spi_cs_n``.
+       A frame whose ``spi_cs_n`` falls later, in the last ctrl cycle of
+       the reset or after it, is executed normally.
 
 A core read is issued after the 24th rising edge and must be complete by the
 32nd, which leaves 8 SCK periods (640 ns at 12.5 MHz). The handshake takes

@@ -24,14 +24,17 @@ module spi_port (
     localparam [6:0] WRITE_BITS = 7'd56;
     localparam [6:0] READ_BITS  = 7'd64;
 
-    // pin synchronizers
+    // pin synchronizers, never reset
+    // Every level the port sees after a ctrl reset then comes from the pin. A
+    // reset value would pass for a high chip select and arm the port inside a
+    // running frame.
     wire sck_s;
     wire cs_n_s;
     wire mosi_s;
 
-    sync_bit sck_sync (.clk(clk), .rst(rst), .d(spi_sck), .q(sck_s));
-    sync_bit #(.RESET_VALUE(1)) cs_sync (.clk(clk), .rst(rst), .d(spi_cs_n), .q(cs_n_s));
-    sync_bit mosi_sync (.clk(clk), .rst(rst), .d(spi_mosi), .q(mosi_s));
+    sync_bit sck_sync (.clk(clk), .rst(1'b0), .d(spi_sck), .q(sck_s));
+    sync_bit cs_sync (.clk(clk), .rst(1'b0), .d(spi_cs_n), .q(cs_n_s));
+    sync_bit mosi_sync (.clk(clk), .rst(1'b0), .d(spi_mosi), .q(mosi_s));
 
     reg        sck_last;
     reg        armed;

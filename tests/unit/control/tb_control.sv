@@ -261,17 +261,15 @@ module tb_control;
     // SPI host model
     real half_period = 40.0;
 
-    task automatic spi_frame(input [7:0] command, input [15:0] address, input [31:0] data,
-                             input integer bits, output [31:0] read_back);
-        reg [63:0] out_bits;
-        reg [63:0] in_bits;
-        real       setup;
-        out_bits = command == CMD_READ ? {command, address, 8'h00, 32'h0} : {command, address, data, 8'h00};
+    function automatic real cs_setup();
+        cs_setup = half_period > 60.0 ? half_period : 60.0;
+    endfunction
+
+    // chip select low, the bits, chip select high
+    task automatic spi_drive(input [63:0] out_bits, input integer bits, output [63:0] in_bits);
         in_bits  = 64'd0;
-        setup    = half_period > 60.0 ? half_period : 60.0;
-        #($urandom_range(0, 19));
         spi_cs_n = 0;
-        #(setup);
+        #(cs_setup());
         for (int i = 0; i < bits; i++) begin
             spi_mosi = out_bits[63 - i];
             #(half_period);
@@ -280,10 +278,19 @@ module tb_control;
             #(half_period);
             spi_sck = 0;
         end
-        #(setup);
+        #(cs_setup());
         spi_cs_n = 1;
         spi_mosi = 0;
-        #(setup + 40.0);
+    endtask
+
+    task automatic spi_frame(input [7:0] command, input [15:0] address, input [31:0] data,
+                             input integer bits, output [31:0] read_back);
+        reg [63:0] out_bits;
+        reg [63:0] in_bits;
+        out_bits = command == CMD_READ ? {command, address, 8'h00, 32'h0} : {command, address, data, 8'h00};
+        #($urandom_range(0, 19));
+        spi_drive(out_bits, bits, in_bits);
+        #(cs_setup() + 40.0);
         read_back = in_bits[31:0];
     endtask
 
@@ -324,6 +331,13 @@ module tb_control;
                 if (i == 4 && ctrl_rst)
                     ctrl_rst_during_pulse = 1;
             end
+
+    // end of the last ctrl reset and the last chip select fall
+    realtime ctrl_rst_end = 0;
+    realtime cs_fall = 0;
+
+    always @(negedge ctrl_rst) ctrl_rst_end = $realtime;
+    always @(negedge spi_cs_n) cs_fall = $realtime;
 
     always @(negedge soft_reset_req[0]) pulse_seen[0] = pulse_seen[0] + 1;
     always @(negedge soft_reset_req[1]) pulse_seen[1] = pulse_seen[1] + 1;
@@ -438,6 +452,7 @@ module tb_control;
         test_alert();
         test_flash();
         test_soft_reset();
+        test_frames_across_ctrl_reset();
 
         finish_run();
     end

@@ -893,3 +893,105 @@ task automatic test_soft_reset();
     wait_core_ready();
     clear_status();
 endtask
+
+// The frame after a ctrl reset write carries eight bits more than a write, so
+// a port that starts counting inside it decodes another command or address.
+// Its chip select falls at every phase from inside the reset to after it.
+// Falling more than one ctrl cycle before the reset ends, it must be skipped
+// whole, and from the last cycle of the reset on it must be executed.
+localparam [63:0] RESET_FRAME = {CMD_WRITE, SOFT_RESET, 32'h00000010, 8'h00};
+localparam [63:0] LONG_FRAME  = {CMD_WRITE, HIGH_WM, 32'h01C0FFEE, 8'h5A};
+
+task automatic frame_across_ctrl_reset(input real gap, input bit from_request, output real offset);
+    reg [63:0] unused;
+    fork
+        begin
+            spi_drive(RESET_FRAME, 56, unused);
+            if (!from_request) begin
+                #(gap);
+                spi_drive(LONG_FRAME, 64, unused);
+            end
+        end
+        begin
+            @(posedge soft_reset_req[4]);
+            if (from_request) begin
+                #(gap);
+                spi_drive(LONG_FRAME, 64, unused);
+            end
+        end
+    join
+    wait (!ctrl_rst);
+    #(cs_setup() + 40.0);
+    offset = cs_fall - ctrl_rst_end;
+endtask
+
+task automatic check_frame_outcome(input real offset, input string what,
+                                   inout integer skipped, inout integer executed);
+    reg [31:0] high;
+    reg [31:0] scratch;
+    reg [31:0] status;
+    string     where;
+    where = $sformatf("%s, chip select fell %0.0f ns from the ctrl reset end", what, offset);
+    read_reg(HIGH_WM, high);
+    read_reg(SCRATCH, scratch);
+    read_reg(STATUS, status);
+    check(scratch == 32'd0 && status[19:16] == 4'd0 && (high == 32'd768 || high == 32'h7EE),
+          $sformatf("%s: decoded whole (HIGH_WATERMARK %08x, SCRATCH %08x, STATUS %08x)",
+                    where, high, scratch, status));
+    if (offset < -21.0)
+        check(high == 32'd768, $sformatf("%s: skipped", where));
+    if (offset > -19.0)
+        check(high == 32'h7EE, $sformatf("%s: executed", where));
+    if (high == 32'd768)
+        skipped = skipped + 1;
+    if (high == 32'h7EE) begin
+        executed = executed + 1;
+        write_reg(HIGH_WM, 32'd768);
+    end
+    write_reg(SCRATCH, 32'h600D0000 + skipped + 256 * executed);
+    expect_reg(SCRATCH, 32'h600D0000 + skipped + 256 * executed, $sformatf("%s: next frame", where));
+endtask
+
+task automatic test_frames_across_ctrl_reset();
+    real    offset;
+    real    reset_end;
+    real    last_skipped;
+    real    first_executed;
+    integer seen;
+    integer skipped;
+    integer executed;
+    half_period = 40.0;
+    clear_status();
+
+    // chip select high for 80 ns to 1.9 us after the reset write
+    skipped  = 0;
+    executed = 0;
+    for (int high_time = 80; high_time <= 1900; high_time += 37) begin
+        frame_across_ctrl_reset(high_time, 1'b0, offset);
+        check_frame_outcome(offset, $sformatf("high for %0d ns", high_time), skipped, executed);
+    end
+    $display("high-time sweep: %0d frames skipped, %0d executed", skipped, executed);
+    check(skipped > 10 && executed > 10, "high-time sweep saw both outcomes");
+
+    // 5 ns steps around the reset end, timed from the rise of the request
+    skipped  = 0;
+    executed = 0;
+    frame_across_ctrl_reset(2000.0, 1'b1, offset);
+    check_frame_outcome(offset, "request to reset end", skipped, executed);
+    reset_end = 2000.0 - offset;
+    last_skipped  = -1000.0;
+    first_executed = 1000.0;
+    for (int step = -98; step <= 62; step += 5) begin
+        seen = skipped;
+        frame_across_ctrl_reset(reset_end + step, 1'b1, offset);
+        check_frame_outcome(offset, $sformatf("step %0d ns", step), skipped, executed);
+        if (skipped != seen && offset > last_skipped)
+            last_skipped = offset;
+        if (skipped == seen && offset < first_executed)
+            first_executed = offset;
+    end
+    $display("fine sweep: %0d frames skipped, the latest at %0.0f ns, %0d executed, the earliest at %0.0f ns",
+             skipped, last_skipped, executed, first_executed);
+    check(skipped > 10 && executed > 10, "fine sweep saw both outcomes");
+    clear_status();
+endtask
