@@ -467,7 +467,9 @@ byte if bit 9 is set, then *length* data bytes, then CS high for at least
 8 ctrl cycles. In a read (bit 10 set) the data bytes are taken from MISO
 into the buffer from byte 0, while MOSI stays low. In a write they are sent
 from the buffer from byte 0. FLASH_STATUS.DONE is set at the end and
-ALERT_CAUSE.FLASH_DONE with it.
+ALERT_CAUSE.FLASH_DONE with it. A new command clears none of the sticky
+FLASH_STATUS bits, so the host writes them with 1 before a command whose
+outcome it polls.
 
 .. list-table:: Typical commands
    :header-rows: 1

@@ -181,6 +181,7 @@ module flash_bridge (
             if (command_hit && !busy) begin
                 command_word <= reg_write_data;
                 if (!start) begin
+                    done_flag    <= 1'b1;
                     refused_flag <= 1'b1;
                     finished     <= 1'b1;
                 end
@@ -189,7 +190,6 @@ module flash_bridge (
             case (state)
                 S_IDLE:
                     if (start) begin
-                        done_flag   <= 1'b0;
                         header      <= reg_write_data[8] ? {flash_address, 8'h00} : 32'd0;
                         header_left <= {1'b0, reg_write_data[8], reg_write_data[8]}
                                        + reg_write_data[9];

@@ -608,7 +608,7 @@ task automatic expect_refused(input [31:0] word, input [31:0] address, input str
     selects = flash_selects;
     write_reg(FL_COMMAND, word);
     read_reg(FL_STATUS, value);
-    check(value[2] && !value[0], $sformatf("%s refused (%08x)", what, value));
+    expect_word(value, 32'h00000006, $sformatf("%s refused, FLASH_STATUS", what));
     check(flash_selects == selects, $sformatf("%s never reached the flash", what));
     write_reg(FL_STATUS, 32'hE);
 endtask
@@ -657,6 +657,7 @@ endtask
 
 task automatic test_flash();
     reg [31:0] value;
+    integer    polls;
     integer    programs;
     integer    bad;
 
@@ -774,6 +775,23 @@ task automatic test_flash();
     read_reg(ALERT_CAUSE, value);
     check(value[5], "a refusal also raises the flash done cause");
     write_reg(ALERT_CAUSE, 32'h20);
+
+    // DONE and REFUSED of a refusal stay through the next command until written with 1
+    write_reg(FL_ADDRESS, 24'h400000);
+    write_reg(FL_COMMAND, flash_word(8'h02, 1, 0, 256));
+    write_reg(FL_ADDRESS, 24'h000000);
+    write_reg(FL_COMMAND, flash_word(8'h03, 1, 1, 256));
+    expect_reg(FL_STATUS, 32'h00000007, "read after a refusal, while busy");
+    polls = 0;
+    do begin
+        read_reg(FL_STATUS, value);
+        polls = polls + 1;
+    end while (value[0] && polls < 200);
+    expect_word(value, 32'h00000006, "read after a refusal, finished");
+    write_reg(FL_STATUS, 32'h4);
+    expect_reg(FL_STATUS, 32'h00000002, "REFUSED cleared alone");
+    write_reg(FL_STATUS, 32'h2);
+    expect_reg(FL_STATUS, 32'h00000000, "DONE cleared");
     flash_command(flash_word(8'h04, 0, 0, 0));
     expect_seeded(24'h000000, 8192, "upgrade data unchanged");
     expect_seeded(24'h400000, 65536, "first golden block unchanged");
