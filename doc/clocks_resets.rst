@@ -147,6 +147,14 @@ domains releases in the same cycle, one cycle after the domain reset, so the
 units of a domain still leave reset together. Inside the receiver the lanes
 take one rx stage and the framer a second one, a cycle later.
 
+The SDRAM controllers tell a chip reset from a reset of their domain alone
+by the chip reset, taken through a ``reset_sync`` of its own on sdram_clk
+(``sdram_chip_rst``). It sets a flag in each controller that no domain reset
+clears, only the end of the 100 µs power-up wait, and the controller makes
+the wait only while the flag is set. Each controller's reset stage is
+released at least one cycle after this synchronizer, so a chip reset always
+gets the whole wait.
+
 Only a chip reset clears the pointers of a crossing FIFO directly. A reset
 of one domain first stops the other side of every crossing it takes part in
 and waits for that side's acknowledgement, then each side clears its own

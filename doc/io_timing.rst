@@ -280,7 +280,10 @@ Other SDRAM timing
 
 The controller waits ``T_RFC`` = 9 cycles (72 ns) after each AUTO REFRESH,
 which meets tRFC of both grades. Its other waits (tRCD and tRP of 3
-cycles, 24 ns, and tRAS of 6 cycles, 48 ns) meet both grades. All pins
+cycles, 24 ns, and tRAS of 6 cycles, 48 ns) meet both grades. After a
+reset of the sdram domain alone it waits ``T_RFC`` cycles before its
+PRECHARGE ALL, because the reset may have cut short the tRAS, tWR or tRFC
+of the last command before it. All pins
 follow the issued command by the same cycle, so these intervals hold at
 the pins as issued. Each request closes its row, so a write never follows
 a read within tRP + tRCD (48 ns), long after the read data has left the

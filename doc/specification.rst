@@ -556,7 +556,10 @@ and may postpone refreshes behind requests by at most 8. The budget allows
 for one refresh per 975 cycles. After a chip reset the controller runs the
 power-up sequence (100 µs of NOP with CKE high, precharge all, two
 refreshes, mode register with CL 3 and sequential bursts). After an sdram
-reset alone it skips the 100 µs wait.
+reset alone it skips the 100 µs wait, but an sdram reset during that wait
+starts the wait again. A reset of the sdram domain restarts the refresh
+count. Refreshes owed before it are not made up, and the two refreshes of
+the initialization follow the end of the reset.
 
 Reset of the sdram domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,6 +5,7 @@ module sdram_ctrl #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        chip_rst,
     input  wire        clk_shift,
 
     input  wire        cmd_valid,
@@ -127,6 +128,7 @@ module sdram_ctrl #(
     reg  [3:0]  state;
     reg  [13:0] powerup_count;
     reg         powerup_done;
+    reg         cold_start;
     reg  [3:0]  wait_count;
     reg         wait_done;
     reg  [2:0]  ras_count;
@@ -230,6 +232,15 @@ module sdram_ctrl #(
         end
     endgenerate
 
+    // The part needs its 100 us power-up wait only after a chip reset. The
+    // flag is set by the chip reset alone and cleared when the wait ends, so
+    // a domain reset during the wait leaves the wait still to be done.
+    always @(posedge clk or posedge chip_rst)
+        if (chip_rst)
+            cold_start <= 1'b1;
+        else if (state == S_POWERUP && powerup_done)
+            cold_start <= 1'b0;
+
     // refresh bookkeeping
     wire       refresh_tick = init_done && (refresh_timer == 0);
     wire [3:0] owed_next    = refresh_owed + {3'd0, refresh_tick} - {3'd0, refresh_issue};
@@ -277,8 +288,8 @@ module sdram_ctrl #(
             state               <= S_POWERUP;
             powerup_count       <= INIT_CYCLES - 1;
             powerup_done        <= INIT_CYCLES == 1;
-            wait_count          <= 4'd0;
-            wait_done           <= 1'b1;
+            wait_count          <= T_RFC - 1;
+            wait_done           <= 1'b0;
             ras_count           <= 3'd0;
             init_refresh_second <= 1'b0;
             live                <= 1'b0;
@@ -379,8 +390,10 @@ module sdram_ctrl #(
             endcase
 
             case (state)
+                // after a domain reset alone the precharge waits only
+                // out the longest recovery that the reset may have cut short
                 S_POWERUP:
-                    if (powerup_done) begin
+                    if (powerup_done || (wait_done && !cold_start)) begin
                         cmd          <= CMD_PRECHARGE;
                         wait_count   <= T_RP - 1;
                         wait_done    <= 1'b0;

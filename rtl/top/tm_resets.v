@@ -17,6 +17,7 @@ module tm_resets (
     output wire       chip_rst,
     output wire       tx_rst,
     output wire       sdram_rst,
+    output wire       sdram_chip_rst,
     output wire       core_rst,
     output wire       ctrl_rst
 );
@@ -48,5 +49,9 @@ module tm_resets (
     reset_sync ctrl_sync  (.clk(ctrl_clk),  .arst(ctrl_arst),  .rst(ctrl_rst));
     reset_sync sdram_sync (.clk(sdram_clk), .arst(sdram_arst), .rst(sdram_rst));
     reset_sync tx_sync    (.clk(tx_clk),    .arst(tx_arst),    .rst(tx_rst));
+
+    // chip reset on the sdram clock, which tells the controllers' power-up
+    // wait from a reset of their domain alone
+    reset_sync sdram_chip_sync (.clk(sdram_clk), .arst(chip_rst), .rst(sdram_chip_rst));
 
 endmodule

@@ -49,6 +49,7 @@ module tm_top (
     wire core_clk, ctrl_clk, sdram_clk, sdram_clk_shift, tx_eclk, tx_clk, rx_clk;
     wire core_pll_lock, sdram_pll_lock, tx_pll_lock;
     wire chip_rst, core_rst, ctrl_rst, sdram_rst, tx_rst, rx_rst;
+    wire sdram_chip_rst;
     wire [4:0] soft_reset_req;
 
     tm_clocks #(.SDRAM_CLOCK_PHASE(180)) clocks (
@@ -62,7 +63,7 @@ module tm_top (
         .core_clk(core_clk), .ctrl_clk(ctrl_clk), .sdram_clk(sdram_clk), .tx_clk(tx_clk),
         .pll_core_lock(core_pll_lock), .pll_sdram_lock(sdram_pll_lock), .pll_tx_lock(tx_pll_lock),
         .soft_reset_req(soft_reset_req),
-        .chip_rst(chip_rst), .tx_rst(tx_rst), .sdram_rst(sdram_rst),
+        .chip_rst(chip_rst), .tx_rst(tx_rst), .sdram_rst(sdram_rst), .sdram_chip_rst(sdram_chip_rst),
         .core_rst(core_rst), .ctrl_rst(ctrl_rst));
 
     // a soft reset of rx retrains the receiver through its own reset control,
@@ -496,7 +497,7 @@ module tm_top (
         .b_ret_free(b_ret_free), .b_ret_running(b_ret_running));
 
     sdram_ctrl channel_a (
-        .clk(sdram_clk), .rst(channel_a_rst), .clk_shift(sdram_clk_shift),
+        .clk(sdram_clk), .rst(channel_a_rst), .chip_rst(sdram_chip_rst), .clk_shift(sdram_clk_shift),
         .cmd_valid(a_cmd_valid), .cmd_ready(a_cmd_ready), .cmd_data(a_cmd_data), .cmd_running(a_cmd_running),
         .ret_valid(a_ret_valid), .ret_data(a_ret_data), .ret_free(a_ret_free), .ret_running(a_ret_running),
         .init_done(), .refresh_owed(), .refresh_forced(),
@@ -504,7 +505,7 @@ module tm_top (
         .sd_we_n(sda_we_n), .sd_ba(sda_ba), .sd_addr(sda_addr), .sd_dqm(sda_dqm), .sd_dq(sda_dq));
 
     sdram_ctrl channel_b (
-        .clk(sdram_clk), .rst(channel_b_rst), .clk_shift(sdram_clk_shift),
+        .clk(sdram_clk), .rst(channel_b_rst), .chip_rst(sdram_chip_rst), .clk_shift(sdram_clk_shift),
         .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready), .cmd_data(b_cmd_data), .cmd_running(b_cmd_running),
         .ret_valid(b_ret_valid), .ret_data(b_ret_data), .ret_free(b_ret_free), .ret_running(b_ret_running),
         .init_done(), .refresh_owed(), .refresh_forced(),

@@ -53,7 +53,7 @@ module io_top (
         end
 
     sdram_ctrl channel_a (
-        .clk(sdram_clk), .rst(sdram_rst), .clk_shift(sdram_clk_shift),
+        .clk(sdram_clk), .rst(sdram_rst), .chip_rst(sdram_rst), .clk_shift(sdram_clk_shift),
         .cmd_valid(pattern[3]), .cmd_ready(), .cmd_data(pattern), .cmd_running(1'b1),
         .ret_valid(a_ret_valid), .ret_data(a_ret_data), .ret_free({pattern[9:1], 1'b0}), .ret_running(1'b1),
         .init_done(), .refresh_owed(), .refresh_forced(),
@@ -61,7 +61,7 @@ module io_top (
         .sd_we_n(sda_we_n), .sd_ba(sda_ba), .sd_addr(sda_addr), .sd_dqm(sda_dqm), .sd_dq(sda_dq));
 
     sdram_ctrl channel_b (
-        .clk(sdram_clk), .rst(sdram_rst), .clk_shift(sdram_clk_shift),
+        .clk(sdram_clk), .rst(sdram_rst), .chip_rst(sdram_rst), .clk_shift(sdram_clk_shift),
         .cmd_valid(pattern[7]), .cmd_ready(), .cmd_data(~pattern), .cmd_running(1'b1),
         .ret_valid(b_ret_valid), .ret_data(b_ret_data), .ret_free({pattern[11:3], 1'b0}), .ret_running(1'b1),
         .init_done(), .refresh_owed(), .refresh_forced(),

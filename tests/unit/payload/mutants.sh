@@ -54,6 +54,8 @@ run trfc_short      rtl/sdram_ctrl.v      's/localparam T_RFC = 9;/localparam T_
 run data_early      rtl/sdram_ctrl.v      's/dq_out     <= write_word;/dq_out     <= stage_word;/' "" || status=1
 run never_driven    rtl/sdram_ctrl.v      "s/hiz <= !write_drive;/hiz <= 1'b1;/" "" || status=1
 run never_forced    rtl/sdram_ctrl.v      "s/if (owed_next >= 4'd8)/if (1'b0)/" "" || status=1
+run never_cold      rtl/sdram_ctrl.v      "s/cold_start <= 1'b1;/cold_start <= 1'b0;/" "" || status=1
+run always_cold     rtl/sdram_ctrl.v      's/(wait_done \&\& !cold_start)/1'"'"'b0/' "" || status=1
 run slow_channel    rtl/sdram_ctrl.v      's/wait_count   <= T_RP - 1;/wait_count   <= T_RP + 12;/' "" || status=1
 run no_rewind       rtl/payload_channel.v 's/iss <= flight_head;/iss <= iss;/' "" || status=1
 run stripe_swapped  rtl/payload_channel.v 's/word_count\[4:1\], CHANNEL\[0\]}/word_count[4:1], ~CHANNEL[0]}/' "" || status=1

@@ -27,7 +27,7 @@ module ooc_top (
     payload_store payload (.*);
 
     sdram_ctrl channel_a (
-        .clk(sdram_clk), .rst(channel_a_rst), .clk_shift(sdram_clk_shift),
+        .clk(sdram_clk), .rst(channel_a_rst), .chip_rst(chip_rst), .clk_shift(sdram_clk_shift),
         .cmd_valid(a_cmd_valid), .cmd_ready(a_cmd_ready), .cmd_data(a_cmd_data), .cmd_running(a_cmd_running),
         .ret_valid(a_ret_valid), .ret_data(a_ret_data), .ret_free(a_ret_free), .ret_running(a_ret_running),
         .init_done(), .refresh_owed(), .refresh_forced(), .sd_clk(), .sd_cke(),
@@ -35,7 +35,7 @@ module ooc_top (
         .sd_ba(sda_ba), .sd_addr(sda_addr), .sd_dqm(sda_dqm), .sd_dq(sda_dq));
 
     sdram_ctrl channel_b (
-        .clk(sdram_clk), .rst(channel_b_rst), .clk_shift(sdram_clk_shift),
+        .clk(sdram_clk), .rst(channel_b_rst), .chip_rst(chip_rst), .clk_shift(sdram_clk_shift),
         .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready), .cmd_data(b_cmd_data), .cmd_running(b_cmd_running),
         .ret_valid(b_ret_valid), .ret_data(b_ret_data), .ret_free(b_ret_free), .ret_running(b_ret_running),
         .init_done(), .refresh_owed(), .refresh_forced(), .sd_clk(), .sd_cke(),

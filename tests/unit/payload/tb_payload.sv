@@ -25,9 +25,11 @@ module tb_payload;
     reg  sdram_hold  = 1'b0;
     wire core_rst;
     wire sdram_rst;
+    wire sdram_chip_rst;
 
     reset_sync core_reset_sync  (.clk(core_clk),  .arst(chip_rst || core_hold),  .rst(core_rst));
     reset_sync sdram_reset_sync (.clk(sdram_clk), .arst(chip_rst || sdram_hold), .rst(sdram_rst));
+    reset_sync sdram_chip_sync  (.clk(sdram_clk), .arst(chip_rst), .rst(sdram_chip_rst));
 
     // unit under test
     reg  [3:0]  pw_valid;
@@ -111,7 +113,7 @@ module tb_payload;
     wire signed [31:0] read_hold_ps [0:1];
 
     sdram_ctrl ctrl_a (
-        .clk(sdram_clk), .rst(sdram_rst), .clk_shift(sdram_clk_shift),
+        .clk(sdram_clk), .rst(sdram_rst), .chip_rst(sdram_chip_rst), .clk_shift(sdram_clk_shift),
         .cmd_valid(a_cmd_valid), .cmd_ready(a_cmd_ready), .cmd_data(a_cmd_data),
         .cmd_running(a_cmd_running),
         .ret_valid(a_ret_valid), .ret_data(a_ret_data), .ret_free(a_ret_free),
@@ -122,7 +124,7 @@ module tb_payload;
         .sd_dqm(sd_dqm[0]), .sd_dq(sd_dq_a));
 
     sdram_ctrl ctrl_b (
-        .clk(sdram_clk), .rst(sdram_rst), .clk_shift(sdram_clk_shift),
+        .clk(sdram_clk), .rst(sdram_rst), .chip_rst(sdram_chip_rst), .clk_shift(sdram_clk_shift),
         .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready), .cmd_data(b_cmd_data),
         .cmd_running(b_cmd_running),
         .ret_valid(b_ret_valid), .ret_data(b_ret_data), .ret_free(b_ret_free),
@@ -353,6 +355,30 @@ module tb_payload;
         forced_seen <= {refresh_forced[1], refresh_forced[0]};
     end
 
+    // cycles from the end of an sdram reset to PRECHARGE ALL on each channel's
+    // pins, at most T_RFC and the pin register with some room
+    integer since_reset [0:1];
+    integer restart_cycles [0:1];
+    integer c;
+
+    initial
+        for (c = 0; c < 2; c = c + 1) begin
+            since_reset[c]    = -1;
+            restart_cycles[c] = -1;
+        end
+
+    always @(posedge sdram_clk)
+        for (c = 0; c < 2; c = c + 1)
+            if (sdram_rst) begin
+                since_reset[c]    <= 0;
+                restart_cycles[c] <= -1;
+            end else if (since_reset[c] >= 0) begin
+                since_reset[c] <= since_reset[c] + 1;
+                if (restart_cycles[c] < 0 && !sd_cs_n[c] && !sd_ras_n[c] && sd_cas_n[c] && !sd_we_n[c] &&
+                    sd_addr[c][10])
+                    restart_cycles[c] <= since_reset[c];
+            end
+
     // request generation, always on the falling core edge
     task clear_state;
         begin
@@ -573,6 +599,10 @@ module tb_payload;
             dummy = queue_read(pick(64) * 64);
             mode = 1;
             run_us(150);
+            $display("%0s: PRECHARGE ALL %0d/%0d cycles after the reset", name,
+                     restart_cycles[0], restart_cycles[1]);
+            if (restart_cycles[0] < 0 || restart_cycles[0] > 16 || restart_cycles[1] < 0 || restart_cycles[1] > 16)
+                fail("PRECHARGE ALL later than 16 cycles after an sdram reset");
             mode = 0;
             drain(1000);
             check_models(name);

@@ -5,8 +5,9 @@ module tb_sdram_ctrl #(
 );
 
     // clocks from the PLL model, as on the chip
-    reg  ref_clk = 1'b0;
-    reg  hold    = 1'b1;
+    reg  ref_clk     = 1'b0;
+    reg  chip_hold   = 1'b1;
+    reg  domain_hold = 1'b0;
     wire clk, clk_shift, pll_lock;
 
     always #20.0 ref_clk = ~ref_clk;
@@ -17,9 +18,14 @@ module tb_sdram_ctrl #(
         .sdram_clk(clk), .sdram_clk_shift(clk_shift), .sdram_pll_lock(pll_lock),
         .tx_eclk(), .tx_sclk(), .tx_pll_lock());
 
-    wire rst;
+    // a chip reset resets the domain too, a domain reset leaves the chip alone
+    wire rst, chip_rst;
 
-    reset_sync reset (.clk(clk), .arst(hold || !pll_lock), .rst(rst));
+    // 100 us
+    localparam integer POWERUP_CYCLES = 12500;
+
+    reset_sync reset (.clk(clk), .arst(chip_hold || domain_hold || !pll_lock), .rst(rst));
+    reset_sync chip_reset (.clk(clk), .arst(chip_hold), .rst(chip_rst));
 
     // command and return ports, driven straight from the testbench
     reg  [32:0] cmd_queue [0:4095];
@@ -44,7 +50,7 @@ module tb_sdram_ctrl #(
     wire signed [31:0] read_setup_ps, read_hold_ps;
 
     sdram_ctrl ctrl (
-        .clk(clk), .rst(rst), .clk_shift(clk_shift),
+        .clk(clk), .rst(rst), .chip_rst(chip_rst), .clk_shift(clk_shift),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_data(cmd_data), .cmd_running(1'b1),
         .ret_valid(ret_valid), .ret_data(ret_data), .ret_free(10'd512), .ret_running(1'b1),
         .init_done(init_done), .refresh_owed(refresh_owed), .refresh_forced(refresh_forced),
@@ -142,13 +148,41 @@ module tb_sdram_ctrl #(
         end
     endtask
 
+    // cycles from the end of the controller's reset to PRECHARGE ALL on the pins
+    integer since_reset = -1;
+    integer restart_cycles = -1;
+
+    always @(posedge clk)
+        if (rst) begin
+            since_reset    <= 0;
+            restart_cycles <= -1;
+        end else if (since_reset >= 0) begin
+            since_reset <= since_reset + 1;
+            if (restart_cycles < 0 && !sd_cs_n && !sd_ras_n && sd_cas_n && !sd_we_n && sd_addr[10])
+                restart_cycles <= since_reset;
+        end
+
+    task automatic check_restart(input integer least, input integer most, input [8*40-1:0] what);
+        begin
+            @(negedge rst);
+            wait (restart_cycles >= 0);
+            $display("%0s: PRECHARGE ALL %0d cycles after the reset", what, restart_cycles);
+            if (restart_cycles < least || restart_cycles > most) begin
+                $display("FAIL %0.1f ns: %0s, PRECHARGE ALL %0d cycles after the reset, wanted %0d to %0d",
+                         $realtime, what, restart_cycles, least, most);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
     integer n, slot, words;
 
     initial begin
         $display("SDRAM clock phase %0d degrees, read latency %0d", SDRAM_CLOCK_PHASE, ctrl.READ_LATENCY);
         wait (pll_lock);
         repeat (8) @(posedge clk);
-        hold = 1'b0;
+        chip_hold = 1'b0;
+        check_restart(POWERUP_CYCLES, POWERUP_CYCLES + 100, "power-up");
         wait (inits == 1);
 
         // every slot used is written before it is read
@@ -166,17 +200,33 @@ module tb_sdram_ctrl #(
         end
         wait (expect_head == expect_tail);
 
-        // reset in mid burst, then the part must be initialized again
+        // a domain reset in mid burst, after which the part is initialized
+        // again without the power-up wait
         for (n = 0; n < 16; n = n + 1)
             request(1, n, 32);
         wait (sd_cs_n == 1'b0 && sd_we_n == 1'b0 && sd_cas_n == 1'b0);
-        #21.3 hold = 1'b1;
-        #500 hold = 1'b0;
+        #21.3 domain_hold = 1'b1;
+        #500 domain_hold = 1'b0;
         cmd_head = cmd_tail;
         expect_head = expect_tail;
+        check_restart(0, 16, "sdram reset alone");
         wait (inits == 2);
         for (n = 0; n < 16; n = n + 1)
             request(1, n, 32);
+        for (n = 0; n < 16; n = n + 1)
+            request(0, n, 32);
+        wait (expect_head == expect_tail);
+
+        // a chip reset waits the whole power-up time, and a domain reset
+        // during that wait starts it again
+        chip_hold = 1'b1;
+        #500 chip_hold = 1'b0;
+        cmd_head = cmd_tail;
+        expect_head = expect_tail;
+        #50000 domain_hold = 1'b1;
+        #500 domain_hold = 1'b0;
+        check_restart(POWERUP_CYCLES, POWERUP_CYCLES + 100, "sdram reset in the power-up wait");
+        wait (inits == 3);
         for (n = 0; n < 16; n = n + 1)
             request(0, n, 32);
         wait (expect_head == expect_tail);
