@@ -376,8 +376,8 @@ A reset of one domain alone has the effects listed in :doc:`clocks_resets`
        progress (the chip select rises). Matching and the link are not
        disturbed. Counters keep counting.
      - an SPI frame whose chip select falls in the first ctrl cycle after
-       the reset is executed normally. A frame whose chip select fell
-       earlier is executed or skipped whole (Registers, Frame outcomes).
+       the reset is executed normally. A frame whose chip select was already
+       low when the reset ended is skipped.
 
 A register access to the core domain that starts while the core is in
 reset, or before its handshake runs again, is not performed and is reported

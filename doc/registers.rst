@@ -80,11 +80,9 @@ levels sampled from the pins.
      - A read returns 0xDEADC0DE, a write is dropped, and STATUS.REFUSED is
        set. An access already issued when the core enters reset is treated
        the same way.
-   * - ``spi_cs_n`` already low one ctrl cycle before the ctrl reset ends
+   * - ``spi_cs_n`` already low when the ctrl reset ends
      - That frame is skipped whole. It writes nothing and sets no STATUS
        bit, and the port starts with the next falling edge of ``spi_cs_n``.
-       A frame whose ``spi_cs_n`` falls later, in the last ctrl cycle of
-       the reset or after it, is executed normally.
 
 A core read is issued after the 24th rising edge and must be complete by the
 32nd, which leaves 8 SCK periods (640 ns at 12.5 MHz). The handshake takes

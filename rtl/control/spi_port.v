@@ -37,6 +37,7 @@ module spi_port (
     sync_bit mosi_sync (.clk(clk), .rst(1'b0), .d(spi_mosi), .q(mosi_s));
 
     reg        sck_last;
+    reg        settled;
     reg        armed;
     reg        in_frame;
     reg        ignore;
@@ -58,6 +59,7 @@ module spi_port (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             sck_last      <= 1'b0;
+            settled       <= 1'b0;
             armed         <= 1'b0;
             in_frame      <= 1'b0;
             ignore        <= 1'b0;
@@ -79,8 +81,11 @@ module spi_port (
             frame_error   <= 1'b0;
             command_error <= 1'b0;
 
-            // a frame already running when reset ends is skipped
-            if (cs_n_s)
+            // A frame already running when reset ends is skipped. The first
+            // cs_n_s after the reset was sampled a cycle before it ended, so
+            // arming waits for the next one.
+            settled <= 1'b1;
+            if (cs_n_s && settled)
                 armed <= 1'b1;
             in_frame <= frame_on;
 

@@ -63,6 +63,7 @@ run log_never_full    error_log.v    's/wire       full            = entries\[6\
 run log_grant_all     error_log.v    's/assign grant\[i\] = hold_valid\[i\] \&\& !(|hold_valid\[i-1:0\]);/assign grant[i] = hold_valid[i];/' verilator || status=1
 run miso_unreset      spi_port.v     '0,/spi_miso      <= 1'"'"'b0;/s///' icarus || status=1
 run cs_sync_reset     spi_port.v     's/sync_bit cs_sync (.clk(clk), .rst(1'"'"'b0)/sync_bit #(.RESET_VALUE(1)) cs_sync (.clk(clk), .rst(rst)/' verilator || status=1
+run arm_unsettled     spi_port.v     's/if (cs_n_s \&\& settled)/if (cs_n_s)/' verilator || status=1
 run refusal_not_done  flash_bridge.v 's/^ *done_flag    <= 1'"'"'b1;$//' verilator || status=1
 run done_cleared      flash_bridge.v 's/^\( *\)header      <= reg_write_data\[8\]/\1done_flag   <= 1'"'"'b0;\n&/' verilator || status=1
 exit $status

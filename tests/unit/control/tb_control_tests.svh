@@ -915,8 +915,8 @@ endtask
 // The frame after a ctrl reset write carries eight bits more than a write, so
 // a port that starts counting inside it decodes another command or address.
 // Its chip select falls at every phase from inside the reset to after it.
-// Falling more than one ctrl cycle before the reset ends, it must be skipped
-// whole, and from the last cycle of the reset on it must be executed.
+// Falling before the reset ends, it must be skipped whole, and falling after
+// it, executed.
 localparam [63:0] RESET_FRAME = {CMD_WRITE, SOFT_RESET, 32'h00000010, 8'h00};
 localparam [63:0] LONG_FRAME  = {CMD_WRITE, HIGH_WM, 32'h01C0FFEE, 8'h5A};
 
@@ -956,9 +956,9 @@ task automatic check_frame_outcome(input real offset, input string what,
     check(scratch == 32'd0 && status[19:16] == 4'd0 && (high == 32'd768 || high == 32'h7EE),
           $sformatf("%s: decoded whole (HIGH_WATERMARK %08x, SCRATCH %08x, STATUS %08x)",
                     where, high, scratch, status));
-    if (offset < -21.0)
+    if (offset < -1.0)
         check(high == 32'd768, $sformatf("%s: skipped", where));
-    if (offset > -19.0)
+    if (offset > 1.0)
         check(high == 32'h7EE, $sformatf("%s: executed", where));
     if (high == 32'd768)
         skipped = skipped + 1;
