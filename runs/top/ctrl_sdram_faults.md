@@ -4,9 +4,10 @@ Three whole-chip cases and the SDRAM restart checks of tests/top/README.rst
 (SPI frames across a ctrl reset, SDRAM models across an sdram reset) were
 run on the RTL of 5ea5696, again after merging the controller changes of
 a4c9608 and 1cbebf2 (SPI port, flash bridge) and edd7c62 (SDRAM
-controller), and once more after the SPI port change of 03978fa. Every run is `tests/top/run_case.sh <case>`, seed 1, no
-stress, Verilator 5.046, with up to three runs in parallel on a shared
-machine, so the times are only a guide.
+controller), and once more after the SPI port change of 03978fa. Every run
+is `tests/top/run_case.sh <case>`, seed 1, no stress, Verilator 5.046,
+with up to three runs in parallel on a shared machine, so the times are
+only a guide.
 
 ## SPI frames begun in a ctrl reset
 
@@ -69,8 +70,9 @@ after the power-up:
     %Error: sdram_model.v:265: ... tb_top.sda.violation: 233246.4 ns: no command soon after an sdram reset
 
 With the bound lifted (`--plusarg sdram_restart_ck=20000`) the debt check
-alone passed sdram_reset_repeat, sdram_reset_traffic and
-sdram_reset_write_burst on 5ea5696. The wait costs 6.4 refresh intervals,
+alone passed sdram_reset_repeat (in its first version, with four resets
+after the power-up), sdram_reset_traffic and sdram_reset_write_burst on
+5ea5696. The wait costs 6.4 refresh intervals,
 less the two refreshes of the initialization, and the controllers did not
 postpone enough afterwards to pass 9. With edd7c62 the first command comes
 11 edges after the end of each reset, one inside the bound of 12, and the
@@ -115,5 +117,5 @@ to 40 bits after the reset (frame begun after a ctrl reset was not
 executed), a MISO bit set in the host's sample (MISO not low in a write
 frame), and a case that leaves FLASH_STATUS uncleared between commands
 (flash selected by a refused command, flash command done without selecting
-the flash). The check that a boundary frame lands in the ctrl cycle it was
-aimed at was not seen failing.
+the flash), and boundary frames aimed 40 ns late (boundary frame missed its
+ctrl cycle).
