@@ -257,7 +257,9 @@ cycle after it.
    * - ctrl
      - ``ctrl_reset_traffic`` (three resets), ``smoke``
      - ``ctrl_reset_traffic`` reads ID from the first ctrl cycle after each
-       reset
+       reset. ``spi_reset_sweep`` lets a frame's chip select fall 80 ns to
+       1.5 us after the reset write in 20 ns steps, up to 1.9 us in 100 ns
+       steps, and 19 and 1 ns before and 1 to 21 ns after the reset end
 
 Crossings
 ---------
