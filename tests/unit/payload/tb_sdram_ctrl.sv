@@ -61,7 +61,7 @@ module tb_sdram_ctrl #(
     sdram_model part (
         .clk(sd_clk), .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n),
         .we_n(sd_we_n), .ba(sd_ba), .addr(sd_addr), .dqm(sd_dqm), .dq(sd_dq),
-        .refresh_gap_expected(1'b0), .capture_clk(clk),
+        .refresh_gap_expected(1'b0), .domain_reset(1'b0), .capture_clk(clk),
         .timing_errors(timing_errors), .refresh_errors(refresh_errors),
         .refresh_gaps(refresh_gaps), .rows_decayed(rows_decayed),
         .refresh_count(refresh_count), .words_written(words_written),
