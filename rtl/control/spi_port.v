@@ -24,16 +24,20 @@ module spi_port (
     localparam [6:0] WRITE_BITS = 7'd56;
     localparam [6:0] READ_BITS  = 7'd64;
 
-    // pin synchronizers
+    // pin synchronizers, never reset
+    // Every level the port sees after a ctrl reset then comes from the pin. A
+    // reset value would pass for a high chip select and arm the port inside a
+    // running frame.
     wire sck_s;
     wire cs_n_s;
     wire mosi_s;
 
-    sync_bit sck_sync (.clk(clk), .rst(rst), .d(spi_sck), .q(sck_s));
-    sync_bit #(.RESET_VALUE(1)) cs_sync (.clk(clk), .rst(rst), .d(spi_cs_n), .q(cs_n_s));
-    sync_bit mosi_sync (.clk(clk), .rst(rst), .d(spi_mosi), .q(mosi_s));
+    sync_bit sck_sync (.clk(clk), .rst(1'b0), .d(spi_sck), .q(sck_s));
+    sync_bit cs_sync (.clk(clk), .rst(1'b0), .d(spi_cs_n), .q(cs_n_s));
+    sync_bit mosi_sync (.clk(clk), .rst(1'b0), .d(spi_mosi), .q(mosi_s));
 
     reg        sck_last;
+    reg        settled;
     reg        armed;
     reg        in_frame;
     reg        ignore;
@@ -55,6 +59,7 @@ module spi_port (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             sck_last      <= 1'b0;
+            settled       <= 1'b0;
             armed         <= 1'b0;
             in_frame      <= 1'b0;
             ignore        <= 1'b0;
@@ -76,8 +81,11 @@ module spi_port (
             frame_error   <= 1'b0;
             command_error <= 1'b0;
 
-            // a frame already running when reset ends is skipped
-            if (cs_n_s)
+            // A frame already running when reset ends is skipped. The first
+            // cs_n_s after the reset was sampled a cycle before it ended, so
+            // arming waits for the next one.
+            settled <= 1'b1;
+            if (cs_n_s && settled)
                 armed <= 1'b1;
             in_frame <= frame_on;
 

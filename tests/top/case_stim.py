@@ -17,11 +17,11 @@ from model.linkframes import op_bodies
 from model.tm_model import slice_of
 
 EVENT_CODES = {"crc": 1, "drop": 2, "outdrop": 3, "reset": 4, "ecc": 5,
-               "wait": 6, "refresh_stall": 7, "write": 8, "read": 9}
+               "wait": 6, "refresh_stall": 7, "write": 8, "read": 9,
+               "outbad": 10, "crcevery": 11, "spi_reset_sweep": 12}
 DOMAINS = {"rx": 0, "tx": 1, "sdram": 2, "core": 3, "ctrl": 4}
 RESET_MODES = {"quiet": 1, "busy": 2, "first": 3}
 OUTBAD_MODES = {"silent": 0, "nak": 1}
-EVENT_CODES.update(outbad=10, crcevery=11)
 
 
 def event_line(fields, quiet_counts):
@@ -32,6 +32,8 @@ def event_line(fields, quiet_counts):
         return "E %x %x %x %x" % (code, OUTBAD_MODES[fields[1]], *spread)
     if name == "crcevery":
         return "E %x %x %x 0" % (code, int(fields[1]), int(fields[2]))
+    if name == "spi_reset_sweep":
+        return "E %x %x %x %x" % (code, int(fields[1]), int(fields[2]), int(fields[3]))
     if name == "reset":
         mode = RESET_MODES[fields[2]] if len(fields) == 3 else 0
         count = quiet_counts.pop(0) if fields[1] == "core" else 0
