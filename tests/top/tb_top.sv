@@ -579,8 +579,8 @@ module tb_top;
             for (high_ns = from_ns; high_ns <= to_ns; high_ns = high_ns + step_ns)
                 sweep_frame(high_ns * 1000, 1'b0, -1);
 
-            // around the end of the reset, the last frame's end taken as this one's:
-            // in the last ctrl cycle of the reset, then in the first and second after
+            // aimed by the release time of the frame before: the last ctrl
+            // cycle of the reset, then the first and second after it
             release_ps = sweep_release;
             if (release_ps >= from_ns * 1000.0 && release_ps <= to_ns * 1000.0) begin
                 sweeps_crossing = sweeps_crossing + 1;
