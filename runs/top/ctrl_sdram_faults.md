@@ -103,7 +103,8 @@ flash_refused_done (71 s), ctrl_reset_traffic (20 s), core_reset_first
 (30 s) and refresh_stall (25 s) pass as well. sdram_reset_repeat passes on
 stress seeds 3 and 6 and flash_refused_done on stress seed 7 with edd7c62
 and 1cbebf2. In the four-state Icarus run, sdram_reset_read_burst
-(149 s) and flash_refused_done (493 s) pass on the merged RTL. The first
+(149 s), flash_refused_done (493 s) and spi_reset_sweep (1,375 s) pass on
+the merged RTL. The first
 Icarus run of flash_refused_done failed its unknown-output check on MISO,
 because the JEDEC id read back buffer word 0, whose byte 3 is undefined
 after reset; the case now writes that word before the command.
