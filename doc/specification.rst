@@ -573,9 +573,9 @@ for one refresh per 975 cycles. After a chip reset the controller runs the
 power-up sequence (100 µs of NOP with CKE high, precharge all, two
 refreshes, mode register with CL 3 and sequential bursts). After an sdram
 reset alone it skips the 100 µs wait, but an sdram reset during that wait
-starts the wait again. A reset of the sdram domain restarts the refresh
-count. Refreshes owed before it are not made up, and the two refreshes of
-the initialization follow the end of the reset.
+starts the wait again. The refresh count is cleared only by a chip reset,
+so refreshes owed before and during a reset of the sdram domain are made up
+after the initialization, whose two refreshes follow the end of the reset.
 
 Reset of the sdram domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~

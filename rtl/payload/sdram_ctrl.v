@@ -241,22 +241,25 @@ module sdram_ctrl #(
         else if (state == S_POWERUP && powerup_done)
             cold_start <= 1'b0;
 
-    // refresh bookkeeping
-    wire       refresh_tick = init_done && (refresh_timer == 0);
+    // refresh bookkeeping. Only a chip reset clears it, so the refreshes owed
+    // before and during a reset of the domain are made up after its
+    // initialization and the refresh average holds across any run of resets.
+    // The count stops at 15 in a stop long enough to lose the payloads anyway.
+    wire       refresh_tick = !cold_start && (refresh_timer == 0) && (refresh_owed != 4'd15);
     wire [3:0] owed_next    = refresh_owed + {3'd0, refresh_tick} - {3'd0, refresh_issue};
 
     // Whether a refresh is owed is kept as a flag beside the count, so the
     // idle decision reads one register instead of a compare.
     reg refresh_any;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge chip_rst) begin
+        if (chip_rst) begin
             refresh_timer  <= REFRESH_INTERVAL - 1;
             refresh_owed   <= 4'd0;
             refresh_any    <= 1'b0;
             refresh_forced <= 1'b0;
         end else begin
-            if (!init_done || refresh_timer == 0)
+            if (cold_start || refresh_timer == 0)
                 refresh_timer <= REFRESH_INTERVAL - 1;
             else
                 refresh_timer <= refresh_timer - 1'b1;

@@ -135,7 +135,7 @@ module sdram_model #(
     reg        debt_flagged;
     reg        gap_prev;
 
-    // sdram reset alone: the refresh count restarts at its end, and the
+    // sdram reset alone: the refresh debt runs on across it, and the
     // initialization follows without the power-up wait
     reg        in_reset;
     reg        restarting;
@@ -373,8 +373,10 @@ module sdram_model #(
         else if (now - t_prev < T_CK_MIN - 0.001)
             violation("clock period below tCK");
 
-        // sdram reset alone: what was owed before it is dropped, the lapse of
-        // the reset itself is owed, and the initialization must follow at once
+        // sdram reset alone: the lapse of the reset is added to what was owed
+        // before it, and the initialization must follow at once. A stop of
+        // more than eight intervals counts as eight, because its rows are
+        // judged by the retention check and the payload store's lapse limit.
         if (ready && domain_reset === 1'b1 && !in_reset) begin
             in_reset   = 1'b1;
             t_reset    = now;
@@ -385,8 +387,10 @@ module sdram_model #(
             restart_edge   = edges;
             init_step      = 0;
             init_refreshes = 0;
-            debt           = (t_prev - t_reset) / T_REFI;
-            $display("%m: %0.1f ns: sdram reset of %0.1f ns ended, refresh count restarted at %0.2f",
+            debt           = debt + (t_prev - t_reset) / T_REFI;
+            if (debt > 8.0)
+                debt = 8.0;
+            $display("%m: %0.1f ns: sdram reset of %0.1f ns ended, refresh debt %0.2f",
                      $realtime, now - t_reset, debt);
         end
 
