@@ -56,6 +56,8 @@ run never_driven    rtl/sdram_ctrl.v      "s/hiz <= !write_drive;/hiz <= 1'b1;/"
 run never_forced    rtl/sdram_ctrl.v      "s/if (owed_next >= 4'd8)/if (1'b0)/" "" || status=1
 run never_cold      rtl/sdram_ctrl.v      "s/cold_start <= 1'b1;/cold_start <= 1'b0;/" "" || status=1
 run always_cold     rtl/sdram_ctrl.v      's/(wait_done \&\& !cold_start)/1'"'"'b0/' "" || status=1
+run owed_dropped    rtl/sdram_ctrl.v      's/posedge chip_rst) begin/posedge rst) begin/;s/if (chip_rst) begin/if (rst) begin/' "" || status=1
+run makeup_skipped  rtl/sdram_ctrl.v      "s/refresh_owed <= owed_next;/refresh_owed <= (state == S_INIT_MODE) ? 4'd0 : owed_next;/" "" || status=1
 run slow_channel    rtl/sdram_ctrl.v      's/wait_count   <= T_RP - 1;/wait_count   <= T_RP + 12;/' "" || status=1
 run no_rewind       rtl/payload_channel.v 's/iss <= flight_head;/iss <= iss;/' "" || status=1
 run stripe_swapped  rtl/payload_channel.v 's/word_count\[4:1\], CHANNEL\[0\]}/word_count[4:1], ~CHANNEL[0]}/' "" || status=1

@@ -381,6 +381,78 @@ module tb_payload;
                     restart_cycles[c] <= since_reset[c];
             end
 
+    // refresh average on each channel's pins, in cycles: one refresh is owed
+    // per 1,875 cycles from the first mode register set, and a refresh made
+    // more than eight ahead earns nothing. The count runs on across sdram
+    // resets and restarts after an expected gap.
+    localparam integer REFRESH_CYCLES = 1875;
+
+    integer   refresh_debt [0:1];
+    integer   refresh_peak [0:1];
+    integer   pin_refreshes [0:1];
+    reg [1:0] refresh_counting = 2'b00;
+    reg [1:0] refresh_flagged  = 2'b00;
+    real      model_peak [0:1];
+    integer   r;
+
+    initial
+        for (r = 0; r < 2; r = r + 1) begin
+            refresh_debt[r]  = 0;
+            refresh_peak[r]  = -8 * REFRESH_CYCLES;
+            pin_refreshes[r] = 0;
+            model_peak[r]    = -8.0;
+        end
+
+    always @(posedge sdram_clk) begin
+        for (r = 0; r < 2; r = r + 1) begin
+            if (refresh_gap_expected) begin
+                refresh_debt[r] = 0;
+            end else if (refresh_counting[r]) begin
+                refresh_debt[r] = refresh_debt[r] + 1;
+                if (refresh_debt[r] >= 9 * REFRESH_CYCLES && !refresh_flagged[r]) begin
+                    refresh_flagged[r] = 1'b1;
+                    $display("channel %0s: %0d refreshes on the pins, %0.2f intervals owed",
+                             r == 0 ? "A" : "B", pin_refreshes[r], refresh_debt[r] * 1.0 / REFRESH_CYCLES);
+                    fail("refresh average below one per 1,875 cycles");
+                end
+            end
+            if (sd_cke[r] && !sd_cs_n[r] && !sd_ras_n[r] && !sd_cas_n[r]) begin
+                if (!sd_we_n[r])
+                    refresh_counting[r] = 1'b1;
+                else if (refresh_counting[r]) begin
+                    pin_refreshes[r] = pin_refreshes[r] + 1;
+                    refresh_debt[r] = refresh_debt[r] - REFRESH_CYCLES;
+                    if (refresh_debt[r] < -8 * REFRESH_CYCLES)
+                        refresh_debt[r] = -8 * REFRESH_CYCLES;
+                end
+            end
+            if (refresh_debt[r] > refresh_peak[r])
+                refresh_peak[r] = refresh_debt[r];
+        end
+        if (part_a.debt > model_peak[0])
+            model_peak[0] = part_a.debt;
+        if (part_b.debt > model_peak[1])
+            model_peak[1] = part_b.debt;
+    end
+
+    // steps of channel A's owed count, to time a reset just before the next
+    integer   sdram_cycle = 0;
+    integer   step_at = 0;
+    integer   step_interval = 0;
+    reg [3:0] owed_prev = 4'd0;
+
+    always @(posedge sdram_clk) begin
+        sdram_cycle <= sdram_cycle + 1;
+        if (refresh_owed[0] == owed_prev + 1) begin
+            step_interval <= (refresh_owed[0] >= 2 && step_at != 0) ? sdram_cycle - step_at : 0;
+            step_at       <= sdram_cycle;
+        end else if (refresh_owed[0] != owed_prev) begin
+            step_interval <= 0;
+            step_at       <= 0;
+        end
+        owed_prev <= refresh_owed[0];
+    end
+
     // request generation, always on the falling core edge
     task clear_state;
         begin
@@ -611,6 +683,60 @@ module tb_payload;
         end
     endtask
 
+    // Resets of the sdram domain under full load, each while channel A owes
+    // seven refreshes and just before its eighth would force them. Whatever
+    // is owed must be made up after each initialization, or the refresh
+    // average falls behind by several refreshes at every reset.
+    task sdram_reset_run(input integer resets);
+        integer n, waited, owed_at, run_start, run_refreshes, run_cycles, reset_end;
+        begin
+            mode = 2; stream_phase = 0;
+            run_start     = sdram_cycle;
+            reset_end     = sdram_cycle;
+            run_refreshes = pin_refreshes[0];
+            for (n = 1; n <= resets; n = n + 1) begin
+                waited = 0;
+                while (!(refresh_owed[0] == 7 && step_interval > 0 && step_at > reset_end) && waited < 200000) begin
+                    @(posedge sdram_clk);
+                    waited = waited + 1;
+                end
+                if (waited >= 200000) begin
+                    fail("channel A never postponed seven refreshes under full load");
+                    n = resets;
+                end else begin
+                    while (sdram_cycle < step_at + step_interval - 40 && refresh_owed[0] == 7)
+                        @(posedge sdram_clk);
+                    if (n > 1)
+                        report_reset(n - 1, owed_at);
+                    owed_at = refresh_owed[0];
+                    refresh_peak[0] = refresh_debt[0];
+                    model_peak[0]   = part_a.debt;
+                    #1.3 sdram_hold = 1'b1;
+                    #1280 sdram_hold = 1'b0;
+                    @(negedge sdram_rst);
+                    reset_end = sdram_cycle;
+                end
+            end
+            run_us(70);
+            report_reset(resets, owed_at);
+            run_cycles    = sdram_cycle - run_start;
+            run_refreshes = pin_refreshes[0] - run_refreshes;
+            $display("sdram reset run: channel A %0d refreshes in %0d cycles, one per %0d",
+                     run_refreshes, run_cycles, run_cycles / (run_refreshes > 0 ? run_refreshes : 1));
+            if (run_refreshes < run_cycles / REFRESH_CYCLES - 16)
+                fail("refresh average over the reset run below one per 1,875 cycles");
+            mode = 0;
+            drain(2000);
+            check_models("sdram reset run");
+        end
+    endtask
+
+    // debt peaks from the start of one reset to the start of the next
+    task report_reset(input integer number, input integer owed);
+        $display("reset %0d: channel A owed %0d, debt peak %0.2f intervals of 1,875 cycles (model %0.2f of 15.625 us)",
+                 number, owed, refresh_peak[0] * 1.0 / REFRESH_CYCLES, model_peak[0]);
+    endtask
+
     integer old_lost;
 
     initial begin
@@ -645,6 +771,7 @@ module tb_payload;
         sdram_reset_in_burst(0, "sdram reset in read burst");
         if (reissues < 4 || restarts_logged < 4)
             fail("restart not reported");
+        sdram_reset_run(16);
         if (reads_lost != 0 || lost_seen != 0)
             fail("payload lost on a short reset");
 
