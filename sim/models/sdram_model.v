@@ -140,6 +140,7 @@ module sdram_model #(
     reg        in_reset;
     reg        restarting;
     real       t_reset;
+    real       debt_cap;
     integer    reset_edge;
     integer    restart_edge;
     integer    restart_limit;
@@ -374,9 +375,10 @@ module sdram_model #(
             violation("clock period below tCK");
 
         // sdram reset alone: the lapse of the reset is added to what was owed
-        // before it, and the initialization must follow at once. A stop of
-        // more than eight intervals counts as eight, because its rows are
-        // judged by the retention check and the payload store's lapse limit.
+        // before it, and the initialization must follow at once. The lapse
+        // lifts the debt no higher than 8 or its value before the reset,
+        // because a longer stop is judged by the retention check and the
+        // payload store's lapse limit.
         if (ready && domain_reset === 1'b1 && !in_reset) begin
             in_reset   = 1'b1;
             t_reset    = now;
@@ -387,9 +389,10 @@ module sdram_model #(
             restart_edge   = edges;
             init_step      = 0;
             init_refreshes = 0;
+            debt_cap       = (debt > 8.0) ? debt : 8.0;
             debt           = debt + (t_prev - t_reset) / T_REFI;
-            if (debt > 8.0)
-                debt = 8.0;
+            if (debt > debt_cap)
+                debt = debt_cap;
             $display("%m: %0.1f ns: sdram reset of %0.1f ns ended, refresh debt %0.2f",
                      $realtime, now - t_reset, debt);
         end
