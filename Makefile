@@ -199,7 +199,7 @@ mutation-pins:
 STRESS_CASES ?= burst_r5_outbound_drop link_drop_mid_message credit_replay core_reset_sync \
     sdram_reset_write_burst sdram_reset_read_burst umq_full_rendezvous prq_full_refused \
     refresh_stall smoke rx_reset_traffic tx_reset_traffic sdram_reset_traffic ctrl_reset_traffic \
-    core_reset_first
+    core_reset_first outbad_silent outbad_nak nak_crc_stream sdram_reset_repeat
 STRESS_SEEDS ?= 50
 STRESS_FIRST ?= 1
 STRESS_JOBS ?= 3
