@@ -1,5 +1,56 @@
 # Whole-chip cases
 
+## At commit 239d331
+
+Every committed case (35) was run with Verilator 5.046 through
+`tests/top/run_case.sh --no-build <case>` (seed 1, no stress) in a work tree
+of 239d331, five at a time beside `make test`. All 35 pass. 239d331 has the
+RTL of 5feb505, which only moves the generator of `nak_crc_stream` and
+rewrites that case's first comment line. The six cases added since 11ccd3c
+are `outbad_silent`, `outbad_nak` and `nak_crc_stream` (runs/top/link_faults.md),
+and `spi_reset_sweep`, `flash_refused_done` and `sdram_reset_repeat`
+(runs/top/ctrl_sdram_faults.md). `smoke` now also fails on the RTL of
+11ccd3c, because its CRC errors draw a second NAK for one expected number,
+which the ASIC model now rejects.
+
+| Case | Result | Time (s) | Checker |
+|---|---|---|---|
+| burst_r5_outbound_drop | PASS | 40 | PASS: 200 completions expected, 200 observed, 200 payload checks |
+| collide_ap | PASS | 29 | PASS: 266 completions expected, 266 observed, 217 payload checks |
+| collide_apa | PASS | 37 | PASS: 532 completions expected, 532 observed, 416 payload checks |
+| collide_pa | PASS | 17 | PASS: 266 completions expected, 266 observed, 203 payload checks |
+| collide_pap | PASS | 33 | PASS: 532 completions expected, 532 observed, 440 payload checks |
+| core_reset_first | PASS | 27 | PASS: 102 completions expected, 92 observed, 69 payload checks |
+| core_reset_sync | PASS | 32 | PASS: 155 completions expected, 155 observed, 121 payload checks |
+| crc_last_frame | PASS | 11 | PASS: 1 completions expected, 1 observed, 0 payload checks |
+| credit_replay | PASS | 53 | PASS: 150 completions expected, 150 observed, 150 payload checks |
+| ctrl_reset_traffic | PASS | 24 | PASS: 195 completions expected, 195 observed, 180 payload checks |
+| ecc_append_single | PASS | 149 | PASS: 96 completions expected, 96 observed, 84 payload checks |
+| ecc_double_abort | PASS | 149 | PASS: 30 completions expected, 30 observed, 18 payload checks |
+| ecc_stuck_bit | PASS | 24 | PASS: 333 completions expected, 333 observed, 158 payload checks |
+| flash_refused_done | PASS | 74 | PASS: 5 completions expected, 5 observed, 5 payload checks |
+| fragment_prq | PASS | 163 | PASS: 1531 completions expected, 1531 observed, 983 payload checks |
+| fragment_umq | PASS | 210 | PASS: 1968 completions expected, 1968 observed, 985 payload checks |
+| link_drop_mid_message | PASS | 59 | PASS: 88 completions expected, 88 observed, 73 payload checks |
+| mixed_burst_drain | PASS | 24 | PASS: 96 completions expected, 96 observed, 88 payload checks |
+| nak_crc_stream | PASS | 46 | PASS: 971 completions expected, 971 observed, 789 payload checks |
+| outbad_nak | PASS | 41 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| outbad_silent | PASS | 42 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| park_latency | PASS | 18 | PASS: 200 completions expected, 200 observed, 177 payload checks |
+| payload_write_before_read | PASS | 24 | PASS: 240 completions expected, 240 observed, 240 payload checks |
+| prq_full_refused | PASS | 177 | PASS: 2092 completions expected, 2092 observed, 1660 payload checks |
+| refresh_stall | PASS | 21 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| rx_reset_traffic | PASS | 51 | PASS: 195 completions expected, 195 observed, 169 payload checks |
+| sdram_reset_read_burst | PASS | 26 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| sdram_reset_repeat | PASS | 110 | PASS: 56 completions expected, 56 observed, 56 payload checks |
+| sdram_reset_traffic | PASS | 32 | PASS: 190 completions expected, 190 observed, 174 payload checks |
+| sdram_reset_write_burst | PASS | 29 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| smoke | PASS | 77 | PASS: 191 completions expected, 191 observed, 155 payload checks |
+| spi_reset_sweep | PASS | 233 | PASS: 12 completions expected, 12 observed, 11 payload checks |
+| tx_reset_traffic | PASS | 59 | PASS: 189 completions expected, 189 observed, 172 payload checks |
+| umq_full_rendezvous | PASS | 154 | PASS: 1442 completions expected, 1442 observed, 866 payload checks |
+| wildcards | PASS | 31 | PASS: 791 completions expected, 791 observed, 466 payload checks |
+
 ## At commit e682e66
 
 Every committed case (29) was run on `tm_top` with Verilator 5.046 through
