@@ -16,7 +16,8 @@ copies, the crossing FIFO's registered free count and the two slice fixes.
 Row R16 comes from the trace of the expected-hit latency at depth 64.
 Rows R17 to R20 come from the review of the cut-through of every outbound
 frame, the PAYLOAD pacing, the transmitter's frame rule, the NAK on a bad
-frame and the slice's output multiplexer.
+frame and the slice's output multiplexer. Rows R21 to R25 come from a review of the
+RTL against the specification's reset, replay and flash rules.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +374,65 @@ frame and the slice's output multiplexer.
      - the link-layer bench cases ``loss`` and ``r5_burst`` (outbound
        frames lost at 30 and 5 in 1,000, the bench's ASIC sends a NAK on
        every gap, 8 and 4 of them at 85f7a07)
+
+   * - R21
+     - The ASIC takes every outbound CMPL and PAYLOAD frame as bad while
+       LINK, NAK and SYNC frames pass, so the acknowledgement stops at the
+       frame before the oldest unacknowledged one. The link layer resends
+       from that frame at every NAK and replay time-out and never retrains
+       (91 replays in 315 µs), so completions stop for good.
+     - serious
+     - Fixed. A replay counts when the reader starts the oldest
+       unacknowledged frame again, the count clears when the
+       acknowledgement advances, and a ninth replay is not started. The
+       link retrains instead, as :doc:`specification` (Link, Training)
+       states.
+     - ``outbad_silent``, ``outbad_nak``, ``tb_link_layer`` cases
+       ``outbound_bad_silent`` and ``outbound_bad_nak``
+   * - R22
+     - A bad frame is reported while an in-order frame still waits in the
+       inbound FIFO. The NAK is requested for *E* but built from the
+       acknowledgement when the control slot takes it, after that frame
+       has been delivered, so the hold-off guards the old *E* and a second
+       NAK for the new one follows 8 cycles later. The ASIC goes back
+       twice.
+     - minor
+     - Fixed. The number the NAK carries and its hold-off are taken when
+       the NAK is sent.
+     - ``nak_crc_stream``, ``smoke``, the ASIC model's hold-off check,
+       ``tb_link_layer`` case ``bad_frame_stream``, ``formal/link.m``
+   * - R23
+     - The host starts a SPI frame while a ctrl reset it ordered is still
+       asserted. The chip-select synchronizer's reset value passes for a
+       high chip select, the port arms in the middle of the frame and
+       decodes it from a later bit, so a wrong register can be written
+       (SCRATCH := 0xC0FFEE5A for a write of HIGH_WATERMARK).
+     - serious
+     - Fixed. The SPI pin synchronizers are never reset, and the port arms
+       only on a high chip select sampled after the reset ends.
+     - ``spi_reset_sweep``, ``tb_control`` (sweep across the reset end,
+       planted faults ``cs_sync_reset`` and ``arm_unsettled``)
+   * - R24
+     - A flash command refused by the lock sets FLASH_STATUS.REFUSED but
+       not DONE, so a host that waits for DONE waits for ever.
+     - minor
+     - Fixed. A refused command sets DONE with REFUSED, and a new command
+       clears none of the sticky bits.
+     - ``flash_refused_done``, ``tb_control`` (planted faults
+       ``refusal_not_done`` and ``done_cleared``)
+   * - R25
+     - After an sdram reset alone both controllers wait the 100 µs
+       power-up time again, without refresh, and the testbench forgave
+       every refresh lapse across an sdram reset. A run of resets timed
+       while a channel owes refreshes would also drop the refreshes owed,
+       had the count restarted with the domain.
+     - serious
+     - Fixed. The power-up wait follows only a chip reset, and the refresh
+       count is cleared only by a chip reset. The SDRAM model keeps its
+       refresh debt across an sdram reset.
+     - ``sdram_reset_repeat`` and the SDRAM model's restart checks,
+       ``tb_payload`` (refresh average over 16 aimed resets, planted faults
+       ``owed_dropped`` and ``makeup_skipped``), ``tb_sdram_ctrl``
 
 The requirement's own proof cases that no row above names are covered by
 ``wildcards`` (wildcard source, tag and both), ``link_drop_mid_message``

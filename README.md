@@ -95,13 +95,16 @@ current RTL has been routed; the latest full route is still 0a47e82
 | Item | Figure | Run, commit |
 |---|---|---|
 | Specification, formats, interface, registers, clocks and resets, pin plan, I/O timing, floorplan, budgets | `doc/` | |
-| Design review table (R1 to R11 of the plan review, S1 to S6 found later, R12 to R20 from the reviews of later changes) | every serious row names its test or run; R12 to R16 fixed, R17 to R20 open | `doc/design_review.rst`, runs/review.md |
+| Design review table (R1 to R11 of the plan review, S1 to S6 found later, R12 to R25 from the reviews of later changes and of the RTL) | every serious row names its test or run; R12 to R16 and R21 to R25 fixed, R17 to R20 open | `doc/design_review.rst`, runs/review.md |
 | Reference model and its unit tests | 52 tests, each seen failing on a broken model copy | `make test-model` |
-| Murphi link model, with the SYNC running flag, the LINK held flag and the NAK on a bad frame | no error, 4,984,828 states, 148 s on 3 threads; the matcher holds one outbound frame in the model | `make model-link`, runs/model/link.md, a461ebb |
+| Murphi link model, with the SYNC running flag, the LINK held flag, the NAK on a bad frame and the NAK taken with the number it carries | no error, 2,617,611 states, 114 s on 3 threads (4,984,828 states before the NAK rule, at a461ebb); the matcher holds one outbound frame in the model, and the replay count is left out | `make model-link`, runs/model/link.md, 5326fd3 |
 | Murphi slice model, brought up to the slice as built | no error, 2,612,909 states, 277 s at 33b548e and 208 s on two threads at 3bb0627 (the row tables of 11ccd3c); six planted model faults caught (`formal/slice_faults.sh`) | `make model-slice`, runs/model/slice.md, runs/ooc/slice_area.md |
-| Unit benches | all pass, each with its own planted faults caught, but for the two listed misses of R17 to R19 | `make test` at 8f868f0 and 9f1ec36; slice bench at 3bb0627 |
+| Unit benches | all pass, each with its own planted faults caught, but for the two listed misses of R17 to R19 | `make test` at 239d331 in a work tree (21 checks, 770 s at `JOBS=8`), 8f868f0 and 9f1ec36; slice bench at 3bb0627 |
 | FIFO single-side reset and the crossing FIFO's credit rule | 3 seeds in CI, 10 by hand; copies with a stale count or a pointer cleared at once fail | `make test-fifo` |
-| Whole-chip cases against the reference model | 29 of 29 pass, none with a matcher replay time-out or transmitter abort | runs/top/cases.md, 8f868f0 and 11ccd3c |
+| Whole-chip cases against the reference model | 35 of 35 pass, none with a matcher replay time-out or transmitter abort where the case has no link event | runs/top/cases.md, 239d331 (29 of 29 at 8f868f0 and 11ccd3c) |
+| Retrain after eight replays of one frame without progress, one NAK per expected number (design review R21, R22) | `outbad_silent` and `outbad_nak` retrain after the eighth replay and lose or duplicate nothing; `nak_crc_stream` (one bad CRC in 20 of 2,400 frames) and `smoke` draw no second NAK inside the hold-off; each fails on the RTL of 11ccd3c; link-layer bench 20 of 20 | runs/top/link_faults.md, 239d331 |
+| SPI frame begun inside a ctrl reset, DONE on a refused flash command (R23, R24) | `spi_reset_sweep` 82 frames, 64 skipped whole and 18 executed, among them frames whose chip select falls 1 to 21 ns after the reset ends; `flash_refused_done` reads FLASH_STATUS 0x00000006 for every refused command with the flash never selected; both fail on 11ccd3c | runs/top/ctrl_sdram_faults.md, 239d331 |
+| sdram reset alone without the power-up wait, refresh count kept across it (R25) | PRECHARGE ALL 11 clock edges after the reset ends (12,502 before), 12 allowed; the SDRAM model keeps its refresh debt across every sdram reset; the payload bench's 16 resets aimed at a channel owing 7 refreshes keep the debt between -4.3 and -6.0 intervals, where a count cleared with the domain reaches 9.03 and fails | runs/top/ctrl_sdram_faults.md, runs/top/refresh_across_resets.md, 239d331 |
 | Transmitter frame rule, NAK on a bad frame, aborted frames in the ASIC model (design review R12, R14, R15) | `tb_tx_gap` passes (the old `link_tx` shows 1,046 pauses inside frames); `crc_last_frame` completes 1,049 ns after its bad frame by a NAK instead of 22,515 ns by the replay timer; `tb_asic_abort` passes; 29 of 29 whole-chip cases, none with a transmitter abort or matcher replay time-out | runs/review.md, e875797 |
 | Post lost at a link restart | fixed at the cause (a frame whose last beat was read as the link left RUN was acknowledged but never staged, 475d83b); the bench case `retrain_last_beat` fails on the old RTL | runs/top/lost_post.md |
 | Timing-shift stress | sixteen reset, link-cut, retrain, credit, overflow, refresh and mixed cases on stress seeds 1 to 50 each, 800 of 800 pass, no replay time-out; at bdff0fc burst_r5_outbound_drop had lost a post on 9 of 80 seeds | `make stress`, runs/top/stress.md, 8f868f0 |
@@ -132,7 +135,7 @@ current RTL has been routed; the latest full route is still 0a47e82
 | sdram_clk out of context | payload store with both controllers 155.0, 164.6, 173.4 MHz against 167, 8113161 | the controller's command state machine (seven LUT levels); the request queue's block RAM output register is not used because Yosys does not infer it (runs/ooc/payload.md) |
 | Crossing bound core_clk to tx_clk | 6.89 ns against 6.67 ns at 0a47e82 | the path started at the receiver's lock status across the die; it now starts at a register beside the transmitter's synchronizer (2f499b9), not yet routed |
 | Expected hit at depth 64 within 1 us | 642 / 848 / 985 / 11,803 ns (min, median, p99, max), 59 of 10,000 hits over 1 us, 8f868f0 from a clean clone and the same at 11ccd3c (649 / 1,016 / 1,197 / 11,990 ns and 5,696 over at e682e66; 789 / 1,148 / 2,106 / 12,864 ns and 8,343 over at bdff0fc) | missed after three attempts (the classifier's second buffer copy and the transmitter's early start; the clean link and idle CMPL cut-through; cut-through of every outbound frame, PAYLOAD pacing and one slice cycle). 40 of the 59 are the first ten hits of each slice after the case's fill, which sends each slice its 64 posts and 64 stored arrivals at the link rate, about six times a slice's rated share, and leaves up to about 880 core cycles of work queued in a slice; the case is kept as it is. The other 19 exceed 1 us by at most 43 ns, a long inbound frame with a wait behind a PAYLOAD frame in the builder. Inbound cut-through (about 100 ns at the minimum, 240 ns at the median) was not attempted; runs/release/latency.md |
-| Link layer out of context | 118.3, 118.1, 123.1 MHz against 120 at 8f868f0 (123.1, 126.0, 125.9 at b2b713f) | the replay-space test (`wr_addr` through the `room_next` carry chain) and the reader's rewind (`send_seq` into itself), crowded by the cut-through logic; runs/ooc/linklayer.md |
+| Link layer out of context | 122.0, 114.9, 125.9 MHz against 120 at bdf0eec, the link layer of 239d331 (118.3, 118.1, 123.1 at 8f868f0; 123.1, 126.0, 125.9 at b2b713f) | the replay-space test (`wr_addr` through the `room_next` carry chain) and the reader's rewind (`send_seq` into itself), crowded by the cut-through logic; at bdf0eec seed 2 ends in the reader's start enable, which the ninth-replay test joins; runs/ooc/linklayer.md |
 | Per-operation slice overhead | 81.5 cycles a pair at depth 256 on the unit bench (78d025c), an idle hit 10 cycles besides the rows against the plan's 8 (9258b63) | runs/ooc/slice.md, runs/release/latency.md |
 | tx_sclk out of context | 194.2 MHz on seed 2 against the aim of 200, the other five of seeds 1 to 6 at 203.7 to 223.2, e875797 | the path from the FIFO's read reset through the cut flag into the ring's write enable, which the R12 change does not touch; the `link_tx` of b2b713f also misses on one of the six seeds (196.2 MHz), runs/ooc/link.md |
 | Unit area against the customer's estimates | slice 11,263 TRELLIS_COMB out of context at 0ba65f2 (12,924 at 998caa7) against 10,500 LUTs, link receiver above 1,500 | estimates are neither floor nor ceiling; runs/ooc/slice_area.md, runs/ooc/ |
@@ -140,7 +143,9 @@ current RTL has been routed; the latest full route is still 0a47e82
 | Field upgrade (hashed bins) | not started | follows the closure of the shipping image |
 | SDRAM channels on the top and bottom edges (board constraint 1) | not met: channel A is placed over banks 7 and 0, channel B over banks 1 and 2, both at the upper corners | the bottom edge of CABGA554 has only bank 4 (14 user pins) besides the configuration bank 8, against 56 pins a channel, and the top edge has 72 pins for the 112 of two channels; doc/pin_plan.rst, SDRAM channels, and design review R7 |
 | NAK recovery and PAYLOAD pacing (design review R17 to R19) | `make test-nak-recovery` and `make test-payload-pacing` fail, listed in `tests/known_misses.txt` | a resent frame that fails its CRC again within the 512-cycle NAK hold-off, and a bad last frame whose go-back copy is discarded for room behind a held inbound FIFO, are resent only by the ASIC's replay timer; the builder starts a PAYLOAD frame with up to 7.67 words owed against the 6 of the formats chapter, 11.1 ns off the depth-64 margin; runs/review.md |
-| Model limits | link model: one frame in flight per wire, one outbound frame at the matcher (so no outbound gap or multi-frame go-back is checked, design review R20); slice model: five operations, one error per run, no compaction trigger | formal/README.rst; the slice's walk race is outside the model and rests on the bench sweep `walk_past_new_tail_338` to `_418` |
+| Retrain a replay early | not seen | a NAK for an older frame that arrives just after the eighth replay has started can retrain the link while the transmitter still holds that replay behind training, so the ASIC sees seven; reasoned from `link_outbound.v`, seen in no run. The outbad cases count replays at the pins, so they would not see the matcher's own count run ahead of them either |
+| sdram reset cases that reset during the power-up | `sdram_reset_write_burst` and four of the six resets of `sdram_reset_traffic` land in the 100 us power-up wait after the chip reset, so they exercise no write burst cut by a reset after the power-up (design review R6) | the generated cases are unchanged; `sdram_reset_repeat` resets five times after the power-up with reads and writes across each, and `sdram_reset_read_burst` after it |
+| Model limits | link model: one frame in flight per wire, one outbound frame at the matcher (so no outbound gap or multi-frame go-back is checked, design review R20), no replay count; slice model: five operations, one error per run, no compaction trigger | formal/README.rst; the slice's walk race is outside the model and rests on the bench sweep `walk_past_new_tail_338` to `_418` |
 
 Known weaknesses found by reasoning and not yet tested: lost payload slots
 return only when a slice's unexpected store empties, so under sustained
