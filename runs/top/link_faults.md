@@ -8,8 +8,8 @@ The events, the model's checks and their margins are described in
 tests/top/README.rst (ASIC link model and Checks). Every run below is
 Verilator 5.046, seed 1, no stress, up to three in parallel on a shared
 machine, with the model and cases of this record. The old RTL is that of
-5ea5696 (passed with ``--design``). The mended RTL is that of wt-linkfix,
-first at ddb652a and then at c00e4a4 (merged as 672e1d6).
+5ea5696 (passed with ``--design``). The mended RTL was first that of ddb652a
+and then that of c00e4a4 (merged as 672e1d6).
 
 ## Cases
 

@@ -17,10 +17,10 @@ refreshes postponed against 15.625 us, stays on.
 
 ## Results
 
-Verilator 5.046, seed 1. The branch controller is that of 239d331. The two
+Verilator 5.046, seed 1. The controller under test is that of 239d331. The two
 bad controllers were run from scratch copies that were not committed:
 the controller of edd7c62, which clears its count at every sdram reset, and
-the branch controller with its count cleared during the initialization's
+the controller of 239d331 with its count cleared during the initialization's
 mode register step (`makeup_skipped`, also planted by `mutants.sh`, beside
 `owed_dropped`, which clears the count with the reset).
 
@@ -37,7 +37,7 @@ in intervals of 1,875 cycles (model's own debt in 15.625 us intervals):
 | 9 | -4.48 (-4.62) | 10.77 (9.00) | 10.40 (8.94) |
 | 16 | -5.54 (-5.63) | 23.51 (2.61) | not reached |
 
-The branch controller passes, with 110 refreshes in 79,711 cycles over the
+The controller of 239d331 passes, with 110 refreshes in 79,711 cycles over the
 run (one per 724). Both bad controllers fail, first in the bench and then
 in the model:
 
