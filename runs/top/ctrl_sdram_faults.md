@@ -104,7 +104,7 @@ flash_refused_done (71 s), ctrl_reset_traffic (20 s), core_reset_first
 stress seeds 3 and 6 and flash_refused_done on stress seed 7 with edd7c62
 and 1cbebf2. In the four-state Icarus run, sdram_reset_read_burst
 (149 s), flash_refused_done (493 s) and spi_reset_sweep (1,375 s) pass on
-the merged RTL. The first
+the RTL of 03978fa and edd7c62. The first
 Icarus run of flash_refused_done failed its unknown-output check on MISO,
 because the JEDEC id read back buffer word 0, whose byte 3 is undefined
 after reset; the case now writes that word before the command.
