@@ -14,6 +14,18 @@ stress number equal), two or three runs at a time on a machine shared with
 place-and-route and other simulations. Commits 9bfcfa8 and f2bde85 carry
 the RTL of bdff0fc unchanged and differ from it only in the testbench.
 
+## At 3f8db91
+
+3f8db91 has the RTL of 239d331, which adds the retrain after eight replays,
+the NAK taken with the number it carries, the SPI and flash mends and the
+sdram restart without the power-up wait to 11ccd3c. `make stress
+STRESS_JOBS=4 STRESS_SEEDS=5` ran the nineteen cases of `STRESS_CASES` (the
+fifteen below and `outbad_silent`, `outbad_nak`, `nak_crc_stream` and
+`sdram_reset_repeat`) on stress seeds 1 to 5 each, from a clean clone of
+3f8db91 beside the release rate runs: 95 of 95 pass, 6,410 frames replayed
+in all (the cases' own link events), no replay time-out. `mixed_burst_drain`
+and the 50-seed run were not run on this RTL.
+
 ## At 11ccd3c
 
 11ccd3c adds the slice's row-table area reduction to 8f868f0.
