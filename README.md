@@ -68,27 +68,26 @@ rerun when the content of their inputs changes (`flow/stage.py`).
 ## Status
 
 Figures below come from the runs named in each row, with the commit each
-was made at. The RTL was last changed at 11ccd3c, which adds the slice's
-row-table area reduction (runs/ooc/slice_area.md, `rtl/slice/match_queue.v`
-alone) to 8f868f0. 8f868f0 joins the outbound cut-through, the PAYLOAD
-pacing and one slice cycle (the expected-hit work) with the transmitter
-frame rule and the NAK on a bad frame (design review R12, R14 and R15).
+was made at. The RTL was last changed at 239d331, which adds to 11ccd3c the
+mends of design review rows R21 to R25: the link layer retrains after eight
+replays of one frame without progress and takes a NAK's number and hold-off
+when the NAK is sent, the SPI pin synchronizers are never reset, a refused
+flash command sets DONE, and an sdram reset alone skips the power-up wait
+and keeps the refresh count. 11ccd3c adds the slice's row-table area
+reduction (runs/ooc/slice_area.md) to 8f868f0, which joins the outbound
+cut-through, the PAYLOAD pacing and one slice cycle with the transmitter
+frame rule and the NAK on a bad frame (R12, R14 and R15).
 
-At 8f868f0 `make test JOBS=10` passed in a work tree (21 checks, 609 s),
-all 29 whole-chip cases pass (runs/top/cases.md), the release rate and
-latency runs, line coverage (90.6 %), the four-state run and the smoke case
-on the synthesized netlist ran from a clean clone (runs/release/), and the
-timing-shift stress ran on 50 seeds in a work tree of it
-(runs/top/stress.md). CI on a clean clone passed at 9f1ec36, which adds
-records and the two bench checks of design review R17 to R19 (listed misses)
-to 8f868f0, and again at 03322c7 and d2ac2a7 on the RTL of 11ccd3c (runs/ci.md). At
-11ccd3c the slice bench (37 of 37, 14 planted
-faults caught) and the slice Murphi model pass (at 3bb0627, the same
-slice), all 29 whole-chip cases pass, the timing-shift stress passes on
-seeds 1 to 5 of its sixteen cases, and the rows below marked 11ccd3c were
-rerun; the other figures are those of 8f868f0. No placement of the
-current RTL has been routed; the latest full route is still 0a47e82
-(runs/pnr/closure.md).
+At 239d331 `make test JOBS=8` passed in a work tree (21 checks and the two
+listed misses, 770 s) and all 35 whole-chip cases pass (runs/top/cases.md).
+CI on a clean clone passed at 5feb505, which has the same RTL (runs/ci.md,
+run N). From clean clones of the same RTL the release rate and latency runs
+gave the figures of 8f868f0 again (5feb505, runs/release/rates_reset_mends.md),
+and line coverage (90.6 %), the four-state run and five timing-shift stress
+seeds of nineteen cases passed (3f8db91). The smoke case on the synthesized
+netlist, the rates on testbench seed 2 and the 50-seed stress run are those
+of 8f868f0. No placement of the current RTL has been routed; the latest full
+route is still 0a47e82 (runs/pnr/closure.md).
 
 ### Met
 
@@ -107,16 +106,16 @@ current RTL has been routed; the latest full route is still 0a47e82
 | sdram reset alone without the power-up wait, refresh count kept across it (R25) | PRECHARGE ALL 11 clock edges after the reset ends (12,502 before), 12 allowed; the SDRAM model keeps its refresh debt across every sdram reset; the payload bench's 16 resets aimed at a channel owing 7 refreshes keep the debt between -4.3 and -6.0 intervals, where a count cleared with the domain reaches 9.03 and fails | runs/top/ctrl_sdram_faults.md, runs/top/refresh_across_resets.md, 239d331 |
 | Transmitter frame rule, NAK on a bad frame, aborted frames in the ASIC model (design review R12, R14, R15) | `tb_tx_gap` passes (the old `link_tx` shows 1,046 pauses inside frames); `crc_last_frame` completes 1,049 ns after its bad frame by a NAK instead of 22,515 ns by the replay timer; `tb_asic_abort` passes; 29 of 29 whole-chip cases, none with a transmitter abort or matcher replay time-out | runs/review.md, e875797 |
 | Post lost at a link restart | fixed at the cause (a frame whose last beat was read as the link left RUN was acknowledged but never staged, 475d83b); the bench case `retrain_last_beat` fails on the old RTL | runs/top/lost_post.md |
-| Timing-shift stress | sixteen reset, link-cut, retrain, credit, overflow, refresh and mixed cases on stress seeds 1 to 50 each, 800 of 800 pass, no replay time-out; at bdff0fc burst_r5_outbound_drop had lost a post on 9 of 80 seeds | `make stress`, runs/top/stress.md, 8f868f0 |
+| Timing-shift stress | sixteen reset, link-cut, retrain, credit, overflow, refresh and mixed cases on stress seeds 1 to 50 each, 800 of 800 pass, no replay time-out; at bdff0fc burst_r5_outbound_drop had lost a post on 9 of 80 seeds | `make stress`, runs/top/stress.md, 8f868f0; seeds 1 to 5 of nineteen cases, 95 of 95, at 3f8db91 |
 | No replay, time-out or link loss on a clean link | 0 replayed frames in latency64 and stripe_mix (78 each at bdff0fc); the ASIC model fails any case without a link event that shows one | runs/top/clean_link.md |
 | Each clock domain's reset alone in traffic, and an access right after it | rx, tx, sdram, ctrl and core cases with port monitors; the table is in runs/top/resets.md | runs/top/resets.md |
 | Lint (Verilator `-Wall`, unused-signal warnings allowed) | clean | CI |
 | Pin plan against the Trellis database, LVDS A/B sites, VCCIO per bank | the LPF meets the project's pin plan (not the board's SDRAM placement, see the open items), 144 ports, eight broken LPFs rejected | `make pincheck`, doc/pin_plan.rst |
 | Crossing check by a documented list of exemptions | ten doctored inputs rejected, among them the data path the old name rule passed | `make crossings-selftest`, constraints/crossing_exemptions.csv |
 | Planted faults in CI | every active row caught | `tests/cases/mutations.tsv` |
-| Rate on four communicators at depth 256 | 3.776 M posts and 3.776 M arrivals a second, every slice at least 0.943 M (target 3.5 M and 0.875 M), 3.570 M offered; on testbench and generator seed 2 3.774 M/s, every slice at least 0.942 M | runs/release/rates.md and rates_seed2.md, 8f868f0, clean clone; the same figures at 11ccd3c (runs/release/rates_slice_area.md); runs/release/rate_analysis.md |
-| Rate on one communicator at depth 256 | 0.816 M posts and 0.816 M arrivals a second (target 0.8), also on seed 2 | runs/release/rates.md and rates_seed2.md, 8f868f0; the same at 11ccd3c (runs/release/rates_slice_area.md) |
-| Worst payload mix on the SDRAM | 228.6 MB/s per channel of 350 at 70 %, both channels equal, 3.571 M/s | runs/release/rates.md, 8f868f0 |
+| Rate on four communicators at depth 256 | 3.776 M posts and 3.776 M arrivals a second, every slice at least 0.943 M (target 3.5 M and 0.875 M), 3.570 M offered; on testbench and generator seed 2 3.774 M/s, every slice at least 0.942 M | runs/release/rates.md and rates_seed2.md, 8f868f0, clean clone; the same figures at 11ccd3c (runs/release/rates_slice_area.md) and at 5feb505 (runs/release/rates_reset_mends.md, clean clone); runs/release/rate_analysis.md |
+| Rate on one communicator at depth 256 | 0.816 M posts and 0.816 M arrivals a second (target 0.8), also on seed 2 | runs/release/rates.md and rates_seed2.md, 8f868f0; the same at 11ccd3c (runs/release/rates_slice_area.md) and 5feb505 (runs/release/rates_reset_mends.md) |
+| Worst payload mix on the SDRAM | 228.6 MB/s per channel of 350 at 70 %, both channels equal, 3.571 M/s | runs/release/rates.md, 8f868f0; the same at 5feb505 (runs/release/rates_reset_mends.md) |
 | Rate with hits at random positions (design review R2) | rate4 1.779 M/s (0.443 to 0.447 per slice), rate1 0.447 M/s; reported against no target, because the requirement's rates take the youngest entry | runs/release/rates.md, 8f868f0 |
 | Out of context, a third above the clock | slice 123.4, 127.3, 123.5 MHz (aim 120) at 0ba65f2, the RTL of 11ccd3c; completion builder 129.4, 135.7, 134.0 (120) at ec28d91; classifier 131.7, 138.0, 130.8 (120) at 5249f56; link receiver 203.0, 210.3, 201.5 (200) at e875797; transmitter core side 251.1, 242.2, 249.1 (120) at e875797, tx side and link layer in the open items; payload store core side above 120 at 8113161 | runs/ooc/ |
 | Flash image with upgrade, golden image and jump record | `make flash-image`; its check and self-test (six bad images rejected) run in CI | flow/flash_image.py, tests/flash/ |
@@ -134,7 +133,7 @@ current RTL has been routed; the latest full route is still 0a47e82
 | Seeds | one seed routed (0a47e82) | the release needs the committed seed and one of three others to meet every clock |
 | sdram_clk out of context | payload store with both controllers 155.0, 164.6, 173.4 MHz against 167, 8113161 | the controller's command state machine (seven LUT levels); the request queue's block RAM output register is not used because Yosys does not infer it (runs/ooc/payload.md) |
 | Crossing bound core_clk to tx_clk | 6.89 ns against 6.67 ns at 0a47e82 | the path started at the receiver's lock status across the die; it now starts at a register beside the transmitter's synchronizer (2f499b9), not yet routed |
-| Expected hit at depth 64 within 1 us | 642 / 848 / 985 / 11,803 ns (min, median, p99, max), 59 of 10,000 hits over 1 us, 8f868f0 from a clean clone and the same at 11ccd3c (649 / 1,016 / 1,197 / 11,990 ns and 5,696 over at e682e66; 789 / 1,148 / 2,106 / 12,864 ns and 8,343 over at bdff0fc) | missed after three attempts (the classifier's second buffer copy and the transmitter's early start; the clean link and idle CMPL cut-through; cut-through of every outbound frame, PAYLOAD pacing and one slice cycle). 40 of the 59 are the first ten hits of each slice after the case's fill, which sends each slice its 64 posts and 64 stored arrivals at the link rate, about six times a slice's rated share, and leaves up to about 880 core cycles of work queued in a slice; the case is kept as it is. The other 19 exceed 1 us by at most 43 ns, a long inbound frame with a wait behind a PAYLOAD frame in the builder. Inbound cut-through (about 100 ns at the minimum, 240 ns at the median) was not attempted; runs/release/latency.md |
+| Expected hit at depth 64 within 1 us | 642 / 848 / 985 / 11,803 ns (min, median, p99, max), 59 of 10,000 hits over 1 us, 8f868f0 from a clean clone and the same at 11ccd3c and at 5feb505 (649 / 1,016 / 1,197 / 11,990 ns and 5,696 over at e682e66; 789 / 1,148 / 2,106 / 12,864 ns and 8,343 over at bdff0fc) | missed after three attempts (the classifier's second buffer copy and the transmitter's early start; the clean link and idle CMPL cut-through; cut-through of every outbound frame, PAYLOAD pacing and one slice cycle). 40 of the 59 are the first ten hits of each slice after the case's fill, which sends each slice its 64 posts and 64 stored arrivals at the link rate, about six times a slice's rated share, and leaves up to about 880 core cycles of work queued in a slice; the case is kept as it is. The other 19 exceed 1 us by at most 43 ns, a long inbound frame with a wait behind a PAYLOAD frame in the builder. Inbound cut-through (about 100 ns at the minimum, 240 ns at the median) was not attempted; runs/release/latency.md |
 | Link layer out of context | 122.0, 114.9, 125.9 MHz against 120 at bdf0eec, the link layer of 239d331 (118.3, 118.1, 123.1 at 8f868f0; 123.1, 126.0, 125.9 at b2b713f) | the replay-space test (`wr_addr` through the `room_next` carry chain) and the reader's rewind (`send_seq` into itself), crowded by the cut-through logic; at bdf0eec seed 2 ends in the reader's start enable, which the ninth-replay test joins; runs/ooc/linklayer.md |
 | Per-operation slice overhead | 81.5 cycles a pair at depth 256 on the unit bench (78d025c), an idle hit 10 cycles besides the rows against the plan's 8 (9258b63) | runs/ooc/slice.md, runs/release/latency.md |
 | tx_sclk out of context | 194.2 MHz on seed 2 against the aim of 200, the other five of seeds 1 to 6 at 203.7 to 223.2, e875797 | the path from the FIFO's read reset through the cut flag into the ring's write enable, which the R12 change does not touch; the `link_tx` of b2b713f also misses on one of the six seeds (196.2 MHz), runs/ooc/link.md |
