@@ -78,6 +78,19 @@ postpone enough afterwards to pass 9. With edd7c62 the first command comes
 11 edges after the end of each reset, one inside the bound of 12, and the
 cases pass.
 
+These runs used a first version of the model that restarted the refresh
+debt at the end of each sdram reset. The committed model keeps the debt
+across the reset (d9c8511), because a controller that dropped what it owed
+at each reset passes a restarted count however often it is reset, and the
+controller now keeps its count across the reset too (239d331). With the
+kept debt and the bound lifted, sdram_reset_repeat also passes on the
+controller of 5ea5696 (debt at the end of each reset between -5.9 and -7.2
+intervals on channel A), because the controllers refresh about twice as
+often as the rule asks and the model counts up to 8 refreshes made ahead, so
+the first-command check is the one that fails there. The unit bench's run
+of aimed resets (runs/top/refresh_across_resets.md) fails a controller that
+drops its count. All five sdram cases pass on 239d331 with the kept debt.
+
 Both resets of sdram_reset_write_burst and the first four of
 sdram_reset_traffic land in the power-up initialization, before any mode
 register set, so the restart checks do not apply to them, and
