@@ -31,6 +31,7 @@ and the same flow on an idle CI machine of this size will be faster.
 | L | 03322c7 (RTL of 11ccd3c, the slice area reduction) | as K; two place-and-route jobs and a stress run beside it | 15-minute average 12 at its end | 11 min 35 s | 21 passed, 2 known misses failed as listed |
 | M | d2ac2a7 (RTL of 11ccd3c, the committed quadrant floorplan) | as L; three place-and-route jobs beside it | 15-minute average 8 at its end | 9 min 48 s | 21 passed, 2 known misses failed as listed |
 | N | 5feb505 (the retrain, NAK, SPI, flash and sdram restart mends) | as M; the release rate runs (four jobs) and a payload bench beside it | 15-minute average 9 at its end | 13 min 44 s (`make test` 812 s, synthesis 783 s) | 21 passed, 2 known misses failed as listed |
+| O | ffa22f3 (RTL of 5feb505; the kept refresh debt of the SDRAM model and the payload bench's aimed sdram resets) | as N; the netlist smoke run beside it | 15-minute average about 4 | 13 min 22 s (`make test` 794 s, synthesis 756 s) | 21 passed, 2 known misses failed as listed |
 
 ## Seconds per check
 
