@@ -84,9 +84,9 @@ CI on a clean clone passed at 5feb505, which has the same RTL (runs/ci.md,
 run N). From clean clones of the same RTL the release rate and latency runs
 gave the figures of 8f868f0 again (5feb505, runs/release/rates_reset_mends.md),
 and line coverage (90.6 %), the four-state run and five timing-shift stress
-seeds of nineteen cases passed (3f8db91). The smoke case on the synthesized
-netlist, the rates on testbench seed 2 and the 50-seed stress run are those
-of 8f868f0. No placement of the current RTL has been routed; the latest full
+seeds of nineteen cases passed, as did the smoke case on the synthesized
+netlist (3f8db91). The rates on testbench seed 2 and the 50-seed stress run
+are those of 8f868f0. No placement of the current RTL has been routed; the latest full
 route is still 0a47e82 (runs/pnr/closure.md).
 
 ### Met
@@ -121,7 +121,7 @@ route is still 0a47e82 (runs/pnr/closure.md).
 | Flash image with upgrade, golden image and jump record | `make flash-image`; its check and self-test (six bad images rejected) run in CI | flow/flash_image.py, tests/flash/ |
 | Line coverage of rtl/ | 90.6 % over the 18 cases listed in `tests/release/coverage.sh` (control 75.5 %, link layer 86.9 %); 90.6 % at 8f868f0 | runs/release/coverage.md, 3f8db91, clean clone |
 | Four-state run after reset (Icarus) | no unknown on any output; `flash_refused_done`, `spi_reset_sweep` and `sdram_reset_read_burst` also pass in Icarus with the same output check on the RTL of 03978fa and edd7c62 (before the refresh count was kept) | runs/release/four_state.md, 3f8db91, clean clone; runs/top/ctrl_sdram_faults.md |
-| Smoke case on the synthesized netlist | 191 of 191 completions | runs/release/netlist.md, 8f868f0, clean clone |
+| Smoke case on the synthesized netlist | 191 of 191 completions (also at 8f868f0) | runs/release/netlist.md, 3f8db91, clean clone |
 | CI time (aim 20 minutes) | 13 min 22 s at ffa22f3 and 13 min 44 s at 5feb505 (RTL of 239d331), synthesis 756 and 783 s of it; 9 min 48 s at d2ac2a7 and 11 min 35 s at 03322c7 (RTL of 11ccd3c), and 11 min 12 s at 9f1ec36 (RTL of 8f868f0), 23 checks with the two listed misses, on a clean clone with an empty HOME | runs/ci.md, runs K to O |
 
 ### Open (known issues)
