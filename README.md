@@ -80,14 +80,14 @@ frame rule and the NAK on a bad frame (R12, R14 and R15).
 
 At 239d331 `make test JOBS=8` passed in a work tree (21 checks and the two
 listed misses, 770 s) and all 35 whole-chip cases pass (runs/top/cases.md).
-CI on a clean clone passed at 5feb505, which has the same RTL (runs/ci.md,
-run N). From clean clones of the same RTL the release rate and latency runs
+CI on a clean clone passed at 5feb505 and ffa22f3, which have the same RTL
+(runs/ci.md, runs N and O). From clean clones of the same RTL the release rate and latency runs
 gave the figures of 8f868f0 again (5feb505, runs/release/rates_reset_mends.md),
 and line coverage (90.6 %), the four-state run and five timing-shift stress
 seeds of nineteen cases passed, as did the smoke case on the synthesized
 netlist (3f8db91). The rates on testbench seed 2 and the 50-seed stress run
-are those of 8f868f0. No placement of the current RTL has been routed; the latest full
-route is still 0a47e82 (runs/pnr/closure.md).
+are those of 8f868f0. No placement of the current RTL has been routed, and
+the latest full route is still 0a47e82 (runs/pnr/closure.md).
 
 ### Met
 
