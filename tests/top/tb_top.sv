@@ -130,8 +130,8 @@ module tb_top;
         .done(asic_done), .failed(asic_failed));
 
     // SDRAM, timing checks on. The models follow the sdram domain reset: the
-    // refresh count restarts at its end and the initialization must follow
-    // at once (see Resets of one domain).
+    // refresh debt runs on across it and the initialization must follow at
+    // once (see Resets of one domain).
 `ifndef TB_NO_PORT_MONITOR
     wire sdram_domain_reset = dut.sdram_rst;
 `else
@@ -503,7 +503,8 @@ module tb_top;
     task automatic sweep_frame(input integer high_ps, input on_release, input integer want_reset);
         reg [63:0] in_bits;
         reg [31:0] status, scratch, watermark;
-        reg        in_reset, wrong;
+        reg        in_reset;
+        integer    errors_before;
         realtime   start, fall;
         begin
 `ifdef TB_NO_PORT_MONITOR
@@ -529,32 +530,29 @@ module tb_top;
             read_reg(REG_SCRATCH, scratch);
             core_read(REG_HIGH_WATERMARK, watermark);
 
-            wrong = status[19:16] != 4'd0 || scratch != 32'd0 || in_bits != 64'd0 ||
-                    watermark != (in_reset ? sweep_watermark : SWEEP_WATERMARK) ||
-                    want_reset >= 0 && in_reset != want_reset;
-            $display("tb_top: sweep frame, chip select high %0.0f ns, fell %0.0f ns from the end of the ctrl reset, %0s: STATUS 0x%08x SCRATCH 0x%08x HIGH_WATERMARK 0x%08x%0s",
+            $display("tb_top: sweep frame, chip select high %0.0f ns, fell %0.0f ns from the end of the ctrl reset, %0s: STATUS 0x%08x SCRATCH 0x%08x HIGH_WATERMARK 0x%08x",
                      (fall - start) / 1000.0, (fall - ctrl_release) / 1000.0,
-                     in_reset ? "skip" : "execute", status, scratch, watermark, wrong ? ", WRONG" : "");
+                     in_reset ? "skip" : "execute", status, scratch, watermark);
+            errors_before = errors;
+            if (status[19:16] != 4'd0)
+                tb_error("STATUS error bits after a frame begun across a ctrl reset", status);
+            if (scratch != 32'd0)
+                tb_error("SCRATCH written by a frame begun across a ctrl reset", scratch);
+            if (in_bits != 64'd0)
+                tb_error("MISO not low in a write frame", in_bits[31:0]);
+            if (in_reset && watermark != sweep_watermark)
+                tb_error("frame begun in a ctrl reset was executed", watermark);
+            if (!in_reset && watermark != SWEEP_WATERMARK)
+                tb_error("frame begun after a ctrl reset was not executed", watermark);
+            if (want_reset >= 0 && in_reset != want_reset)
+                tb_error("boundary frame missed its ctrl cycle", high_ps);
             sweep_frames = sweep_frames + 1;
             if (in_reset)
                 sweep_skipped = sweep_skipped + 1;
             else
                 sweep_executed = sweep_executed + 1;
-            if (wrong) begin
+            if (errors != errors_before)
                 sweep_failed = sweep_failed + 1;
-                if (status[19:16] != 4'd0)
-                    tb_error("STATUS error bits after a frame begun across a ctrl reset", status);
-                if (scratch != 32'd0)
-                    tb_error("SCRATCH written by a frame begun across a ctrl reset", scratch);
-                if (in_bits != 64'd0)
-                    tb_error("MISO not low in a write frame", in_bits[31:0]);
-                if (in_reset && watermark != sweep_watermark)
-                    tb_error("frame begun in a ctrl reset was executed", watermark);
-                if (!in_reset && watermark != SWEEP_WATERMARK)
-                    tb_error("frame begun after a ctrl reset was not executed", watermark);
-                if (want_reset >= 0 && in_reset != want_reset)
-                    tb_error("boundary frame missed its ctrl cycle", high_ps);
-            end
             if (status[19:16] != 4'd0)
                 write_reg(REG_STATUS, 32'h000F0000);
             if (watermark != sweep_watermark)
