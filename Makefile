@@ -176,9 +176,10 @@ flash-image: bitstream
 test-flash:
 	sh tests/flash/selftest.sh $(BUILD)/flash
 
-# whole chip, short CI case against the reference model
+# whole chip, short CI cases against the reference model
 test-top:
 	sh tests/top/run_case.sh smoke
+	sh tests/top/run_case.sh ecc_scrub_single
 	sh tests/top/asic_abort.sh
 
 # the crossing and timing checks on a small doctored run

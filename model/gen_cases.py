@@ -444,6 +444,87 @@ def case_ecc_double_abort(b):
     b.drain()
 
 
+SCRUB_ENABLE = 0x0103
+SCRUB_INTERVAL = 0x0104
+SNAPSHOT = 0x0108
+
+
+def counter(index, offset):
+    return 0x0200 + 8 * index + offset
+
+
+def case_ecc_scrub_single(b):
+    b.note("single errors in stored match words, found and written back by the scrubber,")
+    b.note("then matched; ev_ecc_corrected counts each error once")
+    # posts scan the UMQ and arrivals the PRQ, so every slice's UMQ is filled
+    # while its arrivals scan an empty PRQ, and is scrubbed before the posts
+    # that fill the PRQ scan it. No hole exists before the matches, so no
+    # compaction reads an entry ahead of the scrubber either
+    interval = 64
+    idle = 3000
+    umq_size, prq_size = 7, 12
+    # each slice has one error in the first row of a store and one in the
+    # second (4 UMQ and 8 PRQ slots a row)
+    umq_errors = {0: (1, 0), 1: (5, 31), 2: (2, 64), 3: (6, 17)}
+    prq_errors = {0: (10, 32), 1: (3, 63), 2: (9, 71), 3: (5, 48)}
+
+    b.event("write", "0x%04x" % SCRUB_INTERVAL, "0x%08x" % interval)
+    b.event("write", "0x%04x" % SCRUB_ENABLE, "0x00000001")
+    b.event("read", "0x%04x" % SCRUB_ENABLE, "0x00000001", "0x00000001")
+
+    unexpected = {index: [] for index in range(SLICES)}
+    b.note("unexpected messages, one of each slice's with its match word in error")
+    for index in range(SLICES):
+        context = b.context(index)
+        position, bit = umq_errors[index]
+        for number in range(umq_size):
+            tag = 0x7000 + 0x100 * index + number
+            if number == position:
+                ecc_wait(b)
+                b.event("ecc", index, "umq", bit)
+            b.arrival(context, 5, tag, b.rng.choice((8, 64, 100, 256)), 0)
+            unexpected[index].append(tag)
+    b.event("wait", idle)
+
+    receives = {index: [] for index in range(SLICES)}
+    b.note("posted receives, one of each slice's in error; their posts scan a clean UMQ")
+    for index in range(SLICES):
+        context = b.context(index)
+        position, bit = prq_errors[index]
+        for number in range(prq_size):
+            tag = 0x7800 + 0x100 * index + number
+            if number == position:
+                ecc_wait(b)
+                b.event("ecc", index, "prq", bit)
+            b.post(context, 5, tag, 0)
+            receives[index].append(tag)
+    b.event("wait", idle)
+
+    def snapshot(number):
+        b.event("write", "0x%04x" % SNAPSHOT, "0x00000001")
+        b.event("read", "0x%04x" % SNAPSHOT, "0x%08x" % number, "0x0000ffff")
+        for index in range(SLICES):
+            b.event("read", "0x%04x" % counter(index, 5), "0x00000002", "0xffffffff")
+            b.event("read", "0x%04x" % counter(index, 6), "0x00000000", "0xffffffff")
+
+    b.note("one corrected read per error, none since the write-back")
+    snapshot(1)
+
+    b.note("the entry that was in error first, then its older and younger neighbours")
+    for index in range(SLICES):
+        context = b.context(index)
+        position = prq_errors[index][0]
+        tags = receives[index]
+        for tag in [tags[position]] + tags[:position] + tags[position + 1:]:
+            b.arrival(context, 5, tag, b.rng.choice((0, 8, 64, 256)), 0)
+        position = umq_errors[index][0]
+        tags = unexpected[index]
+        for tag in [tags[position]] + tags[:position] + tags[position + 1:]:
+            b.post(context, 5, tag, 0)
+    b.event("wait", idle)
+    snapshot(2)
+
+
 def unexpected_burst(b, count, size, slices=range(SLICES), gap=0):
     keys = []
     for number in range(count):
@@ -874,6 +955,7 @@ SHORT_CASES = {
     "ecc_append_single": (case_ecc_append_single, 31),
     "ecc_stuck_bit": (case_ecc_stuck_bit, 32),
     "ecc_double_abort": (case_ecc_double_abort, 33),
+    "ecc_scrub_single": (case_ecc_scrub_single, 34),
     "burst_r5_outbound_drop": (case_burst_r5_outbound_drop, 41),
     "sdram_reset_write_burst": (case_sdram_reset_write_burst, 42),
     "sdram_reset_read_burst": (case_sdram_reset_read_burst, 43),

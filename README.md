@@ -35,10 +35,10 @@ make test
 This is what CI runs (`.ci/run`, which first installs the flow's packages
 with `flow/setup.sh` and compiles Verilator's C++ through ccache). It lints
 the RTL, runs the reference model's self checks and unit tests, the FIFO
-single-side reset bench, every unit bench, the whole-chip smoke case against
-the reference model and the ASIC model's check of aborted frames, the flash
-image self-test, synthesizes the whole design
-with Yosys, checks the pin plan against the Trellis package database (and
+single-side reset bench, every unit bench, the whole-chip cases `smoke` and
+`ecc_scrub_single` against the reference model and the ASIC model's check of
+aborted frames, the flash image self-test, synthesizes the whole design with
+Yosys, checks the pin plan against the Trellis package database (and
 shows the check rejecting eight broken LPFs), packs the design for the
 device, runs the planted-fault table (`tests/cases/mutations.tsv`, the
 pin-plan rows apart after synthesis), shows the crossing and timing
