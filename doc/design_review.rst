@@ -64,7 +64,8 @@ RTL against the specification's reset, replay and flash rules.
      - Correct in line, write back only the slot in error, and drop the
        write-back if the slot was written after it was read. The scrubber
        follows the same rule.
-     - ``formal/slice.m``, ``ecc_append_single``, ``ecc_stuck_bit``
+     - ``formal/slice.m``, ``ecc_append_single``, ``ecc_stuck_bit``,
+       ``ecc_scrub_single`` (chip and slice bench)
    * - R4
      - The PRQ holds its limit. Post P misses and is refused. A younger
        arrival that matches P, lacking a scan hit, pairs with P, so P gets

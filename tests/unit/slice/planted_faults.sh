@@ -41,4 +41,5 @@ plant scrub_interval_late match_queue "scrub_timer <= 16'd4;" "scrub_timer <= 16
 plant free_hold_one_cycle match_queue "free_wait <= free_push || free_pop || free_busy;" "free_wait <= free_push || free_pop;"
 plant scan_valid_at_owner_row match_queue "wire [7:0]       valid_row = state == O_SCAN ? sc_row : own_row;" "wire [7:0]       valid_row = own_row;"
 plant walk_link_from_owner_read match_queue "c_link <= walk_row;" "c_link <= own_next_q;"
+plant scrub_fix_to_desc_row match_queue "localparam F_SCRUB_D = 2'd3;" "localparam F_SCRUB_D = 2'd2;"
 exit $status

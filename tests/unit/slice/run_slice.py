@@ -54,6 +54,7 @@ class Case:
         self.lost_descriptors = []
         self.min_cover = {}
         self.expect_corrected = False
+        self.corrected = None
         self.expect_errors = 0
         self.mark = -1
         self.pairs = 0
@@ -397,6 +398,47 @@ def ecc_scrub():
     return case
 
 
+def ecc_scrub_single():
+    # posts scan the umq and arrivals the prq, so the umq is filled and
+    # scrubbed before the posts that fill the prq scan it, and the prq is
+    # scrubbed before the arrivals that take its receives
+    case = Case("ecc_scrub_single")
+    case.scrub(0, 40)
+    # position: (word, bit), word 0 the match word and 1 the descriptor.
+    # descriptor errors are kept out of the head row: their write-back can
+    # land after the next scrub step has read, and in a one-row store that
+    # step reads the same row and counts the error again
+    umq_errors = {1: (0, 0), 5: (0, 71), 6: (1, 40), 10: (0, 33)}
+    prq_errors = {2: (0, 63), 9: (0, 64), 12: (1, 5), 17: (0, 31)}
+    at = 200
+
+    unexpected = []
+    for position in range(12):
+        if position in umq_errors:
+            case.inject(at - 100, 1, *umq_errors[position])
+        unexpected.append(case.arrival(100 + position, size=(8, 64, 256)[position % 3], at=at))
+        at += 200
+
+    at += 3000
+    receives = []
+    for position in range(20):
+        if position in prq_errors:
+            case.inject(at - 100, 0, *prq_errors[position])
+        receives.append(case.post(200 + position, at=at))
+        at += 200
+
+    at += 3000
+    for errors, entries in ((umq_errors, unexpected), (prq_errors, receives)):
+        first = [entries[position] for position in sorted(errors)]
+        for entry in first + [entry for entry in entries if entry not in first]:
+            if entry.is_arrival:
+                case.post(entry.tag, at=at)
+            else:
+                case.arrival(entry.tag, size=64, at=at)
+    case.corrected = len(umq_errors) + len(prq_errors)
+    return case
+
+
 def park_release_during_compaction():
     # a parked arrival's older posts commit while a prq compaction pass runs
     # and a younger arrival is blocked behind it: a deep umq keeps the post
@@ -574,6 +616,7 @@ def all_cases(full):
     cases.append(chip_case("fragment_umq"))
     cases.append(append_behind_compaction())
     cases.append(recycled_refill())
+    cases.append(ecc_scrub_single())
     if full:
         cases.append(random_mix("random_large", 12, 6000, 3, 20000, 30))
         cases.append(rate_depth256(2000))
@@ -670,6 +713,8 @@ def check(case, expected, blocks, out_path):
         return ["simulation ended without a summary"], stats, cover, None
     if end[3]:
         problems.append("cycle limit reached")
+    if case.corrected is not None and stats.get("corrected") != case.corrected:
+        problems.append("%s corrected reads, expected %d" % (stats.get("corrected"), case.corrected))
     want = Counter(c.compare_key() for c in expected)
     have = Counter(c.compare_key() for c in got)
     for key in sorted(set(want) | set(have), key=str):
