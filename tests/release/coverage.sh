@@ -12,7 +12,7 @@ TIMEOUT=${TIMEOUT:-3600}
 JOBS=${JOBS:-8}
 RECORD=${RECORD:-runs/release/coverage.md}
 CASES=${*:-"smoke collide_apa collide_pap wildcards ecc_append_single ecc_double_abort \
-    ecc_stuck_bit link_drop_mid_message sdram_reset_write_burst sdram_reset_read_burst \
+    ecc_stuck_bit ecc_scrub_single link_drop_mid_message sdram_reset_write_burst sdram_reset_read_burst \
     core_reset_sync credit_replay refresh_stall burst_r5_outbound_drop umq_full_rendezvous \
     prq_full_refused park_latency payload_write_before_read"}
 mkdir -p "$BUILD"

@@ -119,7 +119,7 @@ the latest full route is still 0a47e82 (runs/pnr/closure.md).
 | Rate with hits at random positions (design review R2) | rate4 1.779 M/s (0.443 to 0.447 per slice), rate1 0.447 M/s; reported against no target, because the requirement's rates take the youngest entry | runs/release/rates.md, 8f868f0 |
 | Out of context, a third above the clock | slice 123.4, 127.3, 123.5 MHz (aim 120) at 0ba65f2, the RTL of 11ccd3c; completion builder 129.4, 135.7, 134.0 (120) at ec28d91; classifier 131.7, 138.0, 130.8 (120) at 5249f56; link receiver 203.0, 210.3, 201.5 (200) at e875797; transmitter core side 251.1, 242.2, 249.1 (120) at e875797, tx side and link layer in the open items; payload store core side above 120 at 8113161 | runs/ooc/ |
 | Flash image with upgrade, golden image and jump record | `make flash-image`; its check and self-test (six bad images rejected) run in CI | flow/flash_image.py, tests/flash/ |
-| Line coverage of rtl/ | 90.6 % over the 18 cases listed in `tests/release/coverage.sh` (control 75.5 %, link layer 86.9 %); 90.6 % at 8f868f0 | runs/release/coverage.md, 3f8db91, clean clone |
+| Line coverage of rtl/ | 90.6 % over the 18 cases then listed in `tests/release/coverage.sh` (control 75.5 %, link layer 86.9 %); 90.6 % at 8f868f0. `ecc_scrub_single` was added to the list later and has not been run with coverage | runs/release/coverage.md, 3f8db91, clean clone |
 | Four-state run after reset (Icarus) | no unknown on any output; `flash_refused_done`, `spi_reset_sweep` and `sdram_reset_read_burst` also pass in Icarus with the same output check on the RTL of 03978fa and edd7c62 (before the refresh count was kept) | runs/release/four_state.md, 3f8db91, clean clone; runs/top/ctrl_sdram_faults.md |
 | Smoke case on the synthesized netlist | 191 of 191 completions (also at 8f868f0) | runs/release/netlist.md, 3f8db91, clean clone |
 | CI time (aim 20 minutes) | 13 min 22 s at ffa22f3 and 13 min 44 s at 5feb505 (RTL of 239d331), synthesis 756 and 783 s of it; 9 min 48 s at d2ac2a7 and 11 min 35 s at 03322c7 (RTL of 11ccd3c), and 11 min 12 s at 9f1ec36 (RTL of 8f868f0), 23 checks with the two listed misses, on a clean clone with an empty HOME | runs/ci.md, runs K to O |
