@@ -101,6 +101,7 @@ the latest full route is still 0a47e82 (runs/pnr/closure.md).
 | Unit benches | all pass, each with its own planted faults caught, but for the two listed misses of R17 to R19 | `make test` at 239d331 in a work tree (21 checks, 770 s at `JOBS=8`), 8f868f0 and 9f1ec36; slice bench at 3bb0627 |
 | FIFO single-side reset and the crossing FIFO's credit rule | 3 seeds in CI, 10 by hand; copies with a stale count or a pointer cleared at once fail | `make test-fifo` |
 | Whole-chip cases against the reference model | 35 of 35 pass, none with a matcher replay time-out or transmitter abort where the case has no link event | runs/top/cases.md, 239d331 (29 of 29 at 8f868f0 and 11ccd3c) |
+| Scrub write-back of a corrected match word | `ecc_scrub_single` on the whole chip (a single error in a UMQ and a PRQ match word of every slice, ev_ecc_corrected exactly 2 per slice) and the slice bench case of that name (8 corrected reads) pass; both fail on a copy whose scrubber writes the corrected word into the descriptor row, which passed `make test` before, and the slice planted fault `scrub_fix_to_desc_row` is caught | runs/top/scrub_write_back.md, 28b00b2 |
 | Retrain after eight replays of one frame without progress, one NAK per expected number (design review R21, R22) | `outbad_silent` and `outbad_nak` retrain after the eighth replay and lose or duplicate nothing; `nak_crc_stream` (one bad CRC in 20 of 2,400 frames) and `smoke` draw no second NAK inside the hold-off; each fails on the RTL of 11ccd3c; link-layer bench 20 of 20 | runs/top/link_faults.md, 239d331 |
 | SPI frame begun inside a ctrl reset, DONE on a refused flash command (R23, R24) | `spi_reset_sweep` 82 frames, 64 skipped whole and 18 executed, among them frames whose chip select falls 1 to 21 ns after the reset ends; `flash_refused_done` reads FLASH_STATUS 0x00000006 for every refused command with the flash never selected; both fail on 11ccd3c | runs/top/ctrl_sdram_faults.md, 239d331 |
 | sdram reset alone without the power-up wait, refresh count kept across it (R25) | PRECHARGE ALL 11 clock edges after the reset ends (12,502 before), 12 allowed; the SDRAM model keeps its refresh debt across every sdram reset; the payload bench's 16 resets aimed at a channel owing 7 refreshes keep the debt between -4.3 and -6.0 intervals, where a count cleared with the domain reaches 9.03 and fails | runs/top/ctrl_sdram_faults.md, runs/top/refresh_across_resets.md, 239d331 |
