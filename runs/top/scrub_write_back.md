@@ -101,6 +101,14 @@ but the count then depends on the number of live rows. The slice case
 keeps its descriptor errors out of the first row, and the whole chip cannot
 inject into a descriptor.
 
+## make test
+
+`make test JOBS=6` passed in a work tree at 87aac3e: 21 passed, 0 failed,
+the two listed misses failing as listed, 325 s of wall time with synthesis
+302 s of it. test-top took 122 s, of which `smoke` 56 s and
+`ecc_scrub_single` 45 s, beside synthesis. This was not a CI run on a clean
+clone.
+
 ## Not run
 
 The case is not in `STRESS_CASES`, which holds the reset, link-cut, credit
