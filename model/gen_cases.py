@@ -472,33 +472,26 @@ def case_ecc_scrub_single(b):
     b.event("write", "0x%04x" % SCRUB_ENABLE, "0x00000001")
     b.event("read", "0x%04x" % SCRUB_ENABLE, "0x00000001", "0x00000001")
 
-    unexpected = {index: [] for index in range(SLICES)}
-    b.note("unexpected messages, one of each slice's with its match word in error")
-    for index in range(SLICES):
-        context = b.context(index)
-        position, bit = umq_errors[index]
-        for number in range(umq_size):
-            tag = 0x7000 + 0x100 * index + number
-            if number == position:
-                ecc_wait(b)
-                b.event("ecc", index, "umq", bit)
-            b.arrival(context, 5, tag, b.rng.choice((8, 64, 100, 256)), 0)
-            unexpected[index].append(tag)
-    b.event("wait", idle)
+    def fill(store, base, size, errors, add):
+        tags = {index: [] for index in range(SLICES)}
+        for index in range(SLICES):
+            context = b.context(index)
+            position, bit = errors[index]
+            for number in range(size):
+                tag = base + 0x100 * index + number
+                if number == position:
+                    ecc_wait(b)
+                    b.event("ecc", index, store, bit)
+                add(context, tag)
+                tags[index].append(tag)
+        b.event("wait", idle)
+        return tags
 
-    receives = {index: [] for index in range(SLICES)}
+    b.note("unexpected messages, one of each slice's with its match word in error")
+    unexpected = fill("umq", 0x7000, umq_size, umq_errors,
+                      lambda context, tag: b.arrival(context, 5, tag, b.rng.choice((8, 64, 100, 256)), 0))
     b.note("posted receives, one of each slice's in error; their posts scan a clean UMQ")
-    for index in range(SLICES):
-        context = b.context(index)
-        position, bit = prq_errors[index]
-        for number in range(prq_size):
-            tag = 0x7800 + 0x100 * index + number
-            if number == position:
-                ecc_wait(b)
-                b.event("ecc", index, "prq", bit)
-            b.post(context, 5, tag, 0)
-            receives[index].append(tag)
-    b.event("wait", idle)
+    receives = fill("prq", 0x7800, prq_size, prq_errors, lambda context, tag: b.post(context, 5, tag, 0))
 
     def snapshot(number):
         b.event("write", "0x%04x" % SNAPSHOT, "0x00000001")

@@ -80,6 +80,9 @@ frame rule and the NAK on a bad frame (R12, R14 and R15).
 
 At 239d331 `make test JOBS=8` passed in a work tree (21 checks and the two
 listed misses, 770 s) and all 35 whole-chip cases pass (runs/top/cases.md).
+962f96d adds, with the RTL unchanged, the whole-chip case and the slice
+bench case `ecc_scrub_single`, which turn the scrubber on and run in CI
+(runs/top/scrub_write_back.md).
 CI on a clean clone passed at 5feb505 and ffa22f3, which have the same RTL
 (runs/ci.md, runs N and O). From clean clones of the same RTL the release rate and latency runs
 gave the figures of 8f868f0 again (5feb505, runs/release/rates_reset_mends.md),
@@ -145,6 +148,8 @@ the latest full route is still 0a47e82 (runs/pnr/closure.md).
 | NAK recovery and PAYLOAD pacing (design review R17 to R19) | `make test-nak-recovery` and `make test-payload-pacing` fail, listed in `tests/known_misses.txt` | a resent frame that fails its CRC again within the 512-cycle NAK hold-off, and a bad last frame whose go-back copy is discarded for room behind a held inbound FIFO, are resent only by the ASIC's replay timer; the builder starts a PAYLOAD frame with up to 7.67 words owed against the 6 of the formats chapter, 11.1 ns off the depth-64 margin; runs/review.md |
 | Retrain a replay early | not seen | a NAK for an older frame that arrives just after the eighth replay has started can retrain the link while the transmitter still holds that replay behind training, so the ASIC sees seven; reasoned from `link_outbound.v`, seen in no run. The outbad cases count replays at the pins, so they would not see the matcher's own count run ahead of them either |
 | sdram reset cases that reset during the power-up | `sdram_reset_write_burst` and four of the six resets of `sdram_reset_traffic` land in the 100 us power-up wait after the chip reset, so they exercise no write burst cut by a reset after the power-up (design review R6) | the generated cases are unchanged; `sdram_reset_repeat` resets five times after the power-up with reads and writes across each, and `sdram_reset_read_burst` after it |
+| Scrubber count of a descriptor error in a one-row store | counted twice: 24 of 84 single-error placements on a variant of the slice bench, every one a descriptor error in a store that held one row, and no match-word error | the write-back of a corrected slot waits for an owner state in which it cannot meet a read, which in an idle store comes with the next scrub step, after that step has read the same row again; the specification's rule that each corrected read counts once allows it, but the count then depends on the number of live rows. The slice case `ecc_scrub_single` keeps its descriptor errors out of the first row, and the whole chip cannot inject into a descriptor; runs/top/scrub_write_back.md, 28b00b2 |
+| Second corrected slot while a write-back is pending | not seen | a slot corrected while another write-back waits is counted but not queued for write-back, so it stays in error until the next scan or scrub walk reads it and counts it again; read in `match_queue.v`, seen in no run |
 | Model limits | link model: one frame in flight per wire, one outbound frame at the matcher (so no outbound gap or multi-frame go-back is checked, design review R20), no replay count; slice model: five operations, one error per run, no compaction trigger | formal/README.rst; the slice's walk race is outside the model and rests on the bench sweep `walk_past_new_tail_338` to `_418` |
 
 Known weaknesses found by reasoning and not yet tested: lost payload slots
