@@ -82,7 +82,8 @@ At 239d331 `make test JOBS=8` passed in a work tree (21 checks and the two
 listed misses, 770 s) and all 35 whole-chip cases pass (runs/top/cases.md).
 962f96d adds, with the RTL unchanged, the whole-chip case and the slice
 bench case `ecc_scrub_single`, which turn the scrubber on and run in CI
-(runs/top/scrub_write_back.md).
+(runs/top/scrub_write_back.md). At 2b1a40a all 36 whole-chip cases pass
+and CI passed on a clean clone (runs/ci.md, run P).
 CI on a clean clone passed at 5feb505 and ffa22f3, which have the same RTL
 (runs/ci.md, runs N and O). From clean clones of the same RTL the release rate and latency runs
 gave the figures of 8f868f0 again (5feb505, runs/release/rates_reset_mends.md),
@@ -103,7 +104,7 @@ the latest full route is still 0a47e82 (runs/pnr/closure.md).
 | Murphi slice model, brought up to the slice as built | no error, 2,612,909 states, 277 s at 33b548e and 208 s on two threads at 3bb0627 (the row tables of 11ccd3c); six planted model faults caught (`formal/slice_faults.sh`) | `make model-slice`, runs/model/slice.md, runs/ooc/slice_area.md |
 | Unit benches | all pass, each with its own planted faults caught, but for the two listed misses of R17 to R19 | `make test` at 239d331 in a work tree (21 checks, 770 s at `JOBS=8`), 8f868f0 and 9f1ec36; slice bench at 3bb0627 |
 | FIFO single-side reset and the crossing FIFO's credit rule | 3 seeds in CI, 10 by hand; copies with a stale count or a pointer cleared at once fail | `make test-fifo` |
-| Whole-chip cases against the reference model | 35 of 35 pass, none with a matcher replay time-out or transmitter abort where the case has no link event | runs/top/cases.md, 239d331 (29 of 29 at 8f868f0 and 11ccd3c) |
+| Whole-chip cases against the reference model | 36 of 36 pass at 2b1a40a (35 of 35 at 239d331, none with a matcher replay time-out or transmitter abort where the case has no link event) | runs/top/cases.md, 2b1a40a and 239d331 (29 of 29 at 8f868f0 and 11ccd3c) |
 | Scrub write-back of a corrected match word | `ecc_scrub_single` on the whole chip (a single error in a UMQ and a PRQ match word of every slice, ev_ecc_corrected exactly 2 per slice) and the slice bench case of that name (8 corrected reads) pass; both fail on a copy whose scrubber writes the corrected word into the descriptor row, which passed `make test` before, and the slice planted fault `scrub_fix_to_desc_row` is caught | runs/top/scrub_write_back.md, 28b00b2 |
 | Retrain after eight replays of one frame without progress, one NAK per expected number (design review R21, R22) | `outbad_silent` and `outbad_nak` retrain after the eighth replay and lose or duplicate nothing; `nak_crc_stream` (one bad CRC in 20 of 2,400 frames) and `smoke` draw no second NAK inside the hold-off; each fails on the RTL of 11ccd3c; link-layer bench 20 of 20 | runs/top/link_faults.md, 239d331 |
 | SPI frame begun inside a ctrl reset, DONE on a refused flash command (R23, R24) | `spi_reset_sweep` 82 frames, 64 skipped whole and 18 executed, among them frames whose chip select falls 1 to 21 ns after the reset ends; `flash_refused_done` reads FLASH_STATUS 0x00000006 for every refused command with the flash never selected; both fail on 11ccd3c | runs/top/ctrl_sdram_faults.md, 239d331 |
@@ -126,7 +127,7 @@ the latest full route is still 0a47e82 (runs/pnr/closure.md).
 | Line coverage of rtl/ | 90.6 % over the 18 cases then listed in `tests/release/coverage.sh` (control 75.5 %, link layer 86.9 %); 90.6 % at 8f868f0. `ecc_scrub_single` was added to the list later and has not been run with coverage | runs/release/coverage.md, 3f8db91, clean clone |
 | Four-state run after reset (Icarus) | no unknown on any output; `flash_refused_done`, `spi_reset_sweep` and `sdram_reset_read_burst` also pass in Icarus with the same output check on the RTL of 03978fa and edd7c62 (before the refresh count was kept) | runs/release/four_state.md, 3f8db91, clean clone; runs/top/ctrl_sdram_faults.md |
 | Smoke case on the synthesized netlist | 191 of 191 completions (also at 8f868f0) | runs/release/netlist.md, 3f8db91, clean clone |
-| CI time (aim 20 minutes) | 13 min 22 s at ffa22f3 and 13 min 44 s at 5feb505 (RTL of 239d331), synthesis 756 and 783 s of it; 9 min 48 s at d2ac2a7 and 11 min 35 s at 03322c7 (RTL of 11ccd3c), and 11 min 12 s at 9f1ec36 (RTL of 8f868f0), 23 checks with the two listed misses, on a clean clone with an empty HOME | runs/ci.md, runs K to O |
+| CI time (aim 20 minutes) | 4 min 28 s at 2b1a40a (RTL of 239d331) on a faster machine, synthesis 248 s of it; 13 min 22 s at ffa22f3 and 13 min 44 s at 5feb505 (RTL of 239d331), synthesis 756 and 783 s of it; 9 min 48 s at d2ac2a7 and 11 min 35 s at 03322c7 (RTL of 11ccd3c), and 11 min 12 s at 9f1ec36 (RTL of 8f868f0), 23 checks with the two listed misses, on a clean clone with an empty HOME | runs/ci.md, runs K to P |
 
 ### Open (known issues)
 

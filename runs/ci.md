@@ -32,6 +32,7 @@ and the same flow on an idle CI machine of this size will be faster.
 | M | d2ac2a7 (RTL of 11ccd3c, the committed quadrant floorplan) | as L; three place-and-route jobs beside it | 15-minute average 8 at its end | 9 min 48 s | 21 passed, 2 known misses failed as listed |
 | N | 5feb505 (the retrain, NAK, SPI, flash and sdram restart mends) | as M; the release rate runs (four jobs) and a payload bench beside it | 15-minute average 9 at its end | 13 min 44 s (`make test` 812 s, synthesis 783 s) | 21 passed, 2 known misses failed as listed |
 | O | ffa22f3 (RTL of 5feb505; the kept refresh debt of the SDRAM model and the payload bench's aimed sdram resets) | as N; the netlist smoke run beside it | 15-minute average about 4 | 13 min 22 s (`make test` 794 s, synthesis 756 s) | 21 passed, 2 known misses failed as listed |
+| P | 2b1a40a (RTL of 239d331; the scrubber case `ecc_scrub_single` added to test-top and to the slice bench) | as O; the 36 whole-chip cases, five at a time, beside it for its first four minutes | 15-minute average about 2 | 4 min 28 s (`make test` 266 s, synthesis 248 s) | 21 passed, 2 known misses failed as listed |
 
 ## Seconds per check
 
@@ -75,6 +76,12 @@ check (1,235 s) set the wall time. On a machine without that load the
 20-minute aim was met in runs F and G, and in run I, the CI of the landing
 commit on a machine running one place-and-route job beside it: 21 checks in
 8 min 47 s, with synthesis (487 s) the longest check.
+
+Run P took a third of the time of run O with the same RTL and the same
+synthesis script. Yosys reported 246.8 s (231.7 s of user time) against
+756 s of wall time in run O, so the machine of run P is faster, and its
+figures are not comparable with the earlier runs. test-top took 149 s with
+both whole-chip cases.
 
 ## Cause and fix
 

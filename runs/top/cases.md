@@ -1,5 +1,53 @@
 # Whole-chip cases
 
+## At commit 2b1a40a
+
+Every committed case (36) was run with Verilator 5.046 through
+`tests/top/run_case.sh --no-build --runs build/allcases <case>` (seed 1, no
+stress) in a work tree of 2b1a40a, five at a time, beside a CI run on a
+clean clone. All 36 pass. The RTL is that of 239d331. The case added since
+is `ecc_scrub_single` (runs/top/scrub_write_back.md), the first whole-chip
+case that turns the scrubber on.
+
+| Case | Result | Time (s) | Checker |
+|---|---|---|---|
+| burst_r5_outbound_drop | PASS | 17 | PASS: 200 completions expected, 200 observed, 200 payload checks |
+| collide_ap | PASS | 10 | PASS: 266 completions expected, 266 observed, 217 payload checks |
+| collide_apa | PASS | 15 | PASS: 532 completions expected, 532 observed, 416 payload checks |
+| collide_pa | PASS | 8 | PASS: 266 completions expected, 266 observed, 203 payload checks |
+| collide_pap | PASS | 12 | PASS: 532 completions expected, 532 observed, 440 payload checks |
+| core_reset_first | PASS | 12 | PASS: 102 completions expected, 92 observed, 69 payload checks |
+| core_reset_sync | PASS | 14 | PASS: 155 completions expected, 155 observed, 121 payload checks |
+| crc_last_frame | PASS | 4 | PASS: 1 completions expected, 1 observed, 0 payload checks |
+| credit_replay | PASS | 19 | PASS: 150 completions expected, 150 observed, 150 payload checks |
+| ctrl_reset_traffic | PASS | 10 | PASS: 195 completions expected, 195 observed, 180 payload checks |
+| ecc_append_single | PASS | 61 | PASS: 96 completions expected, 96 observed, 84 payload checks |
+| ecc_double_abort | PASS | 56 | PASS: 30 completions expected, 30 observed, 18 payload checks |
+| ecc_scrub_single | PASS | 33 | PASS: 76 completions expected, 76 observed, 69 payload checks |
+| ecc_stuck_bit | PASS | 11 | PASS: 333 completions expected, 333 observed, 158 payload checks |
+| flash_refused_done | PASS | 31 | PASS: 5 completions expected, 5 observed, 5 payload checks |
+| fragment_prq | PASS | 70 | PASS: 1531 completions expected, 1531 observed, 983 payload checks |
+| fragment_umq | PASS | 98 | PASS: 1968 completions expected, 1968 observed, 985 payload checks |
+| link_drop_mid_message | PASS | 24 | PASS: 88 completions expected, 88 observed, 73 payload checks |
+| mixed_burst_drain | PASS | 9 | PASS: 96 completions expected, 96 observed, 88 payload checks |
+| nak_crc_stream | PASS | 24 | PASS: 971 completions expected, 971 observed, 789 payload checks |
+| outbad_nak | PASS | 20 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| outbad_silent | PASS | 21 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| park_latency | PASS | 7 | PASS: 200 completions expected, 200 observed, 177 payload checks |
+| payload_write_before_read | PASS | 12 | PASS: 240 completions expected, 240 observed, 240 payload checks |
+| prq_full_refused | PASS | 77 | PASS: 2092 completions expected, 2092 observed, 1660 payload checks |
+| refresh_stall | PASS | 10 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| rx_reset_traffic | PASS | 24 | PASS: 195 completions expected, 195 observed, 169 payload checks |
+| sdram_reset_read_burst | PASS | 11 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| sdram_reset_repeat | PASS | 45 | PASS: 56 completions expected, 56 observed, 56 payload checks |
+| sdram_reset_traffic | PASS | 14 | PASS: 190 completions expected, 190 observed, 174 payload checks |
+| sdram_reset_write_burst | PASS | 15 | PASS: 96 completions expected, 96 observed, 96 payload checks |
+| smoke | PASS | 34 | PASS: 191 completions expected, 191 observed, 155 payload checks |
+| spi_reset_sweep | PASS | 94 | PASS: 12 completions expected, 12 observed, 11 payload checks |
+| tx_reset_traffic | PASS | 24 | PASS: 189 completions expected, 189 observed, 172 payload checks |
+| umq_full_rendezvous | PASS | 67 | PASS: 1442 completions expected, 1442 observed, 866 payload checks |
+| wildcards | PASS | 12 | PASS: 791 completions expected, 791 observed, 466 payload checks |
+
 ## At commit 239d331
 
 Every committed case (35) was run with Verilator 5.046 through
